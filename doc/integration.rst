@@ -1,0 +1,166 @@
+Balta-SAU integration notes
+===========================
+
+Balta-SAU is delivered as one hardened block, ``balta_sau``, placed once per vector core between the
+vector register file (VRF) and the core's sixteen memory banks. These notes give what the chip needs
+to place, clock, feed and test it. The port protocols are in the Balta-SAU interface document.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 15 70
+
+   * - Clock
+     - Period
+     - Notes
+   * - ``vclk``
+     - 0.909 ns
+     - datapath, VRF links and bank ports. Pin in the middle of the south edge.
+   * - ``hclk``
+     - 2.0 ns
+     - AHB-Lite slave only
+   * - shift
+     - 10 ns
+     - scan shift at 100 MHz, both domains clocked from ``vclk``
+
+``vclk`` and ``hclk`` are asynchronous to each other, and the crossings inside the block are
+synchronised, so chip timing must not relate them.
+
+The block contains its vclk tree. Its insertion delay is at most 380 ps and its skew at most 60 ps at
+every corner, so that it balances with the register file and the bank controllers on the same tree.
+The insertion delay of the delivered tree is in the Liberty views, and the chip tree should meet
+``vclk`` at the pin early by that amount.
+
+Resets
+------
+
+``vrst_n`` and ``hrst_n`` are active low and asynchronous at the pins. Each is synchronised inside the
+block by two flops of its clock, so it acts two edges after it falls and ends two edges after it
+rises. The paths from the pins to the first synchroniser flops are held to one period of their clock
+inside the block. The pins may be driven in any order and need no relation to the clocks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Reset alone
+     - Effect
+   * - ``vrst_n``
+     - The vclk side is flushed and operations in flight are dropped. The VRF and bank ports stop
+       accepting, and the AHB slave runs on.
+   * - ``hrst_n``
+     - The AHB registers return to their reset values and ``ahb_hreadyout`` is held low until the
+       synchronised reset ends. Traffic on the VRF and bank ports runs on.
+
+Note that holding ``ahb_hreadyout`` low during the block's hclk reset departs from the AHB-Lite
+rule that a slave drives it high in reset. It stalls a transfer that meets the reset and performs it
+afterwards, which is what the fabric must allow when ``hrst_n`` is asserted alone.
+
+Test
+----
+
+* ``test_mode`` is 1 for scan. The resets then come straight from the pins and a clock mux clocks the
+  hclk side from ``vclk``, so all chains shift on one clock and need no lockup latches.
+* ``scan_en`` is the shift enable and the test enable of the clock gates.
+* There are 16 balanced chains from ``scan_in[i]`` to ``scan_out[i]``. The scan flops have only a
+  QN output, so a chain inverts at each stage. Chain lengths differ by at most one flop.
+* In functional use ``test_mode`` and ``scan_en`` must be tied or driven to 0.
+* Memory BIST of all 24 macros is started over AHB and needs no test pins.
+
+Pin order
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Edge
+     - Pins
+   * - East
+     - the sixteen bank ports in bank order, bank 0 at the north end, each in the sixteenth of the edge
+       beside its slice. Layers M4 and M6.
+   * - West
+     - the VRF links (``rf_*``). Layers M4 and M6.
+   * - South
+     - AHB, scan and test ports, ``vclk``, ``hclk``, ``vrst_n`` and ``hrst_n``. Layers M5 and M7.
+
+The bank controllers should sit east of the block in the same bank order, and the VRF to the west.
+No signal crosses the block on M8 or M9.
+
+Power and bumps
+---------------
+
+The block's M8 and M9 straps are fed straight from VDD and VSS bumps. Each rail's bumps lie on a
+50 um pitch, the VSS columns 25 um from the VDD columns, with three columns of each rail over the
+block. The block was laid out with the six columns centred on its width, and the chip bump grid must
+match these positions. The ROB macros sit under the second and third columns, so a shift of the
+grid moves the current away from its feed.
+
+The static IR limit is 3% of the supply per rail at 1.25 times full-load power, and drops at
+different levels of a hierarchy add. The block takes the whole limit from the bump down to the cell
+rails (2.4% at full-load power, 16.8 mV at 0.7 V). Any drop that the chip adds between the bumps and
+the block's M9 straps is therefore outside this budget and must be covered at chip level.
+
+Bank controllers
+----------------
+
+The bank ports have no ready signal. Each bank controller must take each request, one in any two
+cycles at most, and return read data exactly ``BANK_LATENCY`` = 8 vclk cycles after the request, as
+given in the interface document, section Bank responses. The block uses the read data in that cycle
+whatever ``bank_rsp_valid`` says. It only compares ``bank_rsp_valid`` with its schedule of reads and sets
+the sticky bits of the ``ERROR`` register on a mismatch, so a controller with another latency
+returns wrong load data and shows up in ``ERROR``. Firmware should read ``ERROR`` after bring-up.
+
+Port budgets
+------------
+
+The input and output delays below are counted from the mean clock arrival at the block's registers,
+with a minimum of 0. Inputs are timed as driven by an RVT BUFx4 and outputs as loaded by 4 fF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Ports
+     - Clock
+     - Outside delay
+   * - ``rf_*``, ``scan_in``, ``scan_out``
+     - ``vclk``
+     - 365 ps
+   * - ``bank_*``
+     - ``vclk``
+     - 455 ps
+   * - ``ahb_*``
+     - ``hclk``
+     - 1.0 ns
+
+Hand-off views
+--------------
+
+The Makefile builds the hand-off views from the final routed layout. None of them has been built
+yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - View
+     - Contents
+   * - GDS
+     - the routed block merged with the kit's standard-cell layouts. The kit has no layout for the
+       register-file macros, so they remain as abstract cells from their LEF.
+   * - LEF
+     - outline, pins and obstructions for chip placement and routing
+   * - Liberty
+     - one view for each corner (SS, TT, FF), with the port timing and the clock insertion delay
+   * - Netlist
+     - final Verilog netlist, scan chains included
+   * - SPEF
+     - extracted parasitics of the routed block
+   * - SDC
+     - one file for each mode (``func``, ``shift``, ``bist``)
+
+Figures that rest on the typical-only views of the register-file macros, SRAM power among them, are
+estimates.
