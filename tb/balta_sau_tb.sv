@@ -1,0 +1,1142 @@
+// Self-checking top-level testbench of the strided access unit, driven and judged at its ports.
+`timescale 1ns/1ps
+
+// The package is included here as well, so that a file list in either order compiles it first
+`include "tb/sau_ref_pkg.sv"
+
+module balta_sau_tb;
+  import sau_ref_pkg::*;
+
+  localparam logic [11:0] REG_ID = 12'h000;
+  localparam logic [11:0] REG_CONFIG = 12'h004;
+  localparam logic [11:0] REG_STATUS = 12'h008;
+  localparam logic [11:0] REG_ERROR = 12'h00c;
+  localparam logic [11:0] REG_BIST_CTRL = 12'h010;
+  localparam logic [11:0] REG_BIST_FAIL = 12'h014;
+  localparam logic [31:0] ID_VALUE = 32'h5341_5501;
+  localparam logic [31:0] CONFIG_VALUE = 32'h0002_0808;  // queue depth 32, latency 8, window 8
+
+  localparam int MAX_ERRORS = 30;
+  localparam int OP_LIMIT = 8000;                        // cycles from accept to completion
+  localparam int PROGRESS_LIMIT = 1500;                  // cycles without any event while work is open
+
+  // CLOCKS
+
+  real period_ns = 0.909;
+  logic vclk = 1'b0;
+  logic hclk = 1'b0;
+
+  initial begin
+    real high_ns;
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 0.909;
+    high_ns = $floor(period_ns * 500.0) / 1000.0;
+    forever begin
+      #(period_ns - high_ns) vclk = 1'b1;
+      #(high_ns) vclk = 1'b0;
+    end
+  end
+
+  // hclk runs at 2.0 ns with an offset, with no fixed phase to vclk
+  initial begin
+    #0.731;
+    forever begin
+      #1.0 hclk = 1'b1;
+      #1.0 hclk = 1'b0;
+    end
+  end
+
+  // DESIGN
+
+  logic vrst_n = 1'b0;
+  logic hrst_n = 1'b0;
+  logic rf_op_valid = 1'b0;
+  logic rf_op_ready;
+  logic rf_op_store = 1'b0;
+  logic [38:0] rf_op_base = '0;
+  logic [31:0] rf_op_stride = '0;
+  logic [7:0] rf_op_length_m1 = '0;
+  logic rf_sd_valid = 1'b0;
+  logic rf_sd_ready;
+  logic [511:0] rf_sd_data = '0;
+  logic rf_ld_valid;
+  logic rf_ld_ready = 1'b0;
+  logic [511:0] rf_ld_data;
+  logic [7:0] rf_ld_mask;
+  logic rf_ld_last;
+  logic rf_st_done;
+  logic [15:0] bank_req_valid;
+  logic [15:0] bank_req_write;
+  logic [559:0] bank_req_addr;
+  logic [1023:0] bank_req_wdata;
+  logic [15:0] bank_rsp_valid = '0;
+  logic [1023:0] bank_rsp_rdata = '0;
+  logic ahb_hsel = 1'b0;
+  logic [11:0] ahb_haddr = '0;
+  logic [1:0] ahb_htrans = 2'b00;
+  logic ahb_hwrite = 1'b0;
+  logic [2:0] ahb_hsize = 3'b010;
+  logic [31:0] ahb_hwdata = '0;
+  logic ahb_hready;
+  logic ahb_hreadyout;
+  logic ahb_hresp;
+  logic [31:0] ahb_hrdata;
+  logic [15:0] scan_in = '0;
+  logic [15:0] scan_out;
+  logic scan_en = 1'b0;
+  logic test_mode = 1'b0;
+
+  // Single slave on the bus, so the bus ready is the slave's own
+  assign ahb_hready = ahb_hreadyout;
+
+  balta_sau dut (
+    .vclk(vclk),
+    .vrst_n(vrst_n),
+    .hclk(hclk),
+    .hrst_n(hrst_n),
+    .rf_op_valid(rf_op_valid),
+    .rf_op_ready(rf_op_ready),
+    .rf_op_store(rf_op_store),
+    .rf_op_base(rf_op_base),
+    .rf_op_stride(rf_op_stride),
+    .rf_op_length_m1(rf_op_length_m1),
+    .rf_sd_valid(rf_sd_valid),
+    .rf_sd_ready(rf_sd_ready),
+    .rf_sd_data(rf_sd_data),
+    .rf_ld_valid(rf_ld_valid),
+    .rf_ld_ready(rf_ld_ready),
+    .rf_ld_data(rf_ld_data),
+    .rf_ld_mask(rf_ld_mask),
+    .rf_ld_last(rf_ld_last),
+    .rf_st_done(rf_st_done),
+    .bank_req_valid(bank_req_valid),
+    .bank_req_write(bank_req_write),
+    .bank_req_addr(bank_req_addr),
+    .bank_req_wdata(bank_req_wdata),
+    .bank_rsp_valid(bank_rsp_valid),
+    .bank_rsp_rdata(bank_rsp_rdata),
+    .ahb_hsel(ahb_hsel),
+    .ahb_haddr(ahb_haddr),
+    .ahb_htrans(ahb_htrans),
+    .ahb_hwrite(ahb_hwrite),
+    .ahb_hsize(ahb_hsize),
+    .ahb_hwdata(ahb_hwdata),
+    .ahb_hready(ahb_hready),
+    .ahb_hreadyout(ahb_hreadyout),
+    .ahb_hresp(ahb_hresp),
+    .ahb_hrdata(ahb_hrdata),
+    .scan_in(scan_in),
+    .scan_out(scan_out),
+    .scan_en(scan_en),
+    .test_mode(test_mode)
+  );
+
+  // RUN STATE
+
+  string test_name = "workload";
+  int unsigned seed = 1;
+  int error_count = 0;
+  longint edge_count = 0;
+  longint hedge_count = 0;
+  reference scoreboard;
+  memory_model bank_memory;
+
+  function automatic void fail(string text);
+    error_count++;
+    if (error_count <= MAX_ERRORS)
+      $display("ERROR at %0.3f ns, vclk edge %0d: %s", $realtime, edge_count, text);
+  endfunction
+
+  task automatic finish_run();
+    if (error_count == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL: %0d errors in run %s", error_count, test_name);
+    $finish;
+  endtask
+
+  function automatic logic [63:0] random_word();
+    return {$urandom(), $urandom()};
+  endfunction
+
+  function automatic beat_t random_beat();
+    beat_t value;
+    for (int k = 0; k < 16; k++)
+      value[32*k +: 32] = $urandom();
+    return value;
+  endfunction
+
+  // STIMULUS SETTINGS
+
+  int sd_late_max = -1;                    // negative offers data before its store is accepted
+  int sd_gap_max = 0;
+  int ld_mode = 0;                         // 0 always ready, 1 random, 2 long stretches
+  int ld_low_percent = 0;
+  int ld_hold_low = 0;
+  int ld_stretch = 0;
+  int op_gap_count = 0;
+  bit op_taken = 1'b0;
+  bit sd_taken = 1'b0;
+  int sd_gap_count = 0;
+
+  // OPERATION PLAN
+
+  operation plan[$];
+  int plan_gap[$];
+  bit plan_after_idle[$];
+  int next_number = 0;
+  bit hold_ops = 1'b0;
+
+  // store data stream, every planned store's beats in store order
+  beat_t stream_data[$];
+  int stream_owner[$];
+  int stream_beat[$];
+  int data_delay[int];
+  longint accept_edge_of[int];
+
+  task automatic plan_op(bit store, addr_t base, logic [31:0] stride, int length, int gap = 0,
+                         bit after_idle = 1'b0);
+    operation op;
+    op = new(next_number, store, base, stride, length);
+    next_number++;
+    if (store) begin
+      for (int i = 0; i < length; i++)
+        op.data[i] = random_word();
+      for (int k = 0; k < op.beats(); k++) begin
+        stream_data.push_back(op.store_beat(k, random_beat()));
+        stream_owner.push_back(op.number);
+        stream_beat.push_back(k);
+      end
+      data_delay[op.number] = (sd_late_max > 0) ? int'($urandom_range(sd_late_max, 0)) : 0;
+    end
+    plan.push_back(op);
+    plan_gap.push_back(gap);
+    plan_after_idle.push_back(after_idle);
+  endtask
+
+  // BANK MODEL STATE
+
+  logic [15:0] rsp_valid_slot[16];
+  logic [1023:0] rsp_data_slot[16];
+  int inject_missing = 0;
+  int inject_unexpected = 0;
+  longint missing_edge = -1;
+  longint unexpected_edge = -1;
+
+  // MONITOR STATE
+
+  bit reset_acted = 1'b0;
+  bit in_vreset = 1'b0;
+  longint vrst_fall_seen = -1;
+  longint vrst_rise_seen = -1000;
+  longint first_accept_after_reset = -1;
+  bit have_prev = 1'b0;
+  logic prev_ld_valid;
+  logic prev_ld_ready;
+  logic [511:0] prev_ld_data;
+  logic [7:0] prev_ld_mask;
+  logic prev_ld_last;
+  logic [15:0] prev_req_write;
+  logic [559:0] prev_req_addr;
+  logic [1023:0] prev_req_wdata;
+  longint last_request_at[16];
+  longint last_progress = 0;
+  longint total_requests = 0;
+  longint first_request = -1;
+  longint last_request = -1;
+  realtime first_request_ns = 0;
+  realtime last_request_ns = 0;
+  longint accepted_ops = 0;
+  longint bist_window_requests = 0;
+  bit count_bist_requests = 1'b0;
+  int worst_first_request = 0;
+  int worst_return_to_data = 0;
+  int single_loads = 0;
+
+  initial begin
+    foreach (rsp_valid_slot[s]) begin
+      rsp_valid_slot[s] = '0;
+      rsp_data_slot[s] = '0;
+    end
+    foreach (last_request_at[b])
+      last_request_at[b] = -10;
+    prev_ld_valid = 1'b0;
+    prev_ld_ready = 1'b0;
+    prev_ld_data = '0;
+    prev_ld_mask = '0;
+    prev_ld_last = 1'b0;
+    prev_req_write = '0;
+    prev_req_addr = '0;
+    prev_req_wdata = '0;
+  end
+
+  // VCLK MONITOR AND SCOREBOARD
+
+  function automatic bit quiet_window();
+    if (vrst_fall_seen < 0)
+      return 1'b0;
+    if (edge_count < vrst_fall_seen + 3)
+      return 1'b0;
+    return in_vreset || edge_count <= vrst_rise_seen + 1;
+  endfunction
+
+  function automatic bit hold_suspended();
+    return in_vreset || edge_count <= vrst_rise_seen + 3;
+  endfunction
+
+  task automatic check_unknown();
+    if ($isunknown({rf_op_ready, rf_sd_ready, rf_ld_valid, rf_st_done, bank_req_valid}))
+      fail("unknown value on a control output");
+    if (rf_ld_valid === 1'b1 && $isunknown({rf_ld_mask, rf_ld_last}))
+      fail("unknown rf_ld_mask or rf_ld_last with rf_ld_valid");
+    for (int b = 0; b < 16; b++)
+      if (bank_req_valid[b] === 1'b1 && $isunknown({bank_req_write[b], bank_req_addr[35*b +: 35]}))
+        fail($sformatf("unknown bank_req_write or bank_req_addr of bank %0d with bank_req_valid", b));
+  endtask
+
+  task automatic check_holds();
+    if (!rf_ld_valid && {rf_ld_data, rf_ld_mask, rf_ld_last} !== {prev_ld_data, prev_ld_mask, prev_ld_last})
+      fail($sformatf("rf_ld outputs changed while rf_ld_valid is low (data %0s, mask %02h to %02h, last %0b to %0b)",
+                     rf_ld_data === prev_ld_data ? "held" : "changed", prev_ld_mask, rf_ld_mask, prev_ld_last,
+                     rf_ld_last));
+    if (prev_ld_valid && !prev_ld_ready) begin
+      if (rf_ld_valid !== 1'b1)
+        fail("rf_ld_valid dropped while stalled");
+      else if ({rf_ld_data, rf_ld_mask, rf_ld_last} !== {prev_ld_data, prev_ld_mask, prev_ld_last})
+        fail("rf_ld_data, rf_ld_mask or rf_ld_last changed while stalled");
+    end
+    for (int b = 0; b < 16; b++) begin
+      if (!bank_req_valid[b]) begin
+        if (bank_req_write[b] !== prev_req_write[b] || bank_req_addr[35*b +: 35] !== prev_req_addr[35*b +: 35])
+          fail($sformatf("bank %0d request write or address changed without a request", b));
+      end
+      if (!(bank_req_valid[b] && bank_req_write[b]) && bank_req_wdata[64*b +: 64] !== prev_req_wdata[64*b +: 64])
+        fail($sformatf("bank %0d request wdata changed without a write request", b));
+    end
+  endtask
+
+  task automatic take_bank_requests();
+    for (int b = 0; b < 16; b++) begin
+      if (bank_req_valid[b] === 1'b1) begin
+        addr_t address;
+        string problem;
+        address = {bank_req_addr[35*b +: 35], 4'(b)};
+        if (last_request_at[b] == edge_count - 1)
+          fail($sformatf("bank %0d has requests in two consecutive cycles", b));
+        last_request_at[b] = edge_count;
+        if (bank_req_write[b]) begin
+          bank_memory.write(address, bank_req_wdata[64*b +: 64]);
+        end else begin
+          rsp_valid_slot[(edge_count + BANK_LATENCY) % 16][b] = 1'b1;
+          rsp_data_slot[(edge_count + BANK_LATENCY) % 16][64*b +: 64] = bank_memory.read(address);
+        end
+        problem = scoreboard.bank_request(b, bank_req_write[b], address, bank_req_wdata[64*b +: 64], edge_count);
+        if (problem != "")
+          fail(problem);
+        if (first_request < 0) begin
+          first_request = edge_count;
+          first_request_ns = $realtime;
+        end
+        last_request = edge_count;
+        last_request_ns = $realtime;
+        total_requests++;
+        last_progress = edge_count;
+        if (count_bist_requests && scoreboard.open_ops.size() == 0)
+          bist_window_requests++;
+      end
+    end
+  endtask
+
+  task automatic take_store_done();
+    operation op;
+    string problem;
+    if (scoreboard.open_ops.size() > 0)
+      op = scoreboard.open_ops[0];
+    problem = scoreboard.store_done(edge_count);
+    if (problem != "") begin
+      fail(problem);
+      return;
+    end
+    if (op.data_beats != op.beats())
+      fail($sformatf("store done for %s after %0d of %0d data beats", op.describe(), op.data_beats, op.beats()));
+    note_latency(op);
+    last_progress = edge_count;
+  endtask
+
+  task automatic take_load_beat();
+    int position;
+    operation op;
+    string problem;
+    position = scoreboard.current_load();
+    if (position >= 0)
+      op = scoreboard.open_ops[position];
+    problem = scoreboard.load_beat(edge_count, rf_ld_data, rf_ld_mask, rf_ld_last);
+    if (problem != "")
+      fail(problem);
+    if (op == null)
+      return;
+    if (op.beats_done == op.beats()) begin
+      note_latency(op);
+      if (op.length == 1) begin
+        int return_to_data;
+        return_to_data = int'(op.last_beat_edge - (op.request_edge[0] + BANK_LATENCY));
+        single_loads++;
+        if (return_to_data > worst_return_to_data)
+          worst_return_to_data = return_to_data;
+      end
+    end
+    last_progress = edge_count;
+  endtask
+
+  task automatic note_latency(operation op);
+    int cycles;
+    cycles = int'(op.first_request_edge - op.accept_edge);
+    if (cycles > worst_first_request)
+      worst_first_request = cycles;
+    if (test_name == "latency" && cycles > 9)
+      fail($sformatf("first request of %s at edge %0d, %0d cycles after its accept", op.describe(),
+                     op.first_request_edge, cycles));
+  endtask
+
+  task automatic take_store_beat();
+    operation owner;
+    owner = null;
+    foreach (scoreboard.open_ops[p])
+      if (owner == null && scoreboard.open_ops[p].store && scoreboard.open_ops[p].data_beats < scoreboard.open_ops[p].beats())
+        owner = scoreboard.open_ops[p];
+    if (owner == null || stream_owner.size() == 0 || stream_owner[0] != owner.number) begin
+      fail("store data beat taken while no accepted store owes data");
+    end else begin
+      if (stream_beat[0] != owner.data_beats)
+        fail($sformatf("store data beat order lost for %s", owner.describe()));
+      owner.data_beats++;
+    end
+    sd_taken = 1'b1;
+  endtask
+
+  task automatic take_operation();
+    operation op;
+    if (plan.size() == 0) begin
+      fail("operation accepted while none is offered");
+      return;
+    end
+    op = plan.pop_front();
+    void'(plan_gap.pop_front());
+    void'(plan_after_idle.pop_front());
+    op.accept_edge = edge_count;
+    accept_edge_of[op.number] = edge_count;
+    scoreboard.accept(op);
+    accepted_ops++;
+    if (first_accept_after_reset < 0 && edge_count > vrst_rise_seen)
+      first_accept_after_reset = edge_count;
+    op_taken = 1'b1;
+    last_progress = edge_count;
+  endtask
+
+  task automatic monitor_edge();
+    edge_count++;
+
+    // vclk reset tracking
+    if (vrst_n !== 1'b1) begin
+      if (!in_vreset) begin
+        in_vreset = 1'b1;
+        vrst_fall_seen = edge_count;
+      end
+    end else if (in_vreset) begin
+      in_vreset = 1'b0;
+      vrst_rise_seen = edge_count;
+      first_accept_after_reset = -1;
+      flush_after_reset();
+    end
+    if (!reset_acted && vrst_fall_seen >= 0 && edge_count >= vrst_fall_seen + 3)
+      reset_acted = 1'b1;
+    if (!reset_acted)
+      return;
+
+    check_unknown();
+
+    if (quiet_window()) begin
+      if (rf_op_ready !== 1'b0 || rf_sd_ready !== 1'b0 || rf_ld_valid !== 1'b0 || rf_st_done !== 1'b0 ||
+          bank_req_valid !== '0)
+        fail("a ready, valid or done output is high while the vclk logic is in reset");
+    end else begin
+      if (have_prev && !hold_suspended())
+        check_holds();
+      take_bank_requests();
+      if (rf_st_done === 1'b1)
+        take_store_done();
+      if (rf_ld_valid === 1'b1 && rf_ld_ready)
+        take_load_beat();
+      if (rf_sd_valid && rf_sd_ready === 1'b1)
+        take_store_beat();
+      if (rf_op_valid && rf_op_ready === 1'b1)
+        take_operation();
+    end
+
+    prev_ld_valid = rf_ld_valid;
+    prev_ld_ready = rf_ld_ready;
+    prev_ld_data = rf_ld_data;
+    prev_ld_mask = rf_ld_mask;
+    prev_ld_last = rf_ld_last;
+    prev_req_write = bank_req_write;
+    prev_req_addr = bank_req_addr;
+    prev_req_wdata = bank_req_wdata;
+    have_prev = 1'b1;
+
+    // watchdogs
+    if (scoreboard.open_ops.size() > 0) begin
+      if (edge_count - scoreboard.open_ops[0].accept_edge > OP_LIMIT)
+        abort($sformatf("%s not complete %0d cycles after accept", scoreboard.open_ops[0].describe(), OP_LIMIT));
+      if (edge_count - last_progress > PROGRESS_LIMIT)
+        abort($sformatf("no request, beat or store done for %0d cycles with %0d operations open", PROGRESS_LIMIT,
+                        scoreboard.open_ops.size()));
+    end
+    if (error_count > MAX_ERRORS)
+      abort("too many errors");
+  endtask
+
+  task automatic abort(string text);
+    fail(text);
+    $display("BENCH FAIL: run %s stopped", test_name);
+    $finish;
+  endtask
+
+  task automatic flush_after_reset();
+    scoreboard.flush(bank_memory);
+    while (stream_owner.size() > 0 && stream_owner[0] < next_number - plan.size()) begin
+      void'(stream_data.pop_front());
+      void'(stream_owner.pop_front());
+      void'(stream_beat.pop_front());
+    end
+    rf_sd_valid = 1'b0;
+    sd_taken = 1'b0;
+  endtask
+
+  always @(posedge vclk)
+    monitor_edge();
+
+  // VCLK DRIVERS
+
+  function automatic bit data_due();
+    int owner;
+    if (stream_owner.size() == 0)
+      return 1'b0;
+    if (sd_late_max < 0)
+      return 1'b1;
+    owner = stream_owner[0];
+    if (!accept_edge_of.exists(owner))
+      return 1'b0;
+    return edge_count >= accept_edge_of[owner] + data_delay[owner];
+  endfunction
+
+  task automatic drive_edge();
+    logic [15:0] valid;
+    logic [1023:0] data;
+    int slot;
+
+    // operations
+    if (op_taken) begin
+      rf_op_valid = 1'b0;
+      op_taken = 1'b0;
+      op_gap_count = 0;
+    end
+    if (!rf_op_valid) begin
+      if (plan.size() > 0 && !hold_ops) begin
+        if (plan_after_idle[0] && scoreboard.open_ops.size() != 0)
+          op_gap_count = 0;
+        else if (op_gap_count < plan_gap[0])
+          op_gap_count++;
+        else begin
+          rf_op_valid = 1'b1;
+          rf_op_store = plan[0].store;
+          rf_op_base = plan[0].base;
+          rf_op_stride = plan[0].stride;
+          rf_op_length_m1 = 8'(plan[0].length - 1);
+        end
+      end
+      if (!rf_op_valid) begin
+        rf_op_store = $urandom();
+        rf_op_base = {$urandom(), $urandom()};
+        rf_op_stride = $urandom();
+        rf_op_length_m1 = $urandom();
+      end
+    end
+
+    // store data
+    if (sd_taken) begin
+      void'(stream_data.pop_front());
+      void'(stream_owner.pop_front());
+      void'(stream_beat.pop_front());
+      rf_sd_valid = 1'b0;
+      sd_taken = 1'b0;
+      sd_gap_count = (sd_gap_max > 0) ? int'($urandom_range(sd_gap_max, 0)) : 0;
+    end
+    if (!rf_sd_valid) begin
+      if (sd_gap_count > 0)
+        sd_gap_count--;
+      else if (data_due()) begin
+        rf_sd_valid = 1'b1;
+        rf_sd_data = stream_data[0];
+      end
+    end
+
+    // load data ready
+    case (ld_mode)
+      1: rf_ld_ready = ($urandom_range(99, 0) >= ld_low_percent);
+      2: begin
+        if (ld_stretch > 0)
+          ld_stretch--;
+        else begin
+          rf_ld_ready = !rf_ld_ready;
+          ld_stretch = rf_ld_ready ? int'($urandom_range(60, 4)) : int'($urandom_range(300, 20));
+        end
+      end
+      default: rf_ld_ready = 1'b1;
+    endcase
+    if (ld_hold_low > 0) begin
+      rf_ld_ready = 1'b0;
+      ld_hold_low--;
+    end
+
+    // bank responses, sampled at the next edge
+    slot = int'((edge_count + 1) % 16);
+    valid = rsp_valid_slot[slot];
+    data = rsp_data_slot[slot];
+    for (int b = 0; b < 16; b++)
+      if (!valid[b])
+        data[64*b +: 64] = random_word();
+    if (inject_missing > 0 && valid != '0 && edge_count + 1 > vrst_rise_seen + 14) begin
+      for (int b = 15; b >= 0; b--)
+        if (valid[b] && inject_missing > 0) begin
+          valid[b] = 1'b0;
+          inject_missing--;
+          missing_edge = edge_count + 1;
+        end
+    end
+    if (inject_unexpected > 0 && edge_count + 1 > vrst_rise_seen + 14) begin
+      for (int b = 0; b < 16; b++)
+        if (!valid[b] && inject_unexpected > 0) begin
+          valid[b] = 1'b1;
+          inject_unexpected--;
+          unexpected_edge = edge_count + 1;
+        end
+    end
+    bank_rsp_valid = valid;
+    bank_rsp_rdata = data;
+    rsp_valid_slot[slot] = '0;
+  endtask
+
+  always @(negedge vclk)
+    drive_edge();
+
+  // AHB MASTER
+
+  bit in_hreset = 1'b0;
+  longint hrst_fall_seen = -1;
+  longint hrst_rise_seen = -1000;
+
+  always @(posedge hclk) begin
+    hedge_count++;
+    if (hrst_n !== 1'b1) begin
+      if (!in_hreset) begin
+        in_hreset = 1'b1;
+        hrst_fall_seen = hedge_count;
+      end
+    end else if (in_hreset) begin
+      in_hreset = 1'b0;
+      hrst_rise_seen = hedge_count;
+    end
+    if (hrst_fall_seen >= 0 && hedge_count >= hrst_fall_seen + 3) begin
+      if ($isunknown({ahb_hreadyout, ahb_hresp}))
+        fail("unknown ahb_hreadyout or ahb_hresp");
+      if (ahb_hresp !== 1'b0)
+        fail("ahb_hresp is not OKAY");
+      if ((in_hreset || hedge_count <= hrst_rise_seen + 1) && ahb_hreadyout !== 1'b0)
+        fail("ahb_hreadyout is high while the hclk logic is in reset");
+    end
+  end
+
+  // With now set, the address phase starts at once instead of at the next falling edge
+  task automatic ahb_transfer(logic [11:0] address, bit write, logic [31:0] wdata, output logic [31:0] rdata,
+                              input bit now = 1'b0);
+    int waits;
+    if (!now)
+      @(negedge hclk);
+    ahb_hsel = 1'b1;
+    ahb_htrans = 2'b10;
+    ahb_haddr = address;
+    ahb_hwrite = write;
+    ahb_hsize = 3'b010;
+    waits = 0;
+    do begin
+      @(posedge hclk);
+      waits++;
+    end while (ahb_hready !== 1'b1 && waits < 200);
+    @(negedge hclk);
+    ahb_hsel = 1'b0;
+    ahb_htrans = 2'b00;
+    ahb_haddr = 12'(random_word());
+    ahb_hwdata = write ? wdata : $urandom();
+    do begin
+      @(posedge hclk);
+      waits++;
+    end while (ahb_hready !== 1'b1 && waits < 200);
+    if (waits >= 200)
+      abort($sformatf("AHB transfer to 0x%03h never completed", address));
+    rdata = ahb_hrdata;
+  endtask
+
+  task automatic ahb_write(logic [11:0] address, logic [31:0] wdata);
+    logic [31:0] unused;
+    ahb_transfer(address, 1'b1, wdata, unused);
+  endtask
+
+  task automatic ahb_read(logic [11:0] address, output logic [31:0] rdata);
+    ahb_transfer(address, 1'b0, '0, rdata);
+  endtask
+
+  task automatic ahb_expect(logic [11:0] address, logic [31:0] want, logic [31:0] mask = '1);
+    logic [31:0] value;
+    ahb_read(address, value);
+    if ((value & mask) !== (want & mask))
+      fail($sformatf("register 0x%03h reads 0x%08h, expected 0x%08h under mask 0x%08h", address, value, want, mask));
+  endtask
+
+  // Poll a register until the masked value appears, within a number of reads
+  task automatic ahb_wait_for(logic [11:0] address, logic [31:0] want, logic [31:0] mask, int reads);
+    logic [31:0] value;
+    for (int k = 0; k < reads; k++) begin
+      ahb_read(address, value);
+      if ((value & mask) === (want & mask))
+        return;
+    end
+    fail($sformatf("register 0x%03h never read 0x%08h under mask 0x%08h (last 0x%08h)", address, want, mask, value));
+  endtask
+
+  task automatic wait_bist_started();
+    logic [31:0] value;
+    for (int k = 0; k < 50; k++) begin
+      ahb_read(REG_STATUS, value);
+      if (value[1] || value[2])
+        return;
+    end
+    fail("BIST start request never seen as pending or running");
+  endtask
+
+  // SEQUENCE TASKS
+
+  task automatic cycles(int count);
+    repeat (count) @(posedge vclk);
+  endtask
+
+  task automatic wait_drained(int limit = 60000);
+    longint start;
+    start = edge_count;
+    while (plan.size() > 0 || scoreboard.open_ops.size() > 0) begin
+      @(posedge vclk);
+      if (edge_count - start > limit)
+        abort($sformatf("%0d operations planned and %0d open after %0d cycles", plan.size(),
+                        scoreboard.open_ops.size(), limit));
+    end
+    cycles(4);
+  endtask
+
+  function automatic string ratio(longint count, longint span);
+    return $sformatf("%0.3f", real'(count) / real'(span));
+  endfunction
+
+  task automatic print_throughput(string name);
+    longint span;
+    span = last_request - first_request + 1;
+    if (first_request < 0) begin
+      fail("no bank request in the run");
+      return;
+    end
+    $display("FIGURE %s %s", name, ratio(total_requests, span));
+    $display("requests %0d over %0d cycles", total_requests, span);
+  endtask
+
+  function automatic logic [31:0] stride_value(int value);
+    return 32'(value);
+  endfunction
+
+  // TESTS
+
+  task automatic run_workload();
+    for (int k = 0; k < 64; k++)
+      plan_op(k[0], addr_t'($urandom_range(4095, 0)), 32'd1, 256);
+    wait_drained();
+    print_throughput("elements_per_cycle");
+    $display("FIGURE workload_from_ns %0.3f", first_request_ns);
+    $display("FIGURE workload_to_ns %0.3f", last_request_ns);
+  endtask
+
+  task automatic run_odd_stride();
+    int strides[7] = '{3, 5, 7, 9, 15, -1, -3};
+    for (int k = 0; k < 70; k++)
+      plan_op(k[0], addr_t'($urandom_range(65535, 0)), stride_value(strides[k % 7]), 256);
+    wait_drained();
+    print_throughput("odd_stride_elements_per_cycle");
+  endtask
+
+  task automatic run_latency();
+    int lengths[6] = '{1, 3, 8, 16, 64, 256};
+    int strides[4] = '{1, 3, 2, 16};
+    for (int base = 0; base < 16; base++) begin
+      plan_op(1'b0, addr_t'(base + 16 * $urandom_range(255, 0)), 32'd1, 8, 12, 1'b1);
+      plan_op(1'b1, addr_t'(base + 16 * $urandom_range(255, 0)), 32'd1, 8, 12, 1'b1);
+      plan_op(1'b0, addr_t'(base + 16 * $urandom_range(255, 0)), 32'd1, 1, 12, 1'b1);
+    end
+    for (int k = 0; k < 24; k++)
+      plan_op(k[0], addr_t'($urandom_range(4095, 0)), stride_value(strides[k % 4]), lengths[k % 6], 12, 1'b1);
+    for (int k = 0; k < 8; k++)
+      plan_op(1'b0, addr_t'($urandom_range(4095, 0)), stride_value($urandom_range(40, 0) - 20), 1, 12, 1'b1);
+    wait_drained();
+    $display("FIGURE first_request_cycles %0d", worst_first_request);
+    $display("FIGURE return_to_data_cycles %0d", worst_return_to_data);
+    if (single_loads == 0)
+      fail("no single-element load completed");
+    if (worst_return_to_data > 6)
+      fail($sformatf("load data %0d cycles after the bank response, the limit is 6", worst_return_to_data));
+  endtask
+
+  task automatic run_quarter();
+    for (int k = 0; k < 48; k++)
+      plan_op(k[0], addr_t'($urandom_range(8191, 0)), 32'd1, 64, 31);
+    wait_drained();
+    $display("FIGURE quarter_from_ns %0.3f", first_request_ns);
+    $display("FIGURE quarter_to_ns %0.3f", last_request_ns);
+  endtask
+
+  task automatic run_idle();
+    realtime from_ns;
+    ahb_expect(REG_ID, ID_VALUE);
+    ahb_expect(REG_CONFIG, CONFIG_VALUE);
+    ahb_expect(REG_STATUS, 32'h0000_0001);
+    cycles(20);
+    from_ns = $realtime;
+    cycles(4000);
+    $display("FIGURE idle_from_ns %0.3f", from_ns);
+    $display("FIGURE idle_to_ns %0.3f", $realtime);
+    if (total_requests != 0 || accepted_ops != 0)
+      fail("bank requests or accepts in the idle stretch");
+    plan_op(1'b1, 39'h12_3456_7890, 32'd1, 256);
+    plan_op(1'b0, 39'h12_3456_7890, 32'd1, 256);
+    wait_drained();
+    if (total_requests != 512)
+      fail($sformatf("%0d bank requests for two 256-element operations", total_requests));
+  endtask
+
+  task automatic run_irregular();
+    int strides[16] = '{0, 2, 4, 16, -2, -16, 6, 8, 32, 1, 3, 'h7fff_ffff, 'h8000_0000, 'h4000_0000,
+                        'h1234_5679, 'h100};
+    int lengths[9] = '{1, 2, 7, 8, 9, 17, 64, 255, 256};
+    sd_gap_max = 2;
+    ld_mode = 1;
+    ld_low_percent = 15;
+
+    // address wrap at both ends
+    plan_op(1'b1, 39'h7f_ffff_ffa0, 32'd1, 256);
+    plan_op(1'b0, 39'h7f_ffff_ff90, 32'd1, 256);
+    plan_op(1'b1, addr_t'(40), 32'hffff_ffff, 256);
+    plan_op(1'b0, addr_t'(40), 32'hffff_fffd, 200);
+    plan_op(1'b0, 39'h7f_ffff_fff8, 32'h7fff_ffff, 64);
+
+    // repeated addresses inside one store, read back later
+    plan_op(1'b1, addr_t'(300), 32'd0, 256, 1);
+    plan_op(1'b0, addr_t'(300), 32'd0, 16);
+    plan_op(1'b1, addr_t'(512), stride_value(16), 64, 0);
+    plan_op(1'b1, addr_t'(528), stride_value(32), 64, 0);
+    plan_op(1'b0, addr_t'(512), stride_value(16), 100, 0);
+
+    // mixed stream in a small region so that operations meet on addresses
+    for (int k = 0; k < 70; k++) begin
+      int stride;
+      int length;
+      stride = strides[$urandom_range(15, 0)];
+      length = lengths[$urandom_range(8, 0)];
+      if ((stride == 0 || stride == 16 || stride == -16) && length > 64)
+        length = 64;
+      plan_op($urandom_range(1, 0), addr_t'($urandom_range(767, 0)), stride_value(stride), length,
+              $urandom_range(3, 0));
+    end
+    wait_drained();
+  endtask
+
+  task automatic run_backpressure();
+    int strides[8] = '{1, 1, 3, 2, 16, -1, 0, 5};
+    ld_mode = 2;
+    sd_late_max = 40;
+    sd_gap_max = 6;
+    for (int k = 0; k < 50; k++) begin
+      int stride;
+      int length;
+      stride = strides[$urandom_range(7, 0)];
+      length = ($urandom_range(3, 0) == 0) ? 256 : int'($urandom_range(64, 1));
+      if (stride == 0 || stride == 16)
+        length = length / 4 + 1;
+      plan_op($urandom_range(1, 0), addr_t'($urandom_range(2047, 0)), stride_value(stride), length,
+              $urandom_range(2, 0));
+    end
+    wait_drained();
+  endtask
+
+  task automatic run_vreset();
+    int strides[4] = '{1, 3, -1, 2};
+    longint start;
+    ld_mode = 1;
+    ld_low_percent = 10;
+    for (int k = 0; k < 16; k++)
+      plan_op(k[0], addr_t'($urandom_range(4095, 0)), stride_value(strides[k % 4]), 256);
+    start = edge_count;
+    while (total_requests < 700 + $urandom_range(200, 0) && edge_count - start < 5000)
+      @(posedge vclk);
+
+    // reset alone, the hclk side reads on
+    @(negedge vclk);
+    vrst_n = 1'b0;
+    fork
+      begin
+        repeat (4) @(posedge vclk);
+        @(negedge vclk);
+        vrst_n = 1'b1;
+      end
+      begin
+        ahb_expect(REG_ID, ID_VALUE);
+        ahb_expect(REG_CONFIG, CONFIG_VALUE);
+      end
+    join
+    if (plan.size() == 0)
+      fail("no operation offered when the vclk reset ends");
+    cycles(6);
+    if (first_accept_after_reset < 0 || first_accept_after_reset > vrst_rise_seen + 3)
+      fail($sformatf("first operation after the vclk reset accepted at edge %0d, ready from edge %0d",
+                     first_accept_after_reset, vrst_rise_seen + 3));
+    wait_drained();
+
+    // responses to requests from before the reset set nothing
+    ahb_expect(REG_ERROR, 32'h0);
+
+    // a missing response sets rsp_missing
+    plan_op(1'b0, addr_t'($urandom_range(4095, 0)), 32'd1, 64);
+    inject_missing = 1;
+    wait_drained();
+    if (missing_edge < 0)
+      fail("missing response not injected");
+    ahb_wait_for(REG_ERROR, 32'h1, 32'h3, 20);
+    ahb_write(REG_ERROR, 32'h1);
+    ahb_wait_for(REG_ERROR, 32'h0, 32'h3, 10);
+  endtask
+
+  task automatic run_hreset();
+    longint start;
+    logic [31:0] unused;
+    ld_mode = 1;
+    ld_low_percent = 20;
+    sd_gap_max = 3;
+    for (int k = 0; k < 40; k++)
+      plan_op($urandom_range(1, 0), addr_t'($urandom_range(4095, 0)), stride_value(1 + 2 * $urandom_range(3, 0)),
+              $urandom_range(256, 16), $urandom_range(4, 0));
+    ahb_expect(REG_ID, ID_VALUE);
+    start = edge_count;
+    while (total_requests < 600 && edge_count - start < 5000)
+      @(posedge vclk);
+
+    // reset alone, vclk traffic runs on
+    @(negedge hclk);
+    hrst_n = 1'b0;
+    repeat (4) @(posedge hclk);
+    @(negedge hclk);
+    hrst_n = 1'b1;
+
+    // a write in the first cycle after the reset, stalled and then performed
+    ahb_transfer(REG_BIST_CTRL, 1'b1, 32'h1, unused, 1'b1);
+    ahb_wait_for(REG_STATUS, 32'h18, 32'h18, 3000);
+    ahb_expect(REG_BIST_FAIL, 32'h0);
+    ahb_expect(REG_ID, ID_VALUE);
+    ahb_expect(REG_CONFIG, CONFIG_VALUE);
+    wait_drained();
+    ahb_expect(REG_STATUS, 32'h19, 32'h1f);
+  endtask
+
+  task automatic run_bank_error();
+    ahb_expect(REG_ID, ID_VALUE);
+    ahb_expect(REG_CONFIG, CONFIG_VALUE);
+    ahb_expect(REG_STATUS, 32'h1, 32'h1f);
+    ahb_expect(REG_ERROR, 32'h0);
+    ahb_expect(REG_BIST_CTRL, 32'h0);
+    ahb_expect(REG_BIST_FAIL, 32'h0);
+    ahb_expect(12'h018, 32'h0);
+    ahb_expect(12'hffc, 32'h0);
+    ahb_write(REG_ID, 32'hffff_ffff);
+    ahb_write(REG_CONFIG, 32'h0);
+    ahb_write(12'h020, 32'hffff_ffff);
+    ahb_expect(REG_ID, ID_VALUE);
+    ahb_expect(REG_CONFIG, CONFIG_VALUE);
+    ahb_expect(12'h020, 32'h0);
+
+    // missing response
+    plan_op(1'b1, addr_t'(64), 32'd1, 128);
+    plan_op(1'b0, addr_t'(64), 32'd1, 128);
+    inject_missing = 1;
+    wait_drained();
+    ahb_wait_for(REG_ERROR, 32'h1, 32'h3, 20);
+    ahb_write(REG_ERROR, 32'h2);
+    cycles(30);
+    ahb_expect(REG_ERROR, 32'h1, 32'h3);
+    ahb_write(REG_ERROR, 32'h1);
+    ahb_wait_for(REG_ERROR, 32'h0, 32'h3, 10);
+
+    // unexpected response on an idle unit
+    inject_unexpected = 1;
+    cycles(20);
+    if (unexpected_edge < 0)
+      fail("unexpected response not injected");
+    ahb_wait_for(REG_ERROR, 32'h2, 32'h3, 20);
+
+    // both, then clear one at a time
+    plan_op(1'b0, addr_t'(1000), 32'd3, 256);
+    inject_missing = 3;
+    wait_drained();
+    inject_unexpected = 1;
+    cycles(20);
+    ahb_wait_for(REG_ERROR, 32'h3, 32'h3, 20);
+    ahb_write(REG_ERROR, 32'h1);
+    ahb_wait_for(REG_ERROR, 32'h2, 32'h3, 10);
+    cycles(30);
+    ahb_expect(REG_ERROR, 32'h2, 32'h3);
+    ahb_write(REG_ERROR, 32'h2);
+    ahb_wait_for(REG_ERROR, 32'h0, 32'h3, 10);
+
+    // traffic after the errors still works
+    plan_op(1'b1, addr_t'(5000), 32'd5, 256);
+    plan_op(1'b0, addr_t'(5000), 32'd5, 256);
+    wait_drained();
+    ahb_expect(REG_ERROR, 32'h0);
+  endtask
+
+  // The BIST is started while a load waits on rf_ld_ready, and an operation offered from then on must wait for its end
+  task automatic run_bist();
+    logic [31:0] status;
+    longint pending_edge;
+    longint running_edge;
+    longint done_edge;
+    longint accept_edge;
+    int reads;
+
+    plan_op(1'b1, addr_t'(200), 32'd1, 256);
+    plan_op(1'b0, addr_t'(200), 32'd1, 256);
+    while (scoreboard.open_ops.size() != 1 || scoreboard.open_ops[0].store)
+      @(posedge vclk);
+    @(negedge vclk);
+    ld_hold_low = 20;
+    hold_ops = 1'b1;
+    plan_op(1'b0, addr_t'(230), 32'd1, 32);
+    ahb_write(REG_BIST_CTRL, 32'h1);
+
+    pending_edge = -1;
+    running_edge = -1;
+    done_edge = -1;
+    reads = 0;
+    while (done_edge < 0 && reads < 3000) begin
+      ahb_read(REG_STATUS, status);
+      reads++;
+      if (status[1] && pending_edge < 0) begin
+        pending_edge = edge_count;
+        hold_ops = 1'b0;
+      end
+      if (status[2] && running_edge < 0) begin
+        running_edge = edge_count;
+        count_bist_requests = 1'b1;
+        if (pending_edge < 0)
+          fail("BIST running without pending seen first");
+      end
+      if (status[3]) begin
+        done_edge = edge_count;
+        count_bist_requests = 1'b0;
+        if (!status[4])
+          fail("BIST done without pass");
+      end
+      if (accepted_ops > 2 && running_edge < 0)
+        fail("operation accepted before the BIST ran");
+    end
+    if (pending_edge < 0 || running_edge < 0 || done_edge < 0)
+      fail($sformatf("BIST states seen at edges pending %0d running %0d done %0d", pending_edge, running_edge,
+                     done_edge));
+    accept_edge = accept_edge_of.exists(2) ? accept_edge_of[2] : -1;
+    $display("BIST pending seen at edge %0d, running at %0d, done at %0d, next accept at %0d", pending_edge,
+             running_edge, done_edge, accept_edge);
+    // Done reaches STATUS through a synchroniser and a read, well under 40 vclk cycles, so an earlier accept
+    // means rf_op_ready rose while the BIST was still running.
+    if (accept_edge < 0 || accept_edge <= running_edge || accept_edge > done_edge || accept_edge < done_edge - 40)
+      fail($sformatf("offered operation accepted at edge %0d, BIST running at %0d and done at %0d", accept_edge,
+                     running_edge, done_edge));
+    if (bist_window_requests != 0)
+      fail($sformatf("%0d bank requests while the BIST ran", bist_window_requests));
+    ahb_expect(REG_BIST_FAIL, 32'h0);
+    wait_drained();
+    ahb_expect(REG_STATUS, 32'h19, 32'h1f);
+
+    // A start against a dense stream of short operations, each of which must be refused or completed
+    for (int round = 0; round < 2; round++) begin
+      for (int k = 0; k < 300; k++)
+        plan_op($urandom_range(1, 0), addr_t'($urandom_range(1023, 0)), stride_value($urandom_range(3, 1)),
+                $urandom_range(8, 1));
+      cycles(30 + $urandom_range(40, 0));
+      ahb_write(REG_BIST_CTRL, 32'h1);
+      wait_bist_started();
+      ahb_wait_for(REG_STATUS, 32'h18, 32'h1e, 3000);
+      wait_drained();
+      ahb_expect(REG_BIST_FAIL, 32'h0);
+    end
+  endtask
+
+  // MAIN
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    void'($urandom(seed));
+    scoreboard = new(seed);
+    bank_memory = new(seed);
+
+    // both resets from time zero
+    vrst_n = 1'b0;
+    hrst_n = 1'b0;
+    repeat (12) @(posedge vclk);
+    @(negedge hclk);
+    hrst_n = 1'b1;
+    @(negedge vclk);
+    vrst_n = 1'b1;
+    repeat (20) @(posedge vclk);
+
+    case (test_name)
+      "workload": run_workload();
+      "odd_stride": run_odd_stride();
+      "latency": run_latency();
+      "quarter": run_quarter();
+      "idle": run_idle();
+      "irregular": run_irregular();
+      "backpressure": run_backpressure();
+      "vreset": run_vreset();
+      "hreset": run_hreset();
+      "bank_error": run_bank_error();
+      "bist": run_bist();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    if (stream_owner.size() != 0)
+      fail($sformatf("%0d store data beats never taken", stream_owner.size()));
+    $display("operations %0d, bank requests %0d, vclk cycles %0d", accepted_ops, total_requests, edge_count);
+    finish_run();
+  end
+
+  // RUN TIME LIMIT
+  initial begin
+    #200000;
+    abort("run time limit");
+  end
+
+endmodule

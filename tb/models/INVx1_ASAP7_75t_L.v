@@ -1,0 +1,7 @@
+// Simulation model of the kit's INVx1 inverter (LVT).
+module INVx1_ASAP7_75t_L (Y, A);
+  output Y;
+  input A;
+
+  assign Y = ~A;
+endmodule
