@@ -4,9 +4,12 @@ Balta-SAU design review
 The plan was reviewed before design work began, by working concrete cases through it and recomputing
 its budgets. Each finding below has its failing case, the fix now in the design, and the test or run
 that covers it. Rows R1 to R10 are the findings of that review, and rows A1 and A2 are cases found
-later by reading the plan against the fixes.
+later by reading the plan against the fixes. Rows M1 to M8 were found by the protocol models, the
+cycle model, the testbench and the four-state simulator once the RTL existed.
 
-None of the covering tests has run yet, so all entries in the last column are planned.
+Testbench figures come from the testbench at commit 0984569, where all eleven runs pass in Verilator
+and in the four-state simulator. Rows R4 to R6 depend on layout and stay planned until the layout
+runs named in them have been made.
 
 .. list-table::
    :header-rows: 1
@@ -27,34 +30,34 @@ None of the covering tests has run yet, so all entries in the last column are pl
        as they are read, load rows are taken one beat at a time, and an operation-order FIFO keeps
        ``rf_st_done`` in order. Returns for the two oldest load rows bypass the ROB into two row
        assembly registers.
-     - cycle model, also on the streams L,L,S,S and 16 loads then 16 stores (planned). Testbench run
-       ``workload``, ``elements_per_cycle`` (planned).
+     - cycle model, 7.992 on full load, on L,L,S,S and on 16 loads then 16 stores. Testbench run
+       ``workload``, ``elements_per_cycle`` 7.996.
    * - R2
      - Stride 3, base 0. With a lane-based ROB map the lanes of one row need four different pairing
        slots. Lanes 1 and 5 are paired 12 cycles after lanes 0 and 4, so each row stays 12 cycles longer
        in the ROB, and odd-stride loads alone gave 7.67 elements a cycle.
      - serious
      - For odd strides the ROB position follows the memory bank, ``(bank[2:0] + rot) mod 8``, which is
-       conflict-free within a row. Even strides keep the lane map, and staging and drain carry the
-       lane-to-position map.
-     - testbench run ``odd_stride``, ``odd_stride_elements_per_cycle``, with a stride-3 operation on an
-       idle unit whose first row reaches the banks in two consecutive cycles (planned)
+       conflict-free within a row. Even strides use a lane map anchored on the bank of lane 0, and
+       staging and drain carry the lane-to-position map.
+     - testbench run ``odd_stride``, ``odd_stride_elements_per_cycle`` 8.000. Cycle model, 7.993 on odd
+       strides.
    * - R3
      - Unit stride, base 3. With one rotation per operation, row 1 arrives a cycle after row 0 with the
        same rotation, and its lanes in banks 0 to 2 miss their slot and wait 14 cycles.
      - minor
      - The rotation is chosen for each row from its arrival cycle. A row that straddles the two bank
        halves may wait one pairing slot.
-     - testbench run ``latency``, bases 0 to 15 at both arrival phases, the requests of each row in two
-       consecutive cycles (planned)
+     - testbench run ``latency``, ``first_request_cycles`` 9. Cycle model case ``straddle_rows``, 7.938
+       elements a cycle.
    * - R4
      - The ROB read address was due in the pick cycle, across the block: window flop, pick, read-out,
        200 um of wire, port mux and macro setup came to 1,074 ps, -240 ps at SS after OCV.
      - serious
      - The pick is registered in its slice, the ROB is read one cycle later and the request leaves
        three cycles after the pick. Accept to first request stays within 9 cycles.
-     - slow-corner timing at placement, slice-to-ROB and ROB-to-bank paths (planned). Testbench run
-       ``latency``, ``first_request_cycles`` (planned).
+     - testbench run ``latency``, ``first_request_cycles`` 9. Slow-corner timing of the slice-to-ROB
+       and ROB-to-bank paths after clock tree synthesis and at routed sign-off (planned).
    * - R5
      - Static IR drop on the ROB stack against the west edge. The 88 mW of macros gave 18.5 to
        20.5 mV with two bump columns per rail over the block, against 16.8 mV.
@@ -62,24 +65,23 @@ None of the covering tests has run yet, so all entries in the last column are pl
      - The bump grid gives each rail three columns over the block, the ROB stack sits under a VSS and
        a VDD column, set in from the west edge, and the M8/M9 straps are near-solid. The estimate is
        then 15.9 to 17.4 mV.
-     - static IR estimate on the floorplan, then the sign-off IR check on each routed layout
-       (planned)
+     - the early static IR run on the power grid of the floorplan, then the sign-off IR check on each
+       routed layout (planned)
    * - R6
      - The outline left the macros out of the utilization: 135 x 205 um holds the cells and macros at
        65.4%, not 62%.
      - minor
      - The core is (cell area + macro area) / 0.62 at 1.5:1, about 140 x 209 um on the estimate, fixed
        from the synthesized area at RTL freeze.
-     - floorplan check in CI against the sign-off utilization (planned)
+     - floorplan check in CI on the placed layout of the frozen netlist (planned)
    * - R7
      - A stride-16 load fills bank 3's queue RAM and a BIST start overwrites it while the window
        refills from it. Returns in flight land on ROB ports that the march owns.
      - serious
-     - A start stays pending until the unit is idle. The queue and ROB pointers and the window valid
-       bits are reset after the BIST.
-     - testbench run ``bist``: start during a load with ``rf_ld_ready`` low for 20 cycles, no bank
-       request during the BIST, correct load data, pass, and an operation accepted in the first cycle
-       after done (planned)
+     - A start stays pending until the unit is idle. The last cycle of the BIST flushes all front and
+       bank-array state except the fail bits.
+     - testbench run ``bist``: start during loads with ``rf_ld_ready`` low, no bank request during the
+       BIST, correct load data, pass, and an operation accepted after done
    * - R8
      - An AHB write in the first cycle after ``hrst_n`` rises is dropped while the synchronised reset
        still holds the slave, and ``ahb_hreadyout`` answers OKAY.
@@ -87,15 +89,17 @@ None of the covering tests has run yet, so all entries in the last column are pl
      - ``ahb_hreadyout`` is low while the synchronised hclk reset is asserted, and the address-phase
        register loads at every ``ahb_hready`` without a reset, so the transfer is stalled and then
        performed.
-     - testbench run ``hreset``: write in the first cycle after release, then read back (planned)
+     - testbench run ``hreset``: write in the first cycle after release, then read back
    * - R9
      - In reset a unit is idle, so its clock gate is closed and a synchronous reset cannot reach its
        flops. ``rf_ld_valid`` keeps an unknown or random value and gate-level simulation sees a false
        beat.
      - serious
-     - The synchronised reset is ORed into every clock gate's enable.
-     - four-state reset simulation, no control output unknown after reset, and gate-level simulation
-       from random and all-ones starts at sign-off (planned)
+     - The synchronised reset is ORed into the enable of every clock gate whose group holds reset
+       state.
+     - four-state reset check (``scripts/xcheck.sh``) on the RTL, and all eleven testbench runs in the
+       four-state simulator. Gate-level simulation from random and all-ones starts at sign-off
+       (planned).
    * - R10
      - A 3-cycle vclk reset during loads clears the expected-response schedule, and the response to
        the last read before the reset is flagged as unexpected.
@@ -103,15 +107,16 @@ None of the covering tests has run yet, so all entries in the last column are pl
      - ``bank_rsp_valid`` is not checked for ``BANK_LATENCY + 2`` cycles after the synchronised vclk
        reset ends.
      - testbench run ``vreset``: ``ERROR`` reads 0 after a short reset during loads. Testbench run
-       ``bank_error``: an injected missing response sets it (planned).
+       ``bank_error``: injected missing and unexpected responses set it.
    * - A1
      - Store data was staged when the store entered the operation queue, before the cycle that
        decides the row's rotation. A store row delayed by one pairing slot then missed its slot and
        waited 14 cycles in each bank.
      - serious
-     - Store data waits in a two-beat buffer and is written to the store ring when the address
-       generator emits the row, so the rotation is known. A stall then costs nothing extra.
-     - testbench runs ``workload`` and ``irregular`` (planned)
+     - Store data waits in a two-beat buffer and is written to staging when the address generator
+       emits the row, so the rotation is known. Staging holds two entries per ROB bank.
+     - testbench runs ``workload``, ``irregular`` and ``backpressure``. Cycle model case
+       ``late_store_data``.
    * - A2
      - An operation accepted in the cycle a BIST start was taken was lost, and the idle test left out
        the address generator's pipeline.
@@ -119,11 +124,75 @@ None of the covering tests has run yet, so all entries in the last column are pl
      - A pending start lowers ``rf_op_ready`` at once, store data for accepted stores is still taken,
        and the BIST waits until all stages are empty.
      - testbench run ``bist``, with an operation offered in the cycle the start becomes pending
-       (planned)
+   * - M1
+     - Message model. A store to banks 1 and 0 is followed by a one-element load of bank 0. The load
+       drains while the store's bank-1 element still waits, and the load's last beat leaves before the
+       store's ``rf_st_done``.
+     - serious
+     - The output register takes the last row of a load only when the load heads the
+       operation-order FIFO, and a ``rf_st_done`` pulse waits while a last load beat sits in the
+       output stage.
+     - message model, no error and liveness proved. Cycle model case ``store_done_before_load``.
+       Testbench runs ``irregular`` and ``backpressure``.
+   * - M2
+     - Cycle model. The pick, return, staging and drain pipeline as first specified reached 4.705
+       elements a cycle on full load and 4.669 on odd strides, at every window depth.
+     - blocking
+     - A staging entry counts as busy only if it still holds data after the cycle. The next
+       operation's set-up overlaps the current emission. Returns and drain data of the current cycle
+       complete the head row, which goes straight to the output register.
+     - cycle model, 7.992 on full load and 7.993 on odd strides at depths 8 to 32. Testbench runs
+       ``workload`` and ``odd_stride``.
+   * - M3
+     - Cycle model, odd-stride operations back to back. The first row of an operation got the same
+       rotation as the last row of the previous one while sharing banks with it, and one element in
+       each common bank waited 16 cycles. The odd-stride stream fell to 6.45 to 7.2 elements a cycle.
+     - serious
+     - The address generator keeps the rotation and banks of the last odd-stride row. A new row
+       follows that rotation, and takes the next period when it shares a bank.
+     - cycle model case ``operation_boundary``, 5.007 before and 7.969 after. Testbench run
+       ``odd_stride``, 8.000.
+   * - M4
+     - Testbench run ``latency``. Single even-stride operations took up to 22 cycles from accept to
+       first request, because lane 0 reached its pairing slot only when its bank had ``b[2:0]`` = 0.
+     - serious
+     - The even-stride map is anchored on the bank of lane 0, so lane 0 is paired in its first
+       eligible cycle.
+     - testbench run ``latency``, ``first_request_cycles`` 9. Cycle model case
+       ``even_stride_first_request``, 15 before and 9 after.
+   * - M5
+     - Testbench runs ``bist`` and ``hreset``. The flush at the end of a BIST cleared ``rf_ld_mask``
+       and ``rf_ld_last`` while ``rf_ld_valid`` was low, against the rule that these outputs hold.
+     - minor
+     - The flush clears only ``rf_ld_valid``. Only the vclk reset sets ``rf_ld_mask`` and
+       ``rf_ld_last`` to 0.
+     - testbench runs ``bist`` and ``hreset``
+   * - M6
+     - Four-state simulator. The crossbar select index ``k - j`` stayed signed after a size cast and
+       read out of range for ``k < j``, so store and return data became unknown.
+     - serious
+     - The select index is reduced modulo 8 in integers in the store-data and return crossbars.
+     - all eleven testbench runs in the four-state simulator
+   * - M7
+     - Four-state reset check on a synthesized netlist. The address-phase register of the AHB slave
+       has no reset, and where ``ahb_hready`` follows this slave alone it is not loaded during reset,
+       so its power-up value was unknown after reset and could be performed as a transfer.
+     - serious
+     - After one held cycle in reset the transfer-valid bit of the address-phase register is cleared.
+       A load at ``ahb_hready`` still wins, so R8 stays fixed.
+     - testbench run ``hreset`` in the four-state simulator. Four-state netlist simulation at sign-off
+       (planned).
+   * - M8
+     - Four-state reset check on a synthesized netlist. ``bank_req_write`` had no reset and stayed
+       unknown after reset until the first request of its bank.
+     - minor
+     - ``bank_req_write`` is reset to 0 and loaded only with a request. ``bank_req_addr`` and
+       ``bank_req_wdata`` keep no reset, as the interface allows.
+     - four-state reset check (``scripts/xcheck.sh``) on the RTL and the netlist
 
 Two budgets were noted without a fault. An RVT clock tree comes to about 410 ps of insertion
 against the 380 ps limit and an LVT tree to about 335 ps, so the tree is built from LVT cells. The
 selector loop came to about 610 ps at RVT and the crossbars to 600 to 670 ps, within the 909 ps period.
 
-The remaining testbench runs (``quarter``, ``idle`` and ``backpressure``) cover the power targets and
-``rf_ld_ready`` stalls rather than a finding.
+The remaining testbench runs (``quarter`` and ``idle``) pass and provide the activity for the power
+targets, which are measured on the final netlist.

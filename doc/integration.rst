@@ -36,10 +36,12 @@ The insertion delay of the delivered tree is in the Liberty views, and the chip 
 Resets
 ------
 
-``vrst_n`` and ``hrst_n`` are active low and asynchronous at the pins. Each is synchronised inside the
-block by two flops of its clock, so it acts two edges after it falls and ends two edges after it
-rises. The paths from the pins to the first synchroniser flops are held to one period of their clock
-inside the block. The pins may be driven in any order and need no relation to the clocks.
+``vrst_n`` and ``hrst_n`` are active low and asynchronous at the pins. Each passes through two plain
+flops of its own clock, and the result is used as a synchronous reset. It acts on the registers at
+the third edge after the pin falls and ends after the second edge that samples the pin high. The
+paths from the pins to the first synchroniser flops are held to 909 ps (vclk) and 2,000 ps (hclk)
+inside the block. The pins may be driven in any order and need no relation to the clocks. In
+``test_mode`` they drive the resets directly.
 
 .. list-table::
    :header-rows: 1
@@ -48,21 +50,37 @@ inside the block. The pins may be driven in any order and need no relation to th
    * - Reset alone
      - Effect
    * - ``vrst_n``
-     - The vclk side is flushed and operations in flight are dropped. The VRF and bank ports stop
-       accepting, and the AHB slave runs on.
+     - The vclk side is flushed and operations in flight are dropped. ``rf_op_ready`` and
+       ``rf_sd_ready`` are low while the synchronised reset is asserted, and a transfer taken in the
+       two cycles before that is flushed with the rest. ``STATUS`` reads 0 and ``ERROR`` is cleared. A
+       BIST start written during the reset is dropped. The AHB slave runs on.
    * - ``hrst_n``
-     - The AHB registers return to their reset values and ``ahb_hreadyout`` is held low until the
-       synchronised reset ends. Traffic on the VRF and bank ports runs on.
+     - ``ahb_hreadyout`` is low while the synchronised reset is asserted. A transfer whose data phase
+       meets a reset longer than one cycle is dropped (a write has no effect and a read returns 0).
+       A BIST start or ``ERROR`` clear still crossing may be lost. ``STATUS`` and ``ERROR`` keep
+       their values, and traffic on the VRF and bank ports runs on.
 
 Note that holding ``ahb_hreadyout`` low during the block's hclk reset departs from the AHB-Lite
-rule that a slave drives it high in reset. It stalls a transfer that meets the reset and performs it
-afterwards, which is what the fabric must allow when ``hrst_n`` is asserted alone.
+rule that a slave drives it high in reset. It stalls a transfer whose address phase falls in the
+first cycle after ``hrst_n`` rises and performs it once the reset ends, which is what the fabric must
+allow when ``hrst_n`` is asserted alone. The fabric must hold ``ahb_hready`` low while the block
+drives ``ahb_hreadyout`` low.
+
+AHB slave
+---------
+
+The slave answers with zero wait states, and ``ahb_hresp`` is always OKAY. Only word accesses are
+defined, and ``ahb_hsize`` is not decoded. Unmapped addresses read 0 and ignore writes. A write of 1
+to an ``ERROR`` bit crosses to vclk through a handshake, so firmware that polls the bit after
+clearing it can see the old value for 4 to 5 hclk cycles.
 
 Test
 ----
 
 * ``test_mode`` is 1 for scan. The resets then come straight from the pins and a clock mux clocks the
-  hclk side from ``vclk``, so all chains shift on one clock and need no lockup latches.
+  hclk side from ``vclk``, so all chains shift on one clock and need no lockup latches. The mux is
+  built from kit cells, and case analysis on ``test_mode`` = 0 removes ``vclk`` from the hclk side in
+  functional timing.
 * ``scan_en`` is the shift enable and the test enable of the clock gates.
 * There are 16 balanced chains from ``scan_in[i]`` to ``scan_out[i]``. The scan flops have only a
   QN output, so a chain inverts at each stage. Chain lengths differ by at most one flop.
@@ -99,9 +117,10 @@ match these positions. The ROB macros sit under the second and third columns, so
 grid moves the current away from its feed.
 
 The static IR limit is 3% of the supply per rail at 1.25 times full-load power, and drops at
-different levels of a hierarchy add. The block takes the whole limit from the bump down to the cell
-rails (2.4% at full-load power, 16.8 mV at 0.7 V). Any drop that the chip adds between the bumps and
-the block's M9 straps is therefore outside this budget and must be covered at chip level.
+different levels of a hierarchy add. The block takes the whole 3% from the bumps down to the cell
+rails. Static drop scales with current, so the block holds it as 2.4% at full-load power, which is
+16.8 mV at 0.7 V. Any drop that the chip adds between the bumps and the block's M9 straps is
+therefore outside this budget and must be covered at chip level.
 
 Bank controllers
 ----------------
@@ -117,7 +136,8 @@ Port budgets
 ------------
 
 The input and output delays below are counted from the mean clock arrival at the block's registers,
-with a minimum of 0. Inputs are timed as driven by an RVT BUFx4 and outputs as loaded by 4 fF.
+with a minimum of 0. Inputs are timed as driven by an RVT BUFx4 and outputs as loaded by 4 fF, with
+a maximum transition of 150 ps on every output.
 
 .. list-table::
    :header-rows: 1

@@ -233,8 +233,8 @@ Operations
 An operation is accepted at an edge where ``rf_op_valid`` and ``rf_op_ready`` are high.
 ``rf_op_ready`` is low:
 
-* while ``vrst_n`` is low or the synchronised vclk reset is still asserted,
-* while a BIST start is pending or a BIST runs,
+* while the synchronised vclk reset is asserted (Resets, below),
+* from the cycle in which a BIST start becomes pending until the BIST is done,
 * while the two-entry operation queue or the operation-order FIFO is full.
 
 Store data
@@ -242,10 +242,10 @@ Store data
 
 A store of ``n`` elements takes ``ceil(n/8)`` beats on ``rf_sd``, in store order. Beat ``k`` carries
 elements ``8k`` to ``8k+7``, element ``8k+l`` in lane ``l``. Lanes past the end of the store in its
-last beat are ignored. A beat can be accepted at the earliest one edge after its store. ``rf_sd_ready`` is high only
-while an accepted store still owes beats and the two-beat store data buffer has room. It is low while
-``vrst_n`` is low or the synchronised vclk reset is asserted, and while a BIST runs. While a BIST start
-is pending, beats of stores already accepted are still taken.
+last beat are ignored. A beat can be accepted at the earliest one edge after its store.
+``rf_sd_ready`` is high only while an accepted store still owes beats and the two-beat store data
+buffer has room. It is low while the synchronised vclk reset is asserted and while a BIST runs. While
+a BIST start is pending, beats of stores already accepted are still taken.
 
 Load data
 ~~~~~~~~~
@@ -256,15 +256,27 @@ of the oldest load carries elements ``8k`` to ``8k+7``, element ``8k+l`` in lane
 data. ``rf_ld_last`` is 1 on the last beat of each load.
 
 While ``rf_ld_valid`` is high and ``rf_ld_ready`` low, ``rf_ld_valid``, ``rf_ld_data``, ``rf_ld_mask``
-and ``rf_ld_last`` hold. While ``rf_ld_valid`` is low the other three keep their last values.
+and ``rf_ld_last`` hold. While ``rf_ld_valid`` is low the other three keep their last values, also
+through the end of a BIST. A vclk reset sets ``rf_ld_mask`` and ``rf_ld_last`` to 0 and leaves
+``rf_ld_data`` as it was, so ``rf_ld_data`` is unknown from power-up until the first beat.
 
 Store completion
 ~~~~~~~~~~~~~~~~
 
-``rf_st_done`` is high for one cycle for each store, in a cycle after the one in which the store's
-last bank request was on the port. Consecutive stores can complete in consecutive cycles, and each
-cycle with ``rf_st_done`` high counts one store. Taken together, the transfers of the last beats of
-loads and the ``rf_st_done`` pulses of stores come in operation order.
+``rf_st_done`` is high for one cycle for each store. The pulse comes at the earliest in the second
+cycle after the one in which the store's last bank request was on the port, and later when it waits
+for older operations. Consecutive stores can complete in consecutive cycles, and each cycle with
+``rf_st_done`` high counts one store.
+
+Taken together, the transfers of the last beats of loads and the ``rf_st_done`` pulses of stores come
+in operation order, each in a later cycle than the one before it.
+
+* A store's pulse comes after the cycle in which the last beat of every older load is transferred.
+  While such a beat waits on ``rf_ld`` for ``rf_ld_ready``, the pulse waits too.
+* The last beat of a load is offered only after the pulses of all older stores.
+
+The order is free elsewhere. Beats other than the last of a load can be transferred before the
+``rf_st_done`` of an older store, and bank requests of younger operations can go out before it.
 
 Bank requests
 ~~~~~~~~~~~~~
@@ -277,6 +289,9 @@ The element address ``A(i)`` is defined in the Balta-SAU specification, section 
 * ``bank_req_write``, ``bank_req_addr`` and ``bank_req_wdata`` of bank ``b`` are valid with
   ``bank_req_valid[b]`` and hold their previous values while it is low.
 * ``bank_req_wdata`` of bank ``b`` also holds its previous value for a read request.
+* ``bank_req_write`` is reset to 0 by the vclk reset. ``bank_req_addr`` and ``bank_req_wdata`` have no
+  reset and are unknown from power-up until the first request (the first write, for
+  ``bank_req_wdata``) of their bank.
 
 Bank responses
 ~~~~~~~~~~~~~~
@@ -296,12 +311,15 @@ checked, because responses to reads sent before the reset can still arrive.
 AHB-Lite slave
 ~~~~~~~~~~~~~~
 
-The slave has zero wait states and always answers OKAY. A transfer is taken when ``ahb_hsel``,
-``ahb_htrans[1]`` and ``ahb_hready`` are high at the edge that ends its address phase. Write data is
-taken and read data driven in the following data phase. Only word accesses (``ahb_hsize`` = 2,
-``ahb_haddr[1:0]`` = 0) are defined. ``ahb_hreadyout`` is high except while the synchronised hclk
-reset is asserted (Resets, below). The address-phase register has no reset and loads at each edge
-where ``ahb_hready`` is high.
+The slave has zero wait states and ``ahb_hresp`` is always 0 (OKAY). A transfer is taken when
+``ahb_hsel``, ``ahb_htrans[1]`` and ``ahb_hready`` are high at the edge that ends its address phase.
+Write data is taken and read data driven in the following data phase. Only word accesses
+(``ahb_hsize`` = 2, ``ahb_haddr[1:0]`` = 0) are defined, and ``ahb_hsize`` is not decoded.
+
+``ahb_hreadyout`` is the inverse of the synchronised hclk reset, so it is low only while that reset is
+asserted (Resets, below). The address-phase register has no reset and loads at every edge where
+``ahb_hready`` is high. The fabric must hold ``ahb_hready`` low while this slave drives
+``ahb_hreadyout`` low.
 
 Ordering and results
 --------------------
@@ -335,7 +353,7 @@ The table gives what is seen at the ports where requests meet on one address or 
      - Their requests may go in either order, and both return the same data.
    * - ROB write port: load return against store staging
      - The return wins and the staging write waits for a free cycle. A store-data read that comes first
-       takes the data from the staging register. Only throughput is affected.
+       takes the data from the staging entry. Only throughput is affected.
    * - ROB read port: store-data read against drain read
      - The store-data read wins and the drain read waits. Load beats may come later, in the same
        order.
@@ -378,7 +396,7 @@ write to it is ignored.
    * - 0x004
      - ``CONFIG``
      - RO
-     - 0x0002_0810
+     - 0x0002_0808
      - [7:0] ``WINDOW_DEPTH``, [11:8] ``BANK_LATENCY`` (8), [19:12] queue depth (32), [31:20] 0
    * - 0x008
      - ``STATUS``
@@ -402,13 +420,20 @@ write to it is ignored.
      - 0x0000_0000
      - [15:0] queue RAM of bank ``b`` failed, [23:16] ROB RAM ``k`` failed, [31:24] 0
 
-* ``CONFIG`` shows the reset value for ``WINDOW_DEPTH`` = 16.
-* ``STATUS`` is synchronised from vclk. Its reset column is the value read once the vclk side is out of
-  reset and idle.
-* The ``ERROR`` bits are sticky. Writing 1 to a bit clears it. An error detected in the cycle of a
-  clear may leave the bit set or clear.
-* ``bist_done`` and ``bist_pass`` keep their values until the next BIST begins or a vclk reset, and
-  ``BIST_FAIL`` is valid while ``bist_done`` is 1.
+* ``CONFIG`` is a constant. Its value is given for ``WINDOW_DEPTH`` = 8.
+* ``STATUS``, ``ERROR`` and ``BIST_FAIL`` are held in the vclk domain and read through two-flop
+  synchronisers. A change shows after one vclk and two hclk cycles.
+* ``STATUS`` reads 0, ``idle`` included, while the vclk side is in reset. Its reset column is the value
+  read once the vclk side is out of reset and idle.
+* The ``ERROR`` bits are sticky. They are cleared by the vclk reset and by writing 1 to the bit. The
+  clear crosses to vclk through a request handshake, so a read straight after the write can still
+  show the old bit for 4 to 5 hclk cycles. An error detected in the vclk cycle of the clear leaves
+  the bit set. ``ERROR`` reads 0 after a vclk reset and is not changed by an hclk reset.
+* A write of 1 to ``BIST_CTRL[0]`` is ignored while a start is pending or a BIST runs, and is dropped
+  if it reaches the vclk side while that side is in reset.
+* ``bist_done`` and ``bist_pass`` keep their values until the next start is taken
+  (``bist_pending`` rises) or a vclk reset. ``BIST_FAIL`` is valid while ``bist_done`` is 1. The pass
+  and fail bits settle two vclk cycles before ``bist_done`` is set.
 
 Memory BIST
 -----------
@@ -416,46 +441,49 @@ Memory BIST
 A BIST runs in four steps, as seen at the ports:
 
 #. A write of 1 to ``BIST_CTRL[0]`` sends a start request to the vclk side.
-#. The start becomes pending and ``STATUS.bist_pending`` is set. From the next cycle ``rf_op_ready``
-   is low. An operation transferred at the edge where the start becomes pending is accepted and
+#. The start becomes pending, ``bist_done`` and ``bist_pass`` clear and ``STATUS.bist_pending`` is
+   set. ``rf_op_ready`` is low from the cycle in which the start becomes pending. An operation transferred at the edge where the start becomes pending is accepted and
    completes before the BIST begins. Operations already accepted complete normally, their store data
    is still taken and their load data returned.
 #. When the unit is idle the BIST begins and ``STATUS.bist_running`` is set. While it runs,
    ``rf_op_ready``, ``rf_sd_ready``, ``rf_ld_valid``, ``rf_st_done`` and ``bank_req_valid`` are low.
    A ``bank_rsp_valid`` in this time sets ``ERROR.rsp_unexpected``.
-#. When the BIST ends, ``bist_done`` is set, ``bist_pass`` is set if no fail bit is set, and
-   ``BIST_FAIL`` holds one bit per macro. Operations are accepted again from the next cycle.
+#. The march takes 648 vclk cycles from the start being taken to its end (unit harness). Then ``bist_done`` is set,
+   ``bist_pass`` is set if no fail bit is set, and ``BIST_FAIL`` holds one bit per macro.
+   ``rf_op_ready`` can be high again from the cycle in which ``bist_done`` is set.
 
 The unit reaches idle only when all accepted stores have their data and all load beats have been
-taken, so a BIST stays pending while the VRF holds ``rf_ld_ready`` low or owes store data. A start
-request that reaches the vclk side while it is in reset is dropped. The effect of a write to
-``BIST_CTRL`` while a start is pending or a BIST runs is not defined, so software waits for
-``bist_done`` before the next start.
+taken, so a BIST stays pending while the VRF holds ``rf_ld_ready`` low or owes store data. At the end
+of the BIST the unit's internal state is cleared, and ``rf_ld_data``, ``rf_ld_mask`` and
+``rf_ld_last`` keep the values of the last beat before the BIST.
 
 Resets
 ------
 
 Each reset pin is synchronised in its domain by two flops. The synchronised reset is asserted
 after the second edge that samples the pin low, so it acts on the registers at the third edge, and it
-ends after the second edge that samples the pin high. No port accepts a transfer while the logic
-behind it is in reset.
+ends after the second edge that samples the pin high. The port logic uses only the synchronised
+reset, never the pin. In ``test_mode`` the pins drive the resets directly.
 
 vclk reset alone
 ~~~~~~~~~~~~~~~~
 
 * Everything in the vclk domain is flushed: the operation queue, the address generator, queues and
-  windows, both ROB rings, staging and store data buffer, pipelines, the output register, the
-  operation-order FIFO, the schedule counter, the sticky error bits and the BIST state.
-* ``rf_op_ready`` and ``rf_sd_ready`` are low from the moment ``vrst_n`` falls until the synchronised
-  reset ends.
+  windows, both ROB rings, staging and store data buffer, pipelines, the output register and skid
+  entry, the operation-order FIFO, the schedule counter, the sticky error bits and the BIST state.
+* ``rf_op_ready`` and ``rf_sd_ready`` are low while the synchronised reset is asserted. In the two
+  cycles between the fall of ``vrst_n`` and the synchronised reset they still follow the unit, and an
+  operation or beat transferred there is flushed by the reset.
 * ``rf_ld_valid``, ``bank_req_valid`` and ``rf_st_done`` run on until the synchronised reset acts, so
   a beat transferred or a request sent in those cycles is real. From then until the reset ends they are
-  low.
+  low. ``rf_ld_mask``, ``rf_ld_last`` and ``bank_req_write`` are 0, and ``rf_ld_data``,
+  ``bank_req_addr`` and ``bank_req_wdata`` hold.
 * Operations accepted before the reset give no further load beats and no ``rf_st_done``. A store cut
   by the reset may have written some of its elements. Responses to reads sent before the reset are
   taken without a check (Bank responses, above).
-* The hclk side runs on. ``ERROR``, ``BIST_FAIL`` and the BIST bits of ``STATUS`` read 0 once the
-  cleared values have crossed, and ``STATUS.idle`` reads 1.
+* The hclk side runs on. ``STATUS`` reads 0 from one vclk and two hclk cycles after the synchronised
+  reset is asserted until the reset ends, and then reads ``idle``. ``ERROR`` and ``BIST_FAIL`` read 0.
+  A ``BIST_CTRL`` start or an ``ERROR`` clear that reaches the vclk side during the reset is dropped.
 * After the synchronised reset ends, ``rf_op_ready`` rises and an operation offered from the first
   cycle after ``vrst_n`` rises is accepted at the first edge with ``rf_op_ready`` high. It runs as on
   an idle unit.
@@ -463,13 +491,12 @@ vclk reset alone
 hclk reset alone
 ~~~~~~~~~~~~~~~~
 
-* The AHB registers return to their reset values and a BIST start request still in the handshake is
-  dropped. ``ERROR`` reads 0 afterwards, and an error detected while the hclk logic is in reset may be
-  lost.
+* The hclk side holds no register state of its own. A BIST start or an ``ERROR`` clear still in its
+  request handshake may be dropped. ``STATUS``, ``ERROR`` and ``BIST_FAIL`` are not changed.
 * ``ahb_hreadyout`` is low while the synchronised hclk reset is asserted. A transfer whose data phase
-  falls in that time is stalled.
-* The vclk side runs on. Operations, bank traffic and a running BIST are not affected, and
-  ``STATUS`` still shows the vclk state after the reset.
+  meets a synchronised reset of one cycle is stalled and then performed. If the reset lasts longer,
+  the transfer is dropped. A write has no effect and a read returns 0.
 * A transfer whose address phase is in the first cycle after ``hrst_n`` rises is held by
   ``ahb_hreadyout`` until the synchronised reset ends, and is then performed. A write there followed
   by a read gives back the written value.
+* The vclk side runs on. Operations, bank traffic and a running BIST are not affected.

@@ -13,7 +13,7 @@ It contains about 80,000 placed instances and 24 SRAM macros: sixteen request qu
 
 The ports, their protocols, the registers and the outcome of each case where requests meet are
 given in the Balta-SAU interface document. This document covers the operation, the pipeline, the
-budgets and the physical plan.
+budgets, the physical plan and the verification.
 
 Operation
 ---------
@@ -45,20 +45,21 @@ Units and pipeline
    * - Front end
      - ``sau_front``
      - operation queue, address generator (AG), store data buffer and staging, ROB with its port
-       arbitration, drain and row assembly, load output register, operation-order FIFO
+       arbitration, drain and row assembly, load output register and skid entry, operation-order FIFO
    * - Bank array
      - ``sau_bank_array``
-     - sixteen bank slices, schedule counter, store-data and return crossbars, tag pipelines, bank
+     - sixteen bank slices, schedule counter, store-data and return crossbars, tag pipeline, bank
        request and response registers, response check
    * - Register file
      - ``sau_ahb_regs``
      - AHB-Lite slave and registers (hclk)
    * - BIST controller
      - ``sau_bist``
-     - march test of all 24 macros (vclk)
+     - March C- test of all 24 macros (vclk)
    * - Wrappers
-     - ``sau_queue_ram``, ``sau_rob_ram``, ``sau_clock_gate``, ``sau_clock_mux``, ``sau_sync``
-     - SRAM macros, clock gates, test clock mux, synchronisers
+     - ``sau_queue_ram``, ``sau_rob_ram``, ``sau_clock_gate``, ``sau_clock_mux``, ``sau_sync``,
+       ``sau_request_sync``, ``sau_reset_sync``
+     - SRAM macros, clock gates, test clock mux, synchronisers and handshakes
 
 In the text below, cycle ``c`` is the vclk cycle that ends at edge ``c``. A register loaded "at the
 end of ``c``" shows its new value in cycle ``c+1``.
@@ -74,7 +75,8 @@ reads ``sched``:
 
 The eight eligible banks therefore meet eight different ROB banks in each cycle, and each bank
 picks at most every other cycle. This matches the bank rate of one request in two cycles, so no busy
-flag has to cross between slices. The crossbar selects follow from the counter alone.
+flag has to cross between slices. Each slice keeps its own registered copy of its turn and its
+paired ROB bank, which keeps the counter out of the selector loop.
 
 A pick of bank ``b`` in cycle ``t``, paired with ROB bank ``k``, moves as follows.
 
@@ -87,9 +89,10 @@ A pick of bank ``b`` in cycle ``t``, paired with ROB bank ``k``, moves as follow
    * - ``t``
      - the selector picks, and the pick is registered inside the slice
    * - ``t+1``
-     - for a store, read enable and row at ROB bank ``k`` (store data). This read always wins.
+     - the picked entry leaves the window and its row address is read out. For a store, read enable
+       and row at ROB bank ``k``. This read always wins. The bank's credit is returned.
    * - ``t+2``
-     - ROB read data, or data forwarded from a staging register, crosses the store-data crossbar
+     - ROB read data, or data forwarded from a staging entry, crosses the store-data crossbar
        (ROB bank ``k`` to bank ``b``) into the bank request register near the east edge
    * - ``t+3``
      - request on ``bank_req_*``
@@ -97,29 +100,38 @@ A pick of bank ``b`` in cycle ``t``, paired with ROB bank ``k``, moves as follow
      - for a read, the response is on ``bank_rsp_*`` and is captured in the response register
    * - ``t+12``
      - the return crossbar gives bank ``b``'s response to ROB position ``k``, with the ROB row carried
-       from the pick in a tag pipeline. It is written into a row assembly register or through ROB
-       write port ``k``. This write always wins.
+       from the pick in the tag pipeline. It is written into a row assembly register, taken straight
+       into the output register with the head row, or written through ROB write port ``k``. This
+       write always wins.
 
-The return crossbar takes its select from the value of ``sched`` in cycle ``t``: bank half
-``sched[0]`` and ``b[2:0] = k - sched[3:1] (mod 8)``.
+Removing the picked entry one cycle late is legal because a bank never picks in two consecutive
+cycles. It takes the window collapse and the address read-out out of the selector loop.
+
+Banks ``b`` and ``b+8`` never issue in the same cycle, so the store-data crossbar has one 8-way
+select per bank pair, driven by a registered one-hot copy of ``sched[3:1]``. The return crossbar
+first takes the bank of each pair whose response is expected, and then makes the same 8-way
+selection with the value of ``sched`` from cycle ``t``.
 
 Address generator
 ~~~~~~~~~~~~~~~~~
 
-Accepted operations wait in a two-entry operation queue. The AG takes the head and spends one set-up
-cycle on the lane offsets ``l * stride`` (``l`` = 0 to 7) and the beat step ``8 * stride``. After
-that it emits one beat, or part of one, per cycle.
+Accepted operations wait in a two-entry operation queue. The AG registers the lane offsets
+``l * stride`` (``l`` = 0 to 7) and the beat step ``8 * stride`` of the queue head in a set-up
+cycle, then loads the lane addresses and banks of the first beat into its beat registers, and then
+emits one beat, or part of one, per cycle. The set-up of the next operation overlaps the emission of
+the current one, so back-to-back operations leave no bubble.
 
-*Emission.* In emission cycle ``e`` the AG computes the banks of lanes ``s`` to 7 of beat ``k``,
-where ``s`` is the first lane not yet emitted. The emission stops before the first lane whose bank
-repeats a bank already used in this emission, and after the last element of the operation, so each
-queue gets at most one write per cycle. With ``g = gcd(stride mod 16, 16)``, an emission carries ``16/g`` lanes at
+*Emission.* In emission cycle ``e`` the AG takes lanes ``s`` to 7 of the current beat, where ``s`` is
+the first lane not yet emitted. The emission stops before the first lane whose bank repeats a bank
+already used in this emission, and after the last element of the operation, so each queue gets at
+most one write per cycle. With ``g = gcd(stride mod 16, 16)``, an emission carries ``16/g`` lanes at
 most. Unit and odd strides, and strides of 2 mod 4, never stop. A stride of 0 mod 16 emits one lane
-per cycle.
+per cycle. The emitted lanes are registered and steered to their banks in cycle ``e+1``, and they
+can be picked from cycle ``a = e + 2``, the arrival cycle.
 
-*Stalls.* The AG emits nothing in a cycle where any target bank lacks queue credit, where a load beat
-needs a new load-ring row and the ring is full, or where a store beat's data is not yet in the store
-data buffer, the store ring is full, or the staging registers cannot take the beat (Store data,
+*Stalls.* The AG emits nothing in a cycle where a candidate lane's bank lacks credit, where a load
+beat needs a new load-ring row and the ring is full, or where a store beat's data is not yet in the
+store data buffer, the store ring is full, or a ROB bank's staging holds two rows (Store data,
 below).
 
 *Rows.* A load beat takes the next load-ring row (0 to 47, in order) at its first emission. A store
@@ -127,26 +139,36 @@ beat takes the next store-ring row (48 to 63, in order) at its first emission. E
 starts on a fresh row, so beat ``k`` of an operation is its ``k``-th row and the VRF side needs no
 lane shift.
 
-*Rotation.* At the first emission of a row the AG fixes its rotation ``rot``. Let ``a = e + 2`` be
-the arrival cycle, the first cycle in which the row's entries can be picked when they go straight
-into the windows, and take its bits from the value of ``sched`` in that cycle. Then
-``rot = a[3:1]``, plus 1 if ``a`` is odd and the row has a lane in bank half 0 (banks 0 to 7). The
-ROB position of lane ``l`` is
+*Rotation.* At the first emission of a row the AG fixes its rotation ``rot``, and with it the ROB
+position of each lane. The pairing period of a bank in half 1 (banks 8 to 15) in the arrival cycle
+is ``a[3:1]``, and that of a bank in half 0 is ``a[3:1] + a[0]``.
 
-* odd stride: ``(bank(l)[2:0] + rot) mod 8``,
-* even stride, 0 included: ``(l + rot) mod 8``.
+* Odd stride. The position of lane ``l`` is ``(bank(l)[2:0] + rot) mod 8``. The eight lanes of a row
+  hit eight different ``bank[2:0]``, so the positions are distinct and all lanes of a half are
+  paired in one period. The natural rotation is the period of half 0 if the row has a lane there,
+  and the period of half 1 otherwise. A row that reaches the windows in its arrival cycle is picked
+  in cycles ``a`` and ``a+1``, or in ``a+1`` and ``a+2`` for an odd arrival with a lane in half 0.
+  This is the parity wait.
+* Even stride, 0 included. The position of lane ``l`` is ``(l + b0[2:0] + p) mod 8``, where ``b0`` is
+  the bank of the row's lane 0 and ``p`` the period of ``b0``'s half in the arrival cycle. Lane 0 is
+  then paired in its first eligible cycle, and the other lanes spread over the following periods.
 
-For an odd stride the eight lanes of a row hit eight different ``bank[2:0]``, so the positions are
-distinct and each lane is paired in cycle ``2*rot + bank[3]`` (mod 16). A row that reaches the
-windows in its arrival cycle is therefore picked in cycles ``a`` and ``a+1``, or in ``a+1`` and
-``a+2`` for an odd arrival with a lane in half 0. This is the parity wait. For even strides the lane map
-keeps positions distinct, and the row's lanes spread over more pairing slots.
+*Reservation at operation boundaries.* Two consecutive odd-stride rows share each pairing period.
+At the boundary between two operations, the first row of the new operation can get the same
+rotation as the last row of the old one while sharing banks with it. One element in each bank they have in
+common would then miss its slot and wait a full turn of the schedule (16 cycles). To avoid this, the AG
+keeps the rotation of the last odd-stride row and the banks of the rows that took it, for seven
+cycles after that row.
+
+* If the reserved rotation equals the natural one or lies up to three periods after it, the new
+  row starts from the reserved rotation, so later rows follow the latest slot until the stream
+  catches up.
+* If the row then shares a bank with the reserved banks, it takes the next period.
+
+The reservation only steers the rotation. Ordering rests with the selector alone.
 
 The row's lane-to-position map (8 x 3 bits), its lane mask and its last flag are recorded for the
 drain (loads) or the staging (stores).
-
-*Steering.* In cycle ``e+1`` each bank ``q`` takes the lane whose bank is ``q`` and writes one entry
-into its slice at the end of the cycle. The entry format is given under Main sizes.
 
 Bank slices
 ~~~~~~~~~~~
@@ -154,19 +176,21 @@ Bank slices
 Each of the sixteen slices holds a request queue RAM (``fakeregfile_32x46``, 32 entries) and a
 lookahead window of ``WINDOW_DEPTH`` entries in flip-flops, kept in age order as a collapsing queue.
 
-* An incoming entry goes straight into the window when the RAM part is empty, no RAM read is in
-  flight and the window has room. Otherwise it is written into the RAM.
-* RAM entries move into the window through a registered read (one cycle) while the window has room.
-* The AG holds ``32 + WINDOW_DEPTH`` credits per bank and counts entries in flight. A slice returns
-  one credit for each entry that leaves its window.
+* An incoming entry goes straight into the window when the RAM part is empty and the window has
+  room. Otherwise it is written into the RAM.
+* RAM entries move into the window through a registered read (one cycle). A read starts only when
+  its entry is sure of a window slot in the next cycle.
+* The AG holds ``32 + WINDOW_DEPTH`` credits per bank and keeps one of them back, so its stall
+  decision depends on registered state only. At a depth of 8, 39 of the 40 entries can be used. The
+  slice returns a credit one cycle after each pick.
 
 The selector is a one-cycle loop from window state, through the pick, to the window update. An
 entry is eligible if it belongs to the oldest operation in the window, or if it is a load and no
 older window entry is a store. The ``op_start`` bit marks the first entry of each operation in a
 bank, which is how the window tells operations apart. A candidate is an eligible entry whose ROB
 position equals the paired ROB bank, in a cycle where the bank has its turn. The oldest candidate is
-picked, removed and registered with its write bit, row address, ROB position and ROB row. The window
-collapses and appends in the same cycle.
+picked and registered with its write bit, ROB position and ROB row. The window collapses and
+appends in the next cycle.
 
 This rule gives the per-bank order that the Balta-SAU interface document states under Ordering
 and results.
@@ -187,55 +211,74 @@ The reorder buffer (ROB) has 8 banks of ``fakeregfile_64x64`` behind ``sau_rob_r
      - Second priority
    * - Write
      - load return at ``t+12`` that is not bypassed
-     - store data from a staging register
+     - store data from a staging entry
    * - Read
      - store-data read at ``t+1``
      - drain read
 
-A read and a write of the same row of one ROB bank never fall in the same cycle, because the macro
-returns unknown data for that case. A drain read of a position only follows its return write, and a
-store-data read that finds its data still in a staging register is forwarded (below).
+A read and a write of the same row of one ROB bank must never fall in the same cycle, because the
+macro returns unknown data for that case. A drain read of a position only follows its return write,
+and a store-data read that finds its data still in staging leaves the macro idle (below).
 
 Store data
 ~~~~~~~~~~
 
-Store beats enter a two-beat buffer of flip-flops. When the AG emits the first part of a store beat,
-the row and its rotation are known, so the whole beat moves at that edge into eight staging
-registers, one per ROB bank, with lane ``l`` going to the register of position ``map[l]``. Each
-staging register writes its ROB bank in the next cycle its write port is free.
+Store beats enter a two-beat buffer of flip-flops at ``rf_sd``. When the AG emits the first part of a
+store row, the row and its rotation are known, so the whole beat moves at that edge into staging,
+with lane ``l`` going to ROB bank ``map[l]``. Staging holds two entries per ROB bank. An entry writes
+its ROB bank in the first cycle its write port has no return.
 
-The AG emits a new store row only when every staging register is empty or writes its ROB bank in
-that cycle. A store-data read at ``t+1`` of a row still held in the staging register of that ROB bank
-takes the data from the staging register and does not read the macro.
+* The AG emits a new store row only when no ROB bank's staging holds two rows. The second entry
+  takes a row whose predecessor lost its write port to returns.
+* A store-data read at ``t+1`` of a row still held in staging takes the data from the staging entry,
+  one cycle later, and keeps the macro's read enable low. A row is therefore never read and written
+  in one cycle.
 
 Store-ring rows are freed in order once all their elements have been read. A store is complete when
 its last row is freed. Its ``rf_st_done`` pulse then waits for its turn in the operation-order FIFO.
 
-Load return and drain
-~~~~~~~~~~~~~~~~~~~~~
+Load return and row assembly
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The drain works on the load-ring head row ``H``. Two row assembly registers hold rows ``H`` and
 ``H+1`` (slot chosen by row parity), each with eight 64-bit positions and their valid bits.
 
-* A return for row ``H`` or ``H+1`` is written into its assembly register and uses no ROB port.
+* A return for row ``H`` or ``H+1`` goes into its assembly register and uses no ROB port.
+* Returns and drain read data that arrive in the current cycle count towards the head row. When
+  they complete it, the head row goes straight to the output register in the same cycle.
+* If the head row was already complete at the start of the cycle, its register passes to row
+  ``H+2`` at the same edge, and a return for ``H+2`` in that cycle is bypassed into it as well.
 * Any other return is written into the ROB, and the row's in-ROB bit for that position is set at the
-  same edge.
-* When ``H`` drains, its slot passes to row ``H+2``. Positions of that row already in the ROB are
-  fetched by drain reads in cycles where the read port has no store-data read.
-* When the head row's assembly register holds every present position and the output register is
-  free or being emptied, the output register takes lane ``l`` from position ``map[l]``, with the
-  mask and last flag from the row record. The load-ring row is then freed.
+  same edge. Positions of rows ``H`` and ``H+1`` that are in the ROB are fetched by drain reads in
+  cycles where the read port has no store-data read.
+
+Rows of odd strides complete in pairs, and the same-cycle completion keeps them off the ROB ports.
+The output register takes lane ``l`` from position ``map[l]``, with the mask and last flag from the
+row record, and the load-ring row is freed. The last row of a load is taken only when the load heads
+the operation-order FIFO, so a short load in idle banks cannot pass an older store that still waits
+in a busy bank.
+
+Output stage
+~~~~~~~~~~~~
+
+The output register drives ``rf_ld_*``. A skid entry behind it takes the head row when the output
+register is full and not being emptied, and refills the output register at its next transfer.
+``rf_ld_ready`` therefore steers only the output multiplexers and never reaches the drain. The head
+row drains only while the skid entry is empty.
 
 Operation-order FIFO and idle
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The operation-order FIFO is 64 entries deep, one for each accepted operation, so that it does not
-limit before the rings do. It releases ``rf_st_done`` of a store only after the last beat of every
-older load has been transferred.
+limit before the rings do. A store at its head pulses ``rf_st_done`` once the store is complete and
+no last load beat sits in the output register or the skid entry. The pulse comes two cycles after
+the store's last bank request was on the port when nothing older waits. A load at its head leaves
+the FIFO when its last row enters the output stage.
 
-The unit is idle when the operation queue, the AG pipeline, the queues and windows, the pick, request
-and return pipelines, both ROB rings, the staging registers, the store data buffer, the output
-register and the operation-order FIFO are all empty. BIST waits for idle (Test, below).
+The unit is idle when the operation queue, the AG, the queues and windows, the pick, request and
+return pipelines, both ROB rings, staging, the store data buffer, the output register and skid entry
+and the operation-order FIFO are all empty, and no accepted store owes data. BIST waits for idle
+(Test, below).
 
 Latency
 -------
@@ -271,25 +314,28 @@ Accept to first request, counting edges from the accept edge:
    * - 1
      - set-up: lane offsets and beat step
    * - 2
-     - emission: element addresses, banks, stop rule, row and rotation. A store beat moves into the
-       staging registers.
+     - beat registers: lane addresses and banks of beat 0
    * - 3
-     - steering: entries written into the windows
+     - emission: stop rule, row and rotation into the emission register. A store beat moves into
+       staging.
    * - 4
-     - pick in the arrival cycle ``a``, into the pick register
+     - steering: entries written into the windows
    * - 5
-     - ROB store-data read
+     - pick in the arrival cycle ``a``, into the pick register
    * - 6
-     - store-data crossbar into the bank request register
+     - ROB store-data read, entry removed from the window
    * - 7
+     - store-data crossbar into the bank request register
+   * - 8
      - request sampled at the bank port
 
-That gives 7 edges, and 8 when the parity wait delays the first lane. Loads pass through the
-store-data read step as well, so both kinds leave alike.
+That gives 8 edges, and 9 when the parity wait delays the first lane. Even strides reach 8 or 9 as
+well, because lane 0 is paired on arrival. Loads pass through the store-data read step as well, so
+both kinds leave alike.
 
-Return to data uses the bypass. The response is sampled at edge R0, written into the assembly register
-at R1 and into the output register at R2, and the beat is transferred at R3. The design figure is 3
-against the bound of 6. A return that misses the assembly registers takes the ROB write and a drain
+Return to data takes 2 edges. The response is sampled at edge R0. In the next cycle it crosses the
+return crossbar, completes the head row and is loaded into the output register at R1, and the beat
+is transferred at R2. A return that misses the assembly registers takes the ROB write and a drain
 read, which only happens when older rows are still waiting.
 
 Throughput
@@ -318,35 +364,17 @@ Why the pairing gives eight elements a cycle:
 * An odd stride is invertible mod 16, so sixteen consecutive elements cover all sixteen banks once
   and eight consecutive elements cover eight different ``bank[2:0]``. The AG emits a full row per
   cycle and each bank receives one element every two cycles, which is its pick rate.
-* With the per-row rotation, a row emitted in cycle ``e`` is paired in cycles ``e+2`` to ``e+4``, so
-  in a steady stream each entry finds its pairing slot on arrival and the windows stay short.
+* With the per-row rotation and the reservation at operation boundaries, a row emitted in cycle
+  ``e`` is paired in cycles ``e+2`` to ``e+4``, so in a steady stream each entry finds its pairing
+  slot on arrival and the windows stay short.
 * In each cycle the eight eligible banks meet eight different ROB banks, so eight picks can issue.
 
 Why the ring split and the bypass free the ROB ports: at eight elements a cycle each element needs
 one write and one read of its ROB bank, so each port would be busy in every cycle. Returns for rows
-``H`` and ``H+1`` go into the assembly registers and need neither port, which leaves the write ports
-to staging and the read ports to store-data reads. Store rows live in a separate ring and are freed
-as soon as they are read, so store data never waits behind undrained load rows.
-
-.. note::
-
-   Open. The cycle model of the pick, return, staging and drain pipeline has not been run at full
-   size yet. Its figures go into this table.
-
-.. list-table:: Cycle model results
-   :header-rows: 1
-   :widths: 60 40
-
-   * - Stream
-     - Elements per cycle
-   * - Full load, loads and stores alternating
-     - to be measured by the cycle model
-   * - Odd strides
-     - to be measured by the cycle model
-   * - Loads, loads, stores, stores
-     - to be measured by the cycle model
-   * - 16 loads, then 16 stores
-     - to be measured by the cycle model
+``H`` and ``H+1`` go into the assembly registers or straight to the output register and need neither
+port, which leaves the write ports to staging and the read ports to store-data reads. Store rows live
+in a separate ring and are freed as soon as they are read, so store data never waits behind
+undrained load rows.
 
 Main sizes
 ----------
@@ -359,25 +387,35 @@ which covers the round trip more than twice and absorbs window waits and short `
 and the stores 16 rows, which covers ten cycles of waiting behind older operations in a bank.
 
 *Queue.* The macro holds 32 entries. A 256-element unit-stride operation puts 16 entries into each
-bank, so the queue and a window of 16 hold three such operations per bank. A stride of 0 mod 16 puts
-every element into one bank, and the AG then stalls on credit at half an element per cycle, which is
-that bank's rate.
+bank, so the queue and a window of 8 hold two and a half such operations per bank. A stride of
+0 mod 16 puts every element into one bank, and the AG then stalls on credit at half an element per
+cycle, which is that bank's rate.
 
-*Window.* ``WINDOW_DEPTH`` may lie between 8 and 32 and is 16 until the first synthesis. At 16 the
-windows hold 16 x 16 x 46 = 11,776 flip-flops, the largest part of the design. The depth is set at the
-first synthesis to the value whose placed instance count comes nearest to 80,000. With an ideal ROB,
-unit and odd strides keep eight elements a cycle at a depth of 8 as well, and only irregular streams
-gain from a deeper window.
+*Window.* ``WINDOW_DEPTH`` is 8 in every module. The windows are the largest flop group (16 x
+``WINDOW_DEPTH`` x 46 bits), so the depth was chosen at the first synthesis as the value whose placed
+instance count comes nearest to 80,000.
 
-.. list-table:: Value fixed at first synthesis
+.. list-table:: Window depth at the first synthesis
    :header-rows: 1
+   :widths: 25 40 35
 
-   * - Parameter
-     - Value
-     - Synthesized cells
    * - ``WINDOW_DEPTH``
-     - to be fixed at first synthesis
-     - to be measured
+     - Synthesized cells
+     - Placed instances, at about +20%
+   * - 16
+     - 106,655 to 110,284 (24,518 to 24,654 flops)
+     - about 128,000 to 132,000
+   * - 12
+     - about 96,200
+     - about 115,000
+   * - 8
+     - about 85,800 to 89,400
+     - about 103,000 to 107,000
+
+Placement adds about 20% to the synthesized count for taps, port buffers, the ``scan_en`` tree and
+repair. Depth 8 comes nearest 80,000 but remains above it. The cycle model gives the same
+throughput at depths 8, 16 and 32 on the regular streams (Cycle model, below), and only irregular
+streams gain from a deeper window, so nothing is lost at 8.
 
 *Entry.* A queue and window entry is 46 bits (``sau_pkg::entry_t``).
 
@@ -432,14 +470,28 @@ two-flop synchroniser, and the synchroniser output is used as a synchronous rese
 scan flop has an asynchronous reset. In ``test_mode`` the pins drive the resets directly. What a reset
 of one domain alone does at the ports is given in the Balta-SAU interface document.
 
-*Crossings.* Signals pass between the two domains only through ``sau_request_sync`` (a request
-handshake, for the BIST start) and ``sau_sync`` (two flops, for level signals such as the status
-bits).
+*Crossings.* Signals pass between the two domains only through these cells:
+
+* ``sau_request_sync``, a four-phase request and acknowledge handshake, for the BIST start and the
+  ``ERROR`` clear,
+* ``sau_sync``, two flops, for the level signals ``STATUS``, ``ERROR`` and ``BIST_FAIL``,
+* ``sau_reset_sync``, two plain flops for each reset.
+
+The crossing paths are bounded by a maximum delay of one vclk period (909 ps) that ignores clock
+latency, with hold not checked across them.
+
+*Test clock mux.* In ``test_mode`` the hclk domain is clocked from vclk. The mux is built from kit
+cells (an inverter and an AO22) instantiated in ``sau_clock_mux``, so that case analysis on
+``test_mode`` cuts vclk from the hclk domain in functional mode.
 
 *Clock gating.* Gates use the kit's ICG cell behind ``sau_clock_gate``, with the test enable tied to
-``scan_en``. Each bank slice, the AG, the ROB staging and drain logic, and the crossbar and pipeline
-registers are gated. The synchronised reset is ORed into every gate's enable. Without this, a unit
-that is idle during reset keeps its gate closed and its control registers are never reset.
+``scan_en``. Each bank slice, the AG, staging, the ROB, the drain, the operation-order FIFO, the
+BIST sequencer and the tag pipeline stages are gated, and each window slot has its own gate behind
+its slice's gate. The synchronised reset is ORed into the enable of every gate whose group holds
+reset state. Without this, a unit that is idle during reset keeps its gate closed and its control
+registers are never reset. The window slots and the bank request address and data registers hold no
+reset state, and the request register gates are held closed during reset so that those fields keep
+their values.
 
 *Clock tree.* The vclk tree must have an insertion delay of at most 380 ps and a skew of at most 60 ps
 at every corner, gate levels included, so that it balances with the register file and the bank
@@ -646,19 +698,260 @@ most one flop. Shift runs at 100 MHz with ``test_mode`` and ``scan_en`` at 1.
 * The macros are not scanned.
 
 *Memory BIST.* A write of 1 to ``BIST_CTRL`` requests a start. The start stays pending until the unit
-is idle and then runs March C- (w0 up, r0 w1 up, r1 w0 up, r0 w1 down, r1 w0 down, r0) on all 24 macros
-in parallel at vclk speed, with solid and inverted data. The controller drives a broadcast bus, each
-wrapper compares its read data one cycle after the read and keeps a sticky fail bit, and the queue
-RAMs skip addresses 32 to 63. When the test is done, the queue and ROB pointers and the window valid
-bits are reset. The registers and the port behaviour around a BIST are in the Balta-SAU interface
-document.
+is idle and then runs March C- (w0 up, r0 w1 up, r1 w0 up, r0 w1 down, r1 w0 down, r0) over 64
+addresses on all 24 macros in parallel at vclk speed, with solid and inverted data. The queue RAMs
+skip addresses 32 to 63.
+
+* The controller drives a registered broadcast bus. Each wrapper compares its read data one cycle
+  after the read and keeps a sticky fail bit.
+* The pass bit and the fail bits are captured two cycles before ``done``, so a register read that
+  shows ``done`` also shows the final result.
+* A run takes 648 vclk cycles from the start being taken to ``done`` (unit harness).
+* The last cycle of the run flushes all front and bank-array state except the fail bits.
+  ``rf_ld_data``, ``rf_ld_mask`` and ``rf_ld_last`` keep their values, because the outputs hold
+  whenever no transfer takes place.
+
+The registers and the port behaviour around a BIST are in the Balta-SAU interface document.
+
+Verification
+------------
+
+Testbench
+~~~~~~~~~
+
+The self-checking testbench drives the VRF links, models the sixteen banks with ``BANK_LATENCY`` = 8
+and the AHB master, and checks the port rules of the Balta-SAU interface document and the data of
+every beat and request against a reference model. It has eleven runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Run
+     - Contents
+   * - ``workload``
+     - full load, ``elements_per_cycle``
+   * - ``odd_stride``
+     - odd strides, ``odd_stride_elements_per_cycle``
+   * - ``latency``
+     - single operations on an idle unit over bases 0 to 15 and several strides and lengths,
+       ``first_request_cycles`` and ``return_to_data_cycles``
+   * - ``quarter``, ``idle``
+     - activity for the power targets
+   * - ``irregular``
+     - random strides and lengths, data and ordering checks
+   * - ``backpressure``
+     - ``rf_ld_ready`` and ``rf_sd_valid`` stalls
+   * - ``vreset``, ``hreset``
+     - resets of one domain during traffic and around AHB transfers
+   * - ``bank_error``
+     - missing and unexpected bank responses, ``ERROR`` and its clear
+   * - ``bist``
+     - a BIST started during loads, with an operation offered as the start becomes pending
+
+.. list-table:: Testbench figures (testbench, commit 0984569)
+   :header-rows: 1
+   :widths: 45 20 35
+
+   * - Figure
+     - Measured
+     - Bound
+   * - ``elements_per_cycle``
+     - 7.996
+     - at least 7.9
+   * - ``odd_stride_elements_per_cycle``
+     - 8.000
+     - at least 7.9
+   * - ``first_request_cycles``
+     - 9
+     - at most 9
+   * - ``return_to_data_cycles``
+     - 2
+     - at most 6
+
+All eleven runs pass on the RTL in Verilator and in the four-state simulator. A separate four-state
+reset check (``scripts/xcheck.sh``) starts the design from unknown state, applies both resets and
+reports any unknown value on a control output (``rf_op_ready``, ``rf_sd_ready``, ``rf_ld_valid``, ``rf_ld_mask``,
+``rf_ld_last``, ``rf_st_done``, ``bank_req_valid``, ``bank_req_write``, ``scan_out``,
+``ahb_hreadyout``, ``ahb_hresp``) once reset has acted. RTL assertions are disabled while the reset
+of their domain is asserted.
+
+Cycle model
+~~~~~~~~~~~
+
+The cycle model is a full-size Python model of the microarchitecture: 16 banks with 32-entry queue
+RAMs and windows with credits, the schedule and pairing, the rotation and stop rules, both ROB rings,
+staging at emission, the row assembly with bypass, the port priorities and the output register. It
+carries the identity of every element and checks the per-bank ordering rule, that every element is
+requested once, the data of every store request and load lane, and the order of last load beats and
+store completions. A stall of 2,000 cycles is reported as a deadlock. Bases are random (seed 1) and
+operations have 256 elements. The stall stream holds ``rf_ld_ready`` low for 4, 8, 2, 6 and 3 cycles
+at cycles 300, 700, 1100, 1500 and 1900.
+
+It leaves out the AHB side, the BIST hand-off, resets and clock gates, takes the queue RAM read as one
+registered cycle, and returns bank data only as element identities.
+
+.. list-table:: Elements per cycle (cycle model)
+   :header-rows: 1
+   :widths: 52 16 16 16
+
+   * - Stream
+     - As first specified
+     - With the changes, W = 8
+     - With the changes, W = 32
+   * - full load, 64 operations alternating L, S
+     - 4.705
+     - 7.992
+     - 7.992
+   * - odd strides 3, 5, 7, 9, 15, -1, -3, 70 operations
+     - 4.669
+     - 7.993
+     - 7.993
+   * - L, L, S, S, 64 operations
+     - 4.947
+     - 7.992
+     - 7.992
+   * - 16 loads then 16 stores, 64 operations
+     - 4.695
+     - 7.992
+     - 7.992
+   * - full load with ``rf_ld_ready`` stalls
+     - 4.705
+     - 7.885
+     - 7.885
+   * - irregular (strides 0 to 16, 1 to 256 elements)
+     - fails the ordering checks
+     - 2.241
+     - 2.333
+
+As first specified the pipeline gave the same figure at every depth, and with the changes the
+regular streams reach the same figures at depths 8, 16 and 32. Seeds 2 to 4 gave the same figures to
+three decimals. With the changes, single operations on an idle unit take at most 9 cycles from
+accept to first request. Seven changes brought the figures up, and each is now part of the design.
+
+.. list-table:: Changes from the cycle model and the message model
+   :header-rows: 1
+   :widths: 4 30 66
+
+   * - No.
+     - Change
+     - Cause
+   * - 1
+     - A staging entry is busy only if it will still hold data after this cycle
+     - Read literally, the entries loaded at one emission are still full in the next cycle, so stores
+       went out every other cycle (6.48 with this change alone).
+   * - 2
+     - Set-up overlapped with emission
+     - A set-up cycle after each operation's last beat costs one cycle in 33.
+   * - 3
+     - Returns of the current cycle count towards the head row
+     - Rows that straddle the two halves and arrive in an odd cycle spread their returns over three
+       cycles, so returns fell out of two assembly registers into the ROB and the drain ran at two
+       rows in three cycles (6.2 on unit-stride loads at base 3).
+   * - 4
+     - Reservation at operation boundaries
+     - The first row of an operation got the rotation of the last row of the previous one and lost
+       16 cycles in each common bank (6.81 full load, 7.22 odd strides without it).
+   * - 5
+     - Even-stride map anchored on lane 0's bank
+     - A stride-16 load at base 4 waited 15 cycles for its first request.
+   * - 6
+     - Forwarded reads keep the macro read enable low
+     - A forwarded read also read the macro while staging wrote the same row.
+   * - 7
+     - Last load row held until the load heads the operation-order FIFO
+     - A short load's last beat could leave before an older store's ``rf_st_done``.
+
+Changes 1 to 4 are what lift the figures. Change 7 costs nothing on the streams above. The model
+implements change 3 as three assembly registers judged from the head after the edge, and the RTL as
+two registers plus the same-cycle completion of the head row described under Load return and row
+assembly. The RTL reaches the bounds with it (testbench, commit 0984569).
 
 Protocol models
----------------
+~~~~~~~~~~~~~~~
 
-.. note::
+Two Murphi models check the ordering and retirement protocol. Both run with ``make model``, together
+with the cycle model and the directed cases, in about 2.5 minutes.
 
-   Placeholder. The models of the ordering and retirement protocol and of the pick, return, staging
-   and drain pipeline are being written. This section will state what each model checks (ownership,
-   data, order, deadlock), its size, what it leaves out, what its writer had to decide, and the
-   directed test made from each counterexample.
+*Message model.* Operations are messages with no clock. Up to three operations of two elements
+each, in any mix of loads and stores and with each element in either of two banks, are accepted,
+emitted, staged, picked, executed, returned, drained and retired by rules that can fire at any time.
+Every receiver checks the message against its own state. The model checks slot ownership, that each
+load element returns the data of the youngest older store to its bank, that store data is the
+element's own, that the selector never breaks the ordering rule, that last load beats and store
+completions come in operation order, and, by liveness, that every operation can still retire. It
+leaves out timing, the schedule, the ROB positions and operations longer than one row. Four
+operations took 29 million states, so it runs with three.
+
+*Pipeline model.* One rule advances the whole pipeline by one cycle, with the operation offer,
+``rf_sd_valid`` and ``rf_ld_ready`` chosen freely in every cycle. It holds two banks, two ROB banks,
+a two-entry window and a one-entry queue RAM per bank, a two-bit schedule, the AG with its set-up,
+a load ring of three rows, a store ring of two, staging, the store data buffer, the pipeline to the
+return write (bank latency 1), the assembly registers, the drain reads, the output register and the
+operation-order FIFO. It checks ownership of every assembly position, ROB slot, staging entry and
+ring row, that no ROB bank is read and written on one row in one cycle, lane data, the selector rule,
+credits, retirement order and liveness. At this size two banks share each ROB bank, so it uses the
+even-stride map and leaves out the reservation, which is a throughput measure. Store-data forwarding
+is not reached at this size and is checked only by the cycle model.
+
+.. list-table:: Murphi runs
+   :header-rows: 1
+   :widths: 46 14 10 30
+
+   * - Model and rules
+     - States
+     - Time
+     - Result
+   * - message model
+     - 1,014,433
+     - 25 s
+     - no error, liveness proved
+   * - message model, last beat not held back
+     - 69,138
+     - 1 s
+     - last load beat before an older store completed
+   * - pipeline model, with the changes
+     - 394,570
+     - 18 s
+     - no error, liveness proved
+   * - pipeline model, rules as first specified
+     - 389,646
+     - 17 s
+     - no error, liveness proved
+   * - pipeline model, selector rule broken on purpose
+     - 6,312
+     - < 1 s
+     - entry passes an older entry of another operation
+
+Each failure became a directed case that the cycle model runs with the changed rules, where all
+pass, and with the first rules, where the marked ones must fail.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Case
+     - First rules
+     - Changed rules
+   * - ``store_done_before_load``
+     - load last beat at cycle 51, store done at 69
+     - in order
+   * - ``even_stride_first_request``
+     - 15 cycles
+     - 9 cycles
+   * - ``straddle_rows``
+     - 6.206 elements a cycle
+     - 7.938
+   * - ``operation_boundary``
+     - 5.007 elements a cycle
+     - 7.969
+   * - ``staging_forward``
+     - pass (8 forwarded reads)
+     - pass
+   * - ``late_store_data``
+     - pass
+     - pass
+
+Not checked by the models: the forward path in the pipeline model, operations of more than one row
+and more than three operations in the Murphi models, and the AHB side, BIST and resets in the cycle
+model. These are covered by the testbench runs above.
