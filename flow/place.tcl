@@ -1,0 +1,265 @@
+source [file dirname [info script]]/settings.tcl
+set_thread_count $threads
+
+read_libraries SS
+read_db $::env(STAGE_INPUT)
+read_sdc $::env(SDC_FILE)
+set_flow_rc
+set_dont_use $dont_use_cells
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+set out_dir $::env(OUT_DIR)
+set report_dir $::env(REPORTS_DIR)
+file mkdir $report_dir
+set block [ord::get_db_block]
+
+# GLOBAL PLACEMENT
+global_placement -timing_driven -routability_driven -density $place_density
+
+# SCAN CHAINS
+# Flops are cut into 16 chains by location: four columns of equal count, each cut into four rows,
+# and every chain snakes through its rows of 10 um. Chain lengths differ by one flop at most.
+set flops {}
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]]} {
+    set box [$inst getBBox]
+    lappend flops [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+}
+set flop_count [llength $flops]
+set sizes {}
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  lappend sizes [expr {$flop_count / $scan_chains + ($chain < $flop_count % $scan_chains ? 1 : 0)}]
+}
+
+set dbu [$block getDbUnitsPerMicron]
+set row_pitch [expr {10 * $dbu}]
+set columns [expr {int(sqrt($scan_chains))}]
+set by_x [lsort -integer -index 1 $flops]
+set chains {}
+set start 0
+for {set column 0} {$column < $columns} {incr column} {
+  set column_sizes [lrange $sizes [expr {$column * $columns}] [expr {($column + 1) * $columns - 1}]]
+  set column_count [tcl::mathop::+ {*}$column_sizes]
+  set column_flops [lsort -integer -decreasing -index 2 [lrange $by_x $start [expr {$start + $column_count - 1}]]]
+  incr start $column_count
+  set offset 0
+  foreach size $column_sizes {
+    set members {}
+    foreach flop [lrange $column_flops $offset [expr {$offset + $size - 1}]] {
+      lassign $flop inst x y
+      set band [expr {$y / $row_pitch}]
+      lappend members [list $inst [expr {$band % 2 ? -$x : $x}] $band]
+    }
+    incr offset $size
+    set members [lsort -integer -index 1 $members]
+    set members [lsort -integer -decreasing -index 2 $members]
+    lappend chains [lmap member $members {lindex $member 0}]
+  }
+}
+
+# A chain never ends on the first stage of a synchroniser, whose output would then be the scan output
+proc is_sync_first_stage {inst} {
+  return [regexp {stage1|first_stage} [$inst getName]]
+}
+
+proc port_net {name} {
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL"} {
+    error "scan: no port $name"
+  }
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block $name]
+    $bterm connect $net
+  }
+  return $net
+}
+
+proc output_net {inst pin} {
+  set iterm [$inst findITerm $pin]
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create [ord::get_db_block] "[$inst getName]_$pin"]
+    $iterm connect $net
+  }
+  return $net
+}
+
+# Source of a flop's clock, traced back through buffers, inverters and clock gates
+proc clock_source {net} {
+  global clock_sources
+  if {[info exists clock_sources($net)]} {
+    return $clock_sources($net)
+  }
+  set source [$net getName]
+  foreach bterm [$net getBTerms] {
+    set source [$bterm getName]
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    set source [$inst getName]
+    foreach {pattern pin} {ICG* CLK BUF* A INV* A HB* A} {
+      if {[string match $pattern $master]} {
+        set source [clock_source [[$inst findITerm $pin] getNet]]
+        break
+      }
+    }
+  }
+  set clock_sources($net) $source
+  return $source
+}
+
+# Flops clocked from the register clock mux are put first in their chain, so that a chain
+# crosses from that clock to vclk at one flop only
+set scan_enable [port_net scan_en]
+set lengths {}
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  set register_side {}
+  set vclk_side {}
+  foreach inst [lindex $chains $chain] {
+    if {[clock_source [[$inst findITerm CLK] getNet]] eq "vclk"} {
+      lappend vclk_side $inst
+    } else {
+      lappend register_side $inst
+    }
+  }
+  set members [concat $register_side $vclk_side]
+  if {[is_sync_first_stage [lindex $members end]]} {
+    for {set index [expr {[llength $members] - 2}]} {$index >= 0} {incr index -1} {
+      if {![is_sync_first_stage [lindex $members $index]]} {
+        break
+      }
+    }
+    set last [lindex $members $index]
+    set members [lreplace $members $index $index]
+    lappend members $last
+  }
+  lappend lengths [llength $members]
+
+  set previous [port_net "scan_in\[$chain\]"]
+  foreach inst $members {
+    [$inst findITerm SE] connect $scan_enable
+    [$inst findITerm SI] connect $previous
+    set previous [output_net $inst QN]
+  }
+
+  # The RTL ties scan_out low, mostly through a port buffer: feed that buffer, or move the port
+  set out_net [port_net "scan_out\[$chain\]"]
+  set driver NULL
+  foreach iterm [$out_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  set driver_inst [expr {$driver eq "NULL" ? "NULL" : [$driver getInst]}]
+  if {$driver_inst ne "NULL" && [string match BUF* [[$driver_inst getMaster] getName]]} {
+    [$driver_inst findITerm A] connect $previous
+  } else {
+    if {$driver ne "NULL"} {
+      $driver disconnect
+    }
+    set bterm [$block findBTerm "scan_out\[$chain\]"]
+    $bterm disconnect
+    $bterm connect $previous
+  }
+}
+
+# Tie cells left without a load
+foreach inst [$block getInsts] {
+  if {[string match TIE* [[$inst getMaster] getName]]} {
+    set net [[lindex [$inst getITerms] 0] getNet]
+    if {$net eq "NULL" || [llength [$net getITerms]] + [llength [$net getBTerms]] <= 1} {
+      odb::dbInst_destroy $inst
+    }
+  }
+}
+
+set scan_report [open $report_dir/scan_chains.txt w]
+puts $scan_report "flops $flop_count"
+puts $scan_report "chains $scan_chains"
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  set members [lindex $chains $chain]
+  puts $scan_report "chain $chain length [lindex $lengths $chain] first [[lindex $members 0] getName] last [[lindex $members end] getName]"
+}
+close $scan_report
+puts "scan: $flop_count flops in $scan_chains chains of [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths]"
+puts "scan: [llength [lsearch -all -not [lmap inst [concat {*}$chains] {clock_source [[$inst findITerm CLK] getNet]}] vclk]] flops not clocked from vclk"
+
+# SCAN ENABLE TREE
+# The functional SDC holds scan_en by case analysis, so repair would leave its 20,000 loads on one
+# net. Its tree is built here by location, a level at a time, each buffer driving at most
+# max_fanout loads from its centroid.
+set enable_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
+set loads {}
+foreach iterm [$scan_enable getITerms] {
+  if {[$iterm isInputSignal]} {
+    lappend loads $iterm
+  }
+}
+set level 0
+while {[llength $loads] > $max_fanout} {
+  set points {}
+  foreach iterm $loads {
+    set box [[$iterm getInst] getBBox]
+    lappend points [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  set groups [expr {([llength $points] + $max_fanout - 1) / $max_fanout}]
+  set strips [expr {int(ceil(sqrt($groups)))}]
+  set strip_size [expr {int(ceil(double([llength $points]) / $strips))}]
+  set points [lsort -integer -index 1 $points]
+  set next {}
+  set index 0
+  for {set strip 0} {$strip * $strip_size < [llength $points]} {incr strip} {
+    set column [lsort -integer -index 2 [lrange $points [expr {$strip * $strip_size}] [expr {($strip + 1) * $strip_size - 1}]]]
+    for {set first 0} {$first < [llength $column]} {incr first $max_fanout} {
+      set group [lrange $column $first [expr {$first + $max_fanout - 1}]]
+      set name "scan_en_buffer_${level}_$index"
+      set buffer [odb::dbInst_create $block $enable_buffer $name]
+      set net [odb::dbNet_create $block "scan_en_${level}_$index"]
+      set x [expr {round([tcl::mathop::+ {*}[lmap point $group {lindex $point 1}]] / double([llength $group]))}]
+      set y [expr {round([tcl::mathop::+ {*}[lmap point $group {lindex $point 2}]] / double([llength $group]))}]
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      foreach point $group {
+        set iterm [lindex $point 0]
+        $iterm disconnect
+        $iterm connect $net
+      }
+      [$buffer findITerm Y] connect $net
+      [$buffer findITerm A] connect $scan_enable
+      lappend next [$buffer findITerm A]
+      incr index
+    }
+  }
+  puts "scan: scan_en level $level has $index buffers"
+  set loads $next
+  incr level
+}
+
+# REPAIR
+set_max_fanout $max_fanout [current_design]
+estimate_parasitics -placement
+repair_design
+repair_timing -setup
+
+# LEGALIZATION
+detailed_placement
+check_placement -verbose
+global_connect
+
+# REPORTS
+estimate_parasitics -placement
+report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -fields {slew cap fanout} > $report_dir/place_setup.rpt
+report_wns > $report_dir/place_summary.rpt
+report_tns >> $report_dir/place_summary.rpt
+report_design_area >> $report_dir/place_summary.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report_dir/place_summary.rpt
+
+write_db $out_dir/place.odb
+write_def $out_dir/place.def
