@@ -1,0 +1,170 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.DEFAULT_GOAL := synth
+
+include tools/tools.mk
+
+DESIGN := balta_sau
+BUILD_DIR := build/$(DESIGN)
+REPORTS_DIR := $(BUILD_DIR)/reports
+CONFIG := signoff/$(DESIGN).toml
+DESIGN_JSON := design.json
+
+# KIT
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+LEF_DIR := $(PLATFORM_DIR)/lef
+THRESHOLDS := LVT RVT SLVT
+CELL_GROUPS := AO_VT_CORNER_nldm_211120.lib.gz INVBUF_VT_CORNER_nldm_220122.lib.gz \
+  OA_VT_CORNER_nldm_211120.lib.gz SEQ_VT_CORNER_nldm_220123.lib SIMPLE_VT_CORNER_nldm_211120.lib.gz
+cell_libs = $(foreach vt,$(THRESHOLDS),$(foreach group,$(CELL_GROUPS),\
+  $(LIB_DIR)/asap7sc7p5t_$(subst CORNER,$(1),$(subst VT,$(vt),$(group)))))
+MACROS := fakeregfile_32x46 fakeregfile_64x64
+MACRO_LIBS := $(foreach macro,$(MACROS),$(LIB_DIR)/$(macro).lib)
+
+# Standard cells first, since the first library sets the units, and the macros' typical views last.
+export LIB_FILES := $(call cell_libs,SS) $(MACRO_LIBS)
+export FAST_LIB_FILES := $(call cell_libs,FF) $(MACRO_LIBS)
+export LEF_FILES := $(LEF_DIR)/asap7_tech_1x_201209.lef \
+  $(foreach vt,L R SL,$(LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(foreach macro,$(MACROS),$(LEF_DIR)/$(macro).lef)
+export RC_FILE := $(PLATFORM_DIR)/setRC.tcl
+export PLATFORM_DIR
+export DESIGN_NAME := $(DESIGN)
+
+# SOURCES
+RTL_FILES := rtl/sau_pkg.sv $(filter-out rtl/sau_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+FUNC_SDC := constraints/func.sdc
+SDC_FILES := $(sort $(wildcard constraints/*.sdc))
+
+# CONTENT HASHES
+# A stage reruns when the sha256 of its inputs changes, not their dates. Each hash file is rewritten only when
+# the sum differs, and its stage depends on it alone.
+refresh_hash = mkdir -p $(dir $(1)); { sha256sum $(2); echo '$(3)'; } | sha256sum > $(1).new; \
+  if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+
+.PHONY: FORCE
+FORCE:
+
+# SYNTHESIS
+# WINDOW_DEPTH is left at the RTL's default unless given on the command line, for size studies only.
+SYNTH_TOP := $(DESIGN)
+SYNTH_PARAMETERS := $(if $(WINDOW_DEPTH),WINDOW_DEPTH=$(WINDOW_DEPTH))
+SYNTH_NETLIST := $(BUILD_DIR)/synth.v
+
+$(BUILD_DIR)/synth.hash: FORCE
+	@$(call refresh_hash,$@,$(RTL_FILES) $(sort $(FUNC_SDC) $(SDC_FILES)) $(SYNTH_SCRIPT),$(SYNTH_VERSION) $(SYNTH_TOP) $(SYNTH_PARAMETERS) $(LIB_FILES) $(LEF_FILES))
+
+$(SYNTH_NETLIST): $(BUILD_DIR)/synth.hash
+	@echo "synthesis of $(SYNTH_TOP) $(SYNTH_PARAMETERS)"
+	@mkdir -p $(REPORTS_DIR)
+	@env SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_TOP=$(SYNTH_TOP) SYNTH_PARAMETERS="$(SYNTH_PARAMETERS)" \
+	  SYNTH_RTL="$(RTL_FILES)" SYNTH_SDC=$(FUNC_SDC) SIGNOFF_SDC_DIR=/opt/signoff \
+	  SYNTH_NETLIST=$@ SYNTH_REPORTS=$(REPORTS_DIR) \
+	  $(SYNTH) > $(BUILD_DIR)/synth.log 2>&1 || { tail -n 40 $(BUILD_DIR)/synth.log; exit 1; }
+	@cat $(REPORTS_DIR)/synth_cells.txt
+
+.PHONY: synth
+synth: $(SYNTH_NETLIST)
+
+# LAYOUT
+# Each stage runs flow/STAGE.tcl in the router. It reads the previous checkpoint (STAGE_INPUT) and writes
+# OUT_DIR/STAGE.odb.
+define layout_stage
+$(BUILD_DIR)/$(1).hash: $(2) FORCE
+	@$$(call refresh_hash,$$@,$(sort flow/$(1).tcl $(wildcard flow/*.tcl)) $(2) $(SDC_FILES),$(ROUTER_VERSION) $(LIB_FILES) $(LEF_FILES))
+
+$(BUILD_DIR)/$(1).odb: $(BUILD_DIR)/$(1).hash
+	@echo "$(1) of $(DESIGN)"
+	@mkdir -p $(REPORTS_DIR)
+	@env NETLIST=$(SYNTH_NETLIST) STAGE_INPUT=$(2) OUT_DIR=$(BUILD_DIR) SDC_FILE=$(FUNC_SDC) \
+	  REPORTS_DIR=$(REPORTS_DIR) THREADS=$(ROUTER_THREADS) $(ROUTER) flow/$(1).tcl > $(BUILD_DIR)/$(1).log 2>&1 \
+	  || { tail -n 40 $(BUILD_DIR)/$(1).log; exit 1; }
+
+.PHONY: $(1)
+$(1): $(BUILD_DIR)/$(1).odb
+endef
+
+$(eval $(call layout_stage,floorplan,$(SYNTH_NETLIST)))
+$(eval $(call layout_stage,place,$(BUILD_DIR)/floorplan.odb))
+$(eval $(call layout_stage,cts,$(BUILD_DIR)/place.odb))
+$(eval $(call layout_stage,route,$(BUILD_DIR)/cts.odb))
+$(eval $(call layout_stage,final,$(BUILD_DIR)/route.odb))
+
+# MODEL
+.PHONY: model
+model:
+	$(MAKE) -C model
+
+# TESTBENCH
+# The bench is built once with Verilator and run once for each plusargs entry of the design description, with
+# the first clock's period added last. Verilator's own closing lines start with "- " and are skipped.
+BENCH_DIR := $(BUILD_DIR)/bench
+SIM_MODELS := $(sort $(wildcard tb/models/*.v))
+read_design = python3 -c 'import json, sys; design = json.load(open(sys.argv[1])); print($(1))' $(DESIGN_JSON)
+
+.PHONY: bench
+bench:
+	@mkdir -p $(BENCH_DIR)
+	@top=$$($(call read_design,design["bench"]["top"])); \
+	files="$$($(call read_design," ".join(design["files"]))) $(SIM_MODELS) $$($(call read_design," ".join(design["bench"]["files"])))"; \
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 --Mdir $(BENCH_DIR)/obj -o bench \
+	  --top-module $$top $$files > $(BENCH_DIR)/build.log 2>&1 || { tail -n 40 $(BENCH_DIR)/build.log; exit 1; }
+	@$(call read_design,"\n".join(run + " +period_ns=" + str(design["clocks"][0]["period_ns"]) \
+	  for run in design["bench"]["plusargs"])) > $(BENCH_DIR)/runs.txt
+	@failed=0; while read -r run; do \
+	  log=$(BENCH_DIR)/$$(echo "$$run" | sed 's/ +period_ns=.*//; s/[^A-Za-z0-9]\+/_/g; s/^_//').log; \
+	  $(BENCH_DIR)/obj/bench $$run > $$log 2>&1 || true; \
+	  last=$$(grep -v '^- ' $$log | tail -n 1); \
+	  if [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$log; then echo "pass  $$run"; \
+	  else echo "FAIL  $$run"; failed=1; fi; \
+	done < $(BENCH_DIR)/runs.txt; exit $$failed
+
+# FOUR-STATE RESET CHECK
+# No control output may be unknown once reset has acted. The RTL runs now; the netlist run follows the layout.
+XCHECK_DIR := $(BUILD_DIR)/xcheck
+
+.PHONY: xcheck
+xcheck:
+	SIMULATOR="$(SIMULATOR)" scripts/xcheck.sh $(XCHECK_DIR)/rtl
+
+# SIGN-OFF
+# The early check reads the synthesized netlist unless it is given the placed layout.
+EARLY_INPUT := $(SYNTH_NETLIST)
+
+.PHONY: early signoff ci
+early: $(EARLY_INPUT)
+	signoff run $(CONFIG) --early $(EARLY_INPUT)
+
+signoff:
+	signoff run $(CONFIG)
+
+# Every CI step runs even after a failure, and the closing line counts them.
+CI_STEPS := function layout early floorplan_check
+
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  if $(MAKE) --no-print-directory ci-$$step; then passed=$$((passed + 1)); echo "ci: pass $$step"; \
+	  else failed=$$((failed + 1)); echo "ci: FAIL $$step"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
+
+.PHONY: ci-function ci-layout ci-early ci-floorplan_check
+ci-function:
+	signoff run $(CONFIG) --only lock,design,bench,mutants
+
+ci-layout:
+	$(MAKE) place
+
+ci-early: place
+	signoff run $(CONFIG) --early $(BUILD_DIR)/place.def
+
+ci-floorplan_check: place
+	python3 scripts/check_floorplan.py --netlist $(SYNTH_NETLIST) --stage placed $(BUILD_DIR)/place.def
+
+.PHONY: clean
+clean:
+	rm -rf $(BUILD_DIR)
