@@ -1,0 +1,142 @@
+source [file dirname [info script]]/settings.tcl
+set_thread_count $threads
+
+# LIBRARIES
+define_corners ss ff
+foreach lef $::env(LEF_FILES) {
+  read_lef $lef
+}
+foreach lib $::env(LIB_FILES) {
+  read_liberty -corner ss $lib
+}
+foreach lib $::env(FAST_LIB_FILES) {
+  read_liberty -corner ff $lib
+}
+read_db $::env(STAGE_INPUT)
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_flow_rc
+set_dont_use $dont_use_cells
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+set out_dir $::env(OUT_DIR)
+set report_dir $::env(REPORTS_DIR)
+file mkdir $report_dir
+set block [ord::get_db_block]
+
+# EXTRACTED TIMING
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $out_dir/eco_input.spef
+foreach corner {ss ff} {
+  read_spef -corner $corner $out_dir/eco_input.spef
+}
+
+set setup_slack [worst_slack -max]
+set hold_slack [worst_slack -min]
+set slew_violations [sta::max_slew_violation_count]
+set capacitance_violations [sta::max_capacitance_violation_count]
+set before [format "setup %.1f ps, hold %.1f ps, slew %d, capacitance %d" \
+  $setup_slack $hold_slack $slew_violations $capacitance_violations]
+puts "eco: before $before"
+set report [open $report_dir/eco_summary.rpt w]
+puts $report "before: $before"
+
+# A net is routed again when its pins change, or when a cell on it is new, resized or moved
+proc net_pins {net} {
+  return [lsort [lmap iterm [$net getITerms] {format %s/%s [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]]
+}
+
+proc inst_state {inst} {
+  return [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+
+set repair_needed [expr {$setup_slack < 0 || $hold_slack < 0 || $slew_violations > 0 || $capacitance_violations > 0}]
+if {$repair_needed} {
+  # CONNECTIVITY BEFORE REPAIR
+  set net_state [dict create]
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+      dict set net_state [$net getName] [net_pins $net]
+    }
+  }
+  set inst_states [dict create]
+  foreach inst [$block getInsts] {
+    dict set inst_states [$inst getName] [inst_state $inst]
+  }
+
+  # REPAIR
+  # Unchanged cells are locked so that legalisation moves only the new and resized ones
+  global_route -start_incremental
+  repair_design
+  repair_timing -setup -setup_margin 0
+  repair_timing -hold -hold_margin 0
+
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $inst_states $name] \
+        && [dict get $inst_states $name] eq [inst_state $inst]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+
+  # Wires of every touched net are destroyed and routed again
+  set touched {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set name [$net getName]
+    if {![dict exists $net_state $name] || [dict get $net_state $name] ne [net_pins $net]} {
+      dict set touched $name $net
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set inst_name [$inst getName]
+      if {![dict exists $inst_states $inst_name] || [dict get $inst_states $inst_name] ne [inst_state $inst]} {
+        dict set touched $name $net
+        break
+      }
+    }
+  }
+  dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "eco: [dict size $touched] nets to route again"
+  global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt
+
+  detailed_route -output_drc $report_dir/eco_drc.rpt \
+    -bottom_routing_layer [lindex [split $signal_layers -] 0] \
+    -top_routing_layer [lindex [split $signal_layers -] 1] \
+    -verbose 1
+  global_connect
+}
+
+write_db $out_dir/eco.odb
+write_def $out_dir/eco.def
+
+# EXTRACTED TIMING AFTER REPAIR
+if {$repair_needed} {
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $out_dir/eco.spef
+  foreach corner {ss ff} {
+    read_spef -corner $corner $out_dir/eco.spef
+  }
+  set after [format "setup %.1f ps, hold %.1f ps, slew %d, capacitance %d, %d nets routed again" \
+    [worst_slack -max] [worst_slack -min] [sta::max_slew_violation_count] \
+    [sta::max_capacitance_violation_count] [dict size $touched]]
+} else {
+  set after "unchanged, nothing to repair"
+}
+puts $report "after: $after"
+close $report
+puts "eco: after $after"
