@@ -72,7 +72,8 @@
       "+test=vreset",
       "+test=hreset",
       "+test=bank_error",
-      "+test=bist"
+      "+test=bist",
+      "+test=single_bank"
     ]
   },
   "spec": "doc/spec.rst",

@@ -38,10 +38,12 @@ module balta_sau_tb;
   end
 
   // hclk runs at 2.0 ns with an offset, with no fixed phase to vclk
+  bit hclk_run = 1'b1;
+
   initial begin
     #0.731;
     forever begin
-      #1.0 hclk = 1'b1;
+      #1.0 hclk = hclk_run;
       #1.0 hclk = 1'b0;
     end
   end
@@ -88,6 +90,9 @@ module balta_sau_tb;
 
   // Single slave on the bus, so the bus ready is the slave's own
   assign ahb_hready = ahb_hreadyout;
+
+  // In test mode the hclk domain runs from vclk, and so does the AHB master
+  wire bus_clk = test_mode ? vclk : hclk;
 
   balta_sau dut (
     .vclk(vclk),
@@ -231,6 +236,9 @@ module balta_sau_tb;
   longint vrst_rise_seen = -1000;
   longint first_accept_after_reset = -1;
   bit have_prev = 1'b0;
+  bit was_quiet = 1'b0;
+  bit flush_due = 1'b0;
+  longint previous_beat_edge = 0;
   logic prev_ld_valid;
   logic prev_ld_ready;
   logic [511:0] prev_ld_data;
@@ -272,12 +280,15 @@ module balta_sau_tb;
 
   // VCLK MONITOR AND SCOREBOARD
 
+  // The synchroniser adds two edges to either end of a reset, except in test mode
   function automatic bit quiet_window();
+    int lag;
+    lag = test_mode ? 0 : 2;
     if (vrst_fall_seen < 0)
       return 1'b0;
-    if (edge_count < vrst_fall_seen + 3)
+    if (edge_count < vrst_fall_seen + 1 + lag)
       return 1'b0;
-    return in_vreset || edge_count <= vrst_rise_seen + 1;
+    return in_vreset || edge_count <= vrst_rise_seen - 1 + lag;
   endfunction
 
   function automatic bit hold_suspended();
@@ -375,14 +386,45 @@ module balta_sau_tb;
       fail(problem);
     if (op == null)
       return;
+
+    // With rf_ld_ready high, unit and odd-stride rows complete in the assembly registers, so each beat follows
+    // the last response of its row by two edges unless the beat before it holds the output
+    begin
+      longint row_response;
+      longint due;
+      int beat;
+      beat = op.beats_done - 1;
+      row_response = 0;
+      for (int lane = 0; lane < LANES; lane++)
+        if (beat * LANES + lane < op.length && op.request_edge[beat * LANES + lane] + BANK_LATENCY > row_response)
+          row_response = op.request_edge[beat * LANES + lane] + BANK_LATENCY;
+      due = row_response + 2;
+      if (previous_beat_edge + 1 > due)
+        due = previous_beat_edge + 1;
+      if ((test_name == "workload" || test_name == "odd_stride") && edge_count != due)
+        fail($sformatf("beat %0d of %s at edge %0d, expected at %0d from its row's last response at %0d", beat,
+                       op.describe(), edge_count, due, row_response));
+      previous_beat_edge = edge_count;
+    end
     if (op.beats_done == op.beats()) begin
       note_latency(op);
-      if (op.length == 1) begin
+      if (op.length <= LANES) begin
+        longint last_response;
         int return_to_data;
-        return_to_data = int'(op.last_beat_edge - (op.request_edge[0] + BANK_LATENCY));
-        single_loads++;
-        if (return_to_data > worst_return_to_data)
+        last_response = 0;
+        foreach (op.request_edge[i])
+          if (op.request_edge[i] + BANK_LATENCY > last_response)
+            last_response = op.request_edge[i] + BANK_LATENCY;
+        return_to_data = int'(op.last_beat_edge - last_response);
+        if (op.length == 1)
+          single_loads++;
+        if (op.length == 1 && return_to_data > worst_return_to_data)
           worst_return_to_data = return_to_data;
+
+        // a one-row load on an idle unit completes its row in the cycle of its last response
+        if (test_name == "latency" && return_to_data != 2)
+          fail($sformatf("beat of %s %0d cycles after its last bank response, expected 2", op.describe(),
+                         return_to_data));
       end
     end
     last_progress = edge_count;
@@ -393,9 +435,9 @@ module balta_sau_tb;
     cycles = int'(op.first_request_edge - op.accept_edge);
     if (cycles > worst_first_request)
       worst_first_request = cycles;
-    if (test_name == "latency" && cycles > 9)
-      fail($sformatf("first request of %s at edge %0d, %0d cycles after its accept", op.describe(),
-                     op.first_request_edge, cycles));
+    if (test_name == "latency" && (cycles < 8 || cycles > 9))
+      fail($sformatf("first request of %s at edge %0d, %0d cycles after its accept, expected 8 or 9",
+                     op.describe(), op.first_request_edge, cycles));
   endtask
 
   task automatic take_store_beat();
@@ -446,7 +488,7 @@ module balta_sau_tb;
       in_vreset = 1'b0;
       vrst_rise_seen = edge_count;
       first_accept_after_reset = -1;
-      flush_after_reset();
+      flush_due = 1'b1;
     end
     if (!reset_acted && vrst_fall_seen >= 0 && edge_count >= vrst_fall_seen + 3)
       reset_acted = 1'b1;
@@ -459,7 +501,17 @@ module balta_sau_tb;
       if (rf_op_ready !== 1'b0 || rf_sd_ready !== 1'b0 || rf_ld_valid !== 1'b0 || rf_st_done !== 1'b0 ||
           bank_req_valid !== '0)
         fail("a ready, valid or done output is high while the vclk logic is in reset");
+      if (rf_ld_mask !== '0 || rf_ld_last !== 1'b0 || bank_req_write !== '0)
+        fail("rf_ld_mask, rf_ld_last or bank_req_write is not 0 while the vclk logic is in reset");
+      if (have_prev && {bank_req_addr, bank_req_wdata} !== {prev_req_addr, prev_req_wdata})
+        fail("bank_req_addr or bank_req_wdata changed while the vclk logic is in reset");
+
+      // The output register still loads at the edge where the reset acts, so rf_ld_data is compared from the next
+      if (was_quiet && rf_ld_data !== prev_ld_data)
+        fail("rf_ld_data changed while the vclk logic is in reset");
+      was_quiet = 1'b1;
     end else begin
+      was_quiet = 1'b0;
       if (have_prev && !hold_suspended())
         check_holds();
       take_bank_requests();
@@ -471,6 +523,12 @@ module balta_sau_tb;
         take_store_beat();
       if (rf_op_valid && rf_op_ready === 1'b1)
         take_operation();
+    end
+
+    // After a reset of two edges, the requests seen at the rise edge still belong to the old operations
+    if (flush_due) begin
+      flush_after_reset();
+      flush_due = 1'b0;
     end
 
     prev_ld_valid = rf_ld_valid;
@@ -661,7 +719,7 @@ module balta_sau_tb;
                               input bit now = 1'b0);
     int waits;
     if (!now)
-      @(negedge hclk);
+      @(negedge bus_clk);
     ahb_hsel = 1'b1;
     ahb_htrans = 2'b10;
     ahb_haddr = address;
@@ -669,16 +727,16 @@ module balta_sau_tb;
     ahb_hsize = 3'b010;
     waits = 0;
     do begin
-      @(posedge hclk);
+      @(posedge bus_clk);
       waits++;
     end while (ahb_hready !== 1'b1 && waits < 200);
-    @(negedge hclk);
+    @(negedge bus_clk);
     ahb_hsel = 1'b0;
     ahb_htrans = 2'b00;
     ahb_haddr = 12'(random_word());
     ahb_hwdata = write ? wdata : $urandom();
     do begin
-      @(posedge hclk);
+      @(posedge bus_clk);
       waits++;
     end while (ahb_hready !== 1'b1 && waits < 200);
     if (waits >= 200)
@@ -739,6 +797,25 @@ module balta_sau_tb;
                         scoreboard.open_ops.size(), limit));
     end
     cycles(4);
+  endtask
+
+  task automatic wait_requests_stop(int quiet);
+    longint start;
+    start = edge_count;
+    while (edge_count - last_request < quiet) begin
+      @(posedge vclk);
+      if (edge_count - start > 5000)
+        abort("bank requests never stopped");
+    end
+  endtask
+
+  task automatic pulse_vreset(int length);
+    @(negedge vclk);
+    vrst_n = 1'b0;
+    repeat (length) @(posedge vclk);
+    @(negedge vclk);
+    vrst_n = 1'b1;
+    ld_hold_low = 0;
   endtask
 
   function automatic string ratio(longint count, longint span);
@@ -883,7 +960,11 @@ module balta_sau_tb;
 
   task automatic run_vreset();
     int strides[4] = '{1, 3, -1, 2};
+    int after_strides[10] = '{1, 1, 1, 3, -1, 16, 0, 2, 5, 1};
+    int after_lengths[10] = '{256, 256, 64, 256, 200, 40, 9, 256, 1, 17};
+    addr_t bases[4];
     longint start;
+    longint requests_before;
     ld_mode = 1;
     ld_low_percent = 10;
     for (int k = 0; k < 16; k++)
@@ -915,6 +996,67 @@ module balta_sau_tb;
     wait_drained();
 
     // responses to requests from before the reset set nothing
+    ahb_expect(REG_ERROR, 32'h0);
+
+    // load rows waiting in the ROB when the reset comes
+    ld_mode = 0;
+    ld_hold_low = 1_000_000;
+    requests_before = total_requests;
+    for (int k = 0; k < 6; k++)
+      plan_op(1'b0, addr_t'($urandom_range(4095, 0)), stride_value(strides[k % 4]), 256);
+    wait_requests_stop(40);
+    if (rf_ld_valid !== 1'b1 || total_requests - requests_before < 300)
+      fail($sformatf("%0d requests and no beat waiting on rf_ld before the vclk reset",
+                     total_requests - requests_before));
+    pulse_vreset(4);
+    foreach (after_strides[k])
+      plan_op(1'b0, addr_t'($urandom_range(4095, 0)), stride_value(after_strides[k]), after_lengths[k]);
+    wait_drained();
+
+    // stores cut by the reset, some with data still owed
+    ld_mode = 1;
+    ld_low_percent = 30;
+    sd_late_max = 20;
+    sd_gap_max = 3;
+    for (int k = 0; k < 4; k++)
+      bases[k] = addr_t'($urandom_range(4095, 0));
+    plan_op(1'b1, bases[0], stride_value(0), 256);
+    plan_op(1'b1, bases[1], stride_value(1), 256);
+    plan_op(1'b0, bases[1], stride_value(1), 256);
+    plan_op(1'b1, bases[2], stride_value(3), 256);
+    plan_op(1'b1, bases[3], stride_value(16), 256);
+    plan_op(1'b1, bases[1], stride_value(-1), 256);
+    requests_before = total_requests;
+    start = edge_count;
+    while (total_requests < requests_before + 250 + $urandom_range(100, 0) && edge_count - start < 5000)
+      @(posedge vclk);
+    pulse_vreset(3);
+    ld_mode = 0;
+    sd_late_max = -1;
+    sd_gap_max = 0;
+    plan_op(1'b1, bases[1], stride_value(1), 256);
+    plan_op(1'b1, bases[2] + 39'd8, stride_value(3), 256);
+    for (int k = 0; k < 4; k++) begin
+      plan_op(1'b0, bases[k], stride_value(1), 256);
+      plan_op(1'b0, bases[k], stride_value(3), 256);
+      plan_op(1'b0, bases[k], stride_value(16), 256);
+    end
+    wait_drained();
+    ahb_expect(REG_ERROR, 32'h0);
+
+    // a stride of 2 fills eight queues at once, so every queue and window holds entries at the reset
+    for (int round = 0; round < 3; round++) begin
+      plan_op(1'b0, addr_t'($urandom_range(2047, 0) * 2 + 1), stride_value(2), 256);
+      plan_op(1'b1, addr_t'($urandom_range(2047, 0) * 2), stride_value(-2), 256);
+      plan_op(1'b0, addr_t'($urandom_range(4095, 0)), stride_value(4), 256);
+      requests_before = total_requests;
+      while (total_requests < requests_before + 40 + 30 * round)
+        @(posedge vclk);
+      pulse_vreset(2 + round);
+      for (int k = 0; k < 4; k++)
+        plan_op(k[0], addr_t'($urandom_range(4095, 0)), stride_value(after_strides[k + 3 * round]), 256);
+      wait_drained();
+    end
     ahb_expect(REG_ERROR, 32'h0);
 
     // a missing response sets rsp_missing
@@ -957,6 +1099,72 @@ module balta_sau_tb;
     ahb_expect(REG_CONFIG, CONFIG_VALUE);
     wait_drained();
     ahb_expect(REG_STATUS, 32'h19, 32'h1f);
+    run_test_mode();
+  endtask
+
+  // hclk is stopped low and test_mode changes at a falling vclk edge, so the clock mux makes no pulse
+  task automatic run_test_mode();
+    ld_mode = 0;
+    sd_gap_max = 0;
+    hclk_run = 1'b0;
+    #4;
+    @(negedge vclk);
+    test_mode = 1'b1;
+
+    // registers with the hclk domain on vclk
+    ahb_expect(REG_ID, ID_VALUE);
+    ahb_expect(REG_CONFIG, CONFIG_VALUE);
+    ahb_expect(REG_STATUS, 32'h19, 32'h1f);
+    inject_unexpected = 1;
+    ahb_wait_for(REG_ERROR, 32'h2, 32'h3, 20);
+    ahb_write(REG_ERROR, 32'h2);
+    ahb_wait_for(REG_ERROR, 32'h0, 32'h3, 20);
+    ahb_write(REG_BIST_CTRL, 32'h1);
+    wait_bist_started();
+    ahb_wait_for(REG_STATUS, 32'h18, 32'h1e, 1000);
+    ahb_expect(REG_BIST_FAIL, 32'h0);
+
+    // hclk reset straight from the pin
+    @(negedge vclk);
+    hrst_n = 1'b0;
+    @(negedge vclk);
+    if (ahb_hreadyout !== 1'b0)
+      fail("ahb_hreadyout is high one edge after hrst_n fell in test mode");
+    repeat (3) @(negedge vclk);
+    hrst_n = 1'b1;
+    @(negedge vclk);
+    if (ahb_hreadyout !== 1'b1)
+      fail("ahb_hreadyout is low one edge after hrst_n rose in test mode");
+    ahb_expect(REG_STATUS, 32'h19, 32'h1f);
+
+    // vclk reset straight from the pin
+    @(negedge vclk);
+    if (rf_op_ready !== 1'b1)
+      fail("rf_op_ready is low on an idle unit in test mode");
+    vrst_n = 1'b0;
+    @(negedge vclk);
+    if (rf_op_ready !== 1'b0)
+      fail("rf_op_ready is high one edge after vrst_n fell in test mode");
+    ahb_wait_for(REG_STATUS, 32'h0, 32'hffff_ffff, 5);
+    @(negedge vclk);
+    vrst_n = 1'b1;
+    @(negedge vclk);
+    if (rf_op_ready !== 1'b1)
+      fail("rf_op_ready is low one edge after vrst_n rose in test mode");
+    ahb_wait_for(REG_STATUS, 32'h1, 32'h1f, 5);
+    ahb_expect(REG_ERROR, 32'h0);
+
+    // back to functional clocking
+    @(negedge vclk);
+    test_mode = 1'b0;
+    hclk_run = 1'b1;
+    ahb_expect(REG_ID, ID_VALUE);
+    ahb_expect(REG_STATUS, 32'h1, 32'h1f);
+    plan_op(1'b1, addr_t'(3000), 32'd3, 256);
+    plan_op(1'b0, addr_t'(3000), 32'd3, 256);
+    wait_drained();
+    ahb_write(REG_BIST_CTRL, 32'h1);
+    ahb_wait_for(REG_STATUS, 32'h18, 32'h1e, 3000);
   endtask
 
   task automatic run_bank_error();
@@ -1008,11 +1216,124 @@ module balta_sau_tb;
     ahb_write(REG_ERROR, 32'h2);
     ahb_wait_for(REG_ERROR, 32'h0, 32'h3, 10);
 
+    // a clear written again while the first is still crossing, with the error repeated in between
+    for (int delay = 0; delay < 8; delay++)
+      repeat_error_clear(1, delay);
+    for (int k = 0; k < 3; k++)
+      plan_op(1'b0, addr_t'(7 + 16 * k), stride_value(0), 256);
+    for (int delay = 0; delay < 8; delay += 2)
+      repeat_error_clear(0, delay);
+    wait_drained();
+
     // traffic after the errors still works
     plan_op(1'b1, addr_t'(5000), 32'd5, 256);
     plan_op(1'b0, addr_t'(5000), 32'd5, 256);
     wait_drained();
     ahb_expect(REG_ERROR, 32'h0);
+  endtask
+
+  task automatic inject_error(int bit_index);
+    if (bit_index == 0)
+      inject_missing = 1;
+    else
+      inject_unexpected = 1;
+  endtask
+
+  // Bit 0 needs reads in flight, bit 1 an idle bank
+  task automatic repeat_error_clear(int bit_index, int delay);
+    logic [31:0] bit_mask;
+    bit_mask = 32'(1) << bit_index;
+    inject_error(bit_index);
+    ahb_wait_for(REG_ERROR, bit_mask, bit_mask, 20);
+    ahb_write(REG_ERROR, bit_mask);
+    inject_error(bit_index);
+    repeat (delay) @(negedge bus_clk);
+    ahb_write(REG_ERROR, bit_mask);
+    if (inject_missing != 0 || inject_unexpected != 0)
+      fail("repeated bank error not injected");
+    ahb_wait_for(REG_ERROR, 32'h0, bit_mask, 20);
+    cycles(30);
+    ahb_expect(REG_ERROR, 32'h0, bit_mask);
+
+    // the next error sets the bit again
+    inject_error(bit_index);
+    ahb_wait_for(REG_ERROR, bit_mask, bit_mask, 20);
+    ahb_write(REG_ERROR, bit_mask);
+    ahb_wait_for(REG_ERROR, 32'h0, bit_mask, 10);
+  endtask
+
+  // A single-bank stream runs into the credit stall at once, since the AG emits one element a cycle
+  // and the bank takes one in two.
+  task automatic run_single_bank();
+    int one_bank[6] = '{0, 16, -16, 'h100, 'h7fff_fff0, 'h8000_0000};
+    int two_banks[4] = '{8, -8, 24, 'h7fff_fff8};
+    int short_lengths[4] = '{9, 1, 17, 9};
+    int few_banks[4] = '{4, -4, 12, 2};
+    int all_strides[14] = '{0, 16, -16, 'h100, 'h7fff_fff0, 'h8000_0000, 8, -8, 24, 'h7fff_fff8, 4, 12, 1, 3};
+    addr_t base;
+    operation op;
+    longint span;
+
+    // bank rate of every bank on an idle unit
+    for (int bank = 0; bank < 16; bank++) begin
+      base = addr_t'($urandom_range(511, 0) * 16 + bank);
+      plan_op(bank[0], base, stride_value(one_bank[bank % 6]), 256, 4, 1'b1);
+      op = plan[$];
+      wait_drained();
+      span = op.last_request_edge - op.first_request_edge;
+      if (span != 2 * 255)
+        fail($sformatf("%s takes %0d cycles from first to last request, the bank rate gives %0d", op.describe(),
+                       span, 2 * 255));
+    end
+
+    // one bank and two banks, stores read back, rf_ld_ready high
+    for (int bank = 0; bank < 16; bank++) begin
+      base = addr_t'($urandom_range(511, 0) * 16 + bank);
+      plan_op(1'b1, base, stride_value(one_bank[bank % 6]), 256);
+      plan_op(1'b0, base, stride_value(one_bank[bank % 6]), 256);
+      plan_op(1'b0, base + 39'd16, stride_value(one_bank[(bank + 1) % 6]), 256);
+      plan_op(1'b1, base + 39'd32, stride_value(one_bank[(bank + 2) % 6]), 200);
+    end
+    for (int bank = 0; bank < 8; bank++) begin
+      base = addr_t'($urandom_range(511, 0) * 16 + bank);
+      plan_op(1'b1, base, stride_value(two_banks[bank % 4]), 256);
+      plan_op(1'b0, base, stride_value(two_banks[bank % 4]), 256);
+    end
+    wait_drained();
+
+    // short operations back to back in one bank, so that the credit stall falls on operation boundaries
+    for (int bank = 0; bank < 16; bank++) begin
+      for (int k = 0; k < 14; k++)
+        plan_op(k % 5 == 4, addr_t'($urandom_range(511, 0) * 16 + bank), stride_value(one_bank[k % 6]),
+                short_lengths[k % 4]);
+      wait_drained();
+    end
+
+    foreach (few_banks[k]) begin
+      base = addr_t'($urandom_range(8191, 0));
+      plan_op(1'b0, base, stride_value(few_banks[k]), 256);
+      plan_op(1'b1, base, stride_value(few_banks[k]), 256);
+    end
+    wait_drained();
+
+    // rf_ld_ready held low behind a single-bank stream, then released
+    ld_hold_low = 700;
+    for (int k = 0; k < 4; k++)
+      plan_op(1'b0, addr_t'($urandom_range(1023, 0) * 16 + 5), stride_value(16), 256);
+    plan_op(1'b1, addr_t'(21), stride_value(16), 256);
+    plan_op(1'b0, addr_t'(21), stride_value(16), 256);
+    plan_op(1'b1, addr_t'(37), stride_value(0), 256);
+    plan_op(1'b0, addr_t'(37), stride_value(0), 64);
+    wait_drained();
+
+    // random stalls on both VRF links in a small region
+    ld_mode = 2;
+    sd_late_max = 30;
+    sd_gap_max = 4;
+    for (int k = 0; k < 24; k++)
+      plan_op($urandom_range(1, 0), addr_t'($urandom_range(255, 0)), stride_value(all_strides[$urandom_range(13, 0)]),
+              ($urandom_range(1, 0) == 0) ? 256 : int'($urandom_range(255, 1)), $urandom_range(2, 0));
+    wait_drained();
   endtask
 
   // The BIST is started while a load waits on rf_ld_ready, and an operation offered from then on must wait for its end
@@ -1089,6 +1410,29 @@ module balta_sau_tb;
       wait_drained();
       ahb_expect(REG_BIST_FAIL, 32'h0);
     end
+
+    // a second start as soon as the first shows done
+    ahb_write(REG_BIST_CTRL, 32'h1);
+    ahb_wait_for(REG_STATUS, 32'h18, 32'h1e, 3000);
+    ahb_write(REG_BIST_CTRL, 32'h1);
+    wait_bist_started();
+    ahb_wait_for(REG_STATUS, 32'h18, 32'h1e, 3000);
+
+    // starts written while pending and while running are ignored
+    plan_op(1'b0, addr_t'(400), 32'd1, 64);
+    while (scoreboard.open_ops.size() == 0)
+      @(posedge vclk);
+    @(negedge vclk);
+    ld_hold_low = 200;
+    ahb_write(REG_BIST_CTRL, 32'h1);
+    ahb_wait_for(REG_STATUS, 32'h2, 32'h6, 20);
+    ahb_write(REG_BIST_CTRL, 32'h1);
+    ahb_wait_for(REG_STATUS, 32'h4, 32'h6, 3000);
+    ahb_write(REG_BIST_CTRL, 32'h1);
+    ahb_wait_for(REG_STATUS, 32'h18, 32'h1e, 3000);
+    for (int k = 0; k < 400; k++)
+      ahb_expect(REG_STATUS, 32'h18, 32'h1e);
+    wait_drained();
   endtask
 
   // MAIN
@@ -1124,6 +1468,7 @@ module balta_sau_tb;
       "hreset": run_hreset();
       "bank_error": run_bank_error();
       "bist": run_bist();
+      "single_bank": run_single_bank();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
