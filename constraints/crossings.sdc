@@ -24,8 +24,17 @@ if {[llength $scan_inputs]} {
   set_max_delay 909 -ignore_clock_latency -from [get_ports scan_in]
   # A static scan_in has no hold requirement.
   set_false_path -hold -from [get_ports scan_in]
-  # A chain that holds hclk flops steps from the last of them into a vclk flop, bounded to one vclk period.
-  set_max_delay 909 -ignore_clock_latency -from [get_clocks hclk] -through $scan_inputs -to [get_clocks vclk]
-  # That step carries no functional data, so it has no hold check.
-  set_false_path -hold -from [get_clocks hclk] -through $scan_inputs -to [get_clocks vclk]
+
+  # Chains that hold hclk flops step from the last of them into a vclk flop. The scan input is the path's
+  # endpoint, so it is named with -to rather than -through.
+  set vclk_scan_inputs {}
+  foreach pin [all_registers -clock vclk -data_pins] {
+    if {[string match */SI [get_full_name $pin]]} {
+      lappend vclk_scan_inputs $pin
+    }
+  }
+  # The step is bounded to one vclk period, as a crossing.
+  set_max_delay 909 -ignore_clock_latency -from [get_clocks hclk] -to $vclk_scan_inputs
+  # It carries no functional data while scan_en is 0, so it has no hold check.
+  set_false_path -hold -from [get_clocks hclk] -to $vclk_scan_inputs
 }
