@@ -61,12 +61,6 @@ from = ["vrst_n", "hrst_n"]
 modes = ["func", "bist"]
 reason = "each reset pin enters its own two-flop synchroniser"
 
-# In test mode the pins drive the resets directly, so that the tester controls them.
-[[crossing]]
-scheme = "other"
-from = ["vrst_n", "hrst_n"]
-modes = ["shift"]
-reason = "test mode bypasses the reset synchronisers; the tester holds the pins static while shifting"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -82,3 +76,32 @@ reason = "acknowledges of the four-phase handshakes"
 scheme = "synchroniser"
 from = ["status_vclk*", "error_sticky*", "u_bist.fail_result*"]
 reason = "status, sticky error and BIST result levels; the result settles two vclk cycles before done is raised"
+
+# The last flop of each chain also drives scan_out in the functional modes, where the project holds it to
+# the register-file links' budget.
+[[timing.port]]
+name = "scan_out*"
+modes = ["func", "bist"]
+output_ns = [0.0, 0.365]
+
+# POWER
+
+# Bumps at a 50 um pitch per rail, the rails 25 um apart, from the floorplan script's bump grid
+[power]
+workload = "test=workload"
+from_ns = "workload_from_ns"
+to_ns = "workload_to_ns"
+sources.VDD = [["M9", 4.271, 24.630], ["M9", 4.271, 74.630], ["M9", 4.271, 124.630], ["M9", 4.271, 174.630], ["M9", 54.271, 24.630], ["M9", 54.271, 74.630], ["M9", 54.271, 124.630], ["M9", 54.271, 174.630], ["M9", 104.271, 24.630], ["M9", 104.271, 74.630], ["M9", 104.271, 124.630], ["M9", 104.271, 174.630]]
+sources.VSS = [["M9", 29.271, 24.630], ["M9", 29.271, 74.630], ["M9", 29.271, 124.630], ["M9", 29.271, 174.630], ["M9", 79.271, 24.630], ["M9", 79.271, 74.630], ["M9", 79.271, 124.630], ["M9", 79.271, 174.630], ["M9", 129.271, 24.630], ["M9", 129.271, 74.630], ["M9", 129.271, 124.630], ["M9", 129.271, 174.630]]
+
+# STRUCTURE
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_hsize", "ahb_htrans[0]", "ahb_hwdata[2]", "ahb_hwdata[3]", "ahb_hwdata[4]", "ahb_hwdata[5]", "ahb_hwdata[6]", "ahb_hwdata[7]", "ahb_hwdata[8]", "ahb_hwdata[9]", "ahb_hwdata[10]", "ahb_hwdata[11]", "ahb_hwdata[12]", "ahb_hwdata[13]", "ahb_hwdata[14]", "ahb_hwdata[15]", "ahb_hwdata[16]", "ahb_hwdata[17]", "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "only word accesses are defined, sequential and non-sequential transfers are served alike, and no register takes write data above bit 1"
+
+[[allow]]
+what = "constant_output"
+names = ["ahb_hresp", "ahb_hrdata[26]", "ahb_hrdata[27]", "ahb_hrdata[29]", "ahb_hrdata[31]"]
+reason = "the slave always answers OKAY, and these read data bits are 0 in every register of the map"
