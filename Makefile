@@ -91,7 +91,52 @@ $(eval $(call layout_stage,floorplan,$(SYNTH_NETLIST)))
 $(eval $(call layout_stage,place,$(BUILD_DIR)/floorplan.odb))
 $(eval $(call layout_stage,cts,$(BUILD_DIR)/place.odb))
 $(eval $(call layout_stage,route,$(BUILD_DIR)/cts.odb))
-$(eval $(call layout_stage,final,$(BUILD_DIR)/route.odb))
+$(eval $(call layout_stage,eco,$(BUILD_DIR)/route.odb))
+$(eval $(call layout_stage,final,$(BUILD_DIR)/eco.odb))
+
+# HAND-OFF VIEWS
+# LEF abstract, Liberty for each corner (each written in a session of its own), netlist, SPEF and SDC.
+.PHONY: views
+views: $(BUILD_DIR)/final.odb
+	@env NETLIST=$(SYNTH_NETLIST) STAGE_INPUT=$(BUILD_DIR)/final.odb OUT_DIR=$(BUILD_DIR) SDC_FILE=$(FUNC_SDC) \
+	  REPORTS_DIR=$(REPORTS_DIR) THREADS=$(ROUTER_THREADS) ROUTER="$(ROUTER)" $(ROUTER) flow/views.tcl \
+	  > $(BUILD_DIR)/views.log 2>&1 || { tail -n 40 $(BUILD_DIR)/views.log; exit 1; }
+
+# LAYOUT PICTURE
+.PHONY: picture
+picture: $(BUILD_DIR)/final.odb
+	env QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(BUILD_DIR)/final.def PICTURE=$(BUILD_DIR)/layout.png \
+	  LEF_FILES="$(LEF_FILES)" openroad -no_init -no_splash -exit flow/picture.tcl > $(BUILD_DIR)/picture.log 2>&1
+
+# CLOCK TREE CHECK
+# Insertion delay and skew of vclk at the registers, at each corner, from the routed layout and its parasitics.
+.PHONY: clock_check
+clock_check: $(BUILD_DIR)/final.odb
+	env CLOCK_NETLIST=$(BUILD_DIR)/final.v CLOCK_SPEF=$(BUILD_DIR)/final.spef SDC_FILE=$(FUNC_SDC) \
+	  sta -no_init -exit scripts/clock_report.tcl
+
+# GATE-LEVEL CHECKS
+GATELEVEL_DIR := $(BUILD_DIR)/gatelevel
+FINAL_NETLIST := $(BUILD_DIR)/final.v
+SCAN_REPORT := $(REPORTS_DIR)/scan_chains.txt
+NETLIST_RUN := +test=bist +period_ns=0.909
+GATELEVEL_ENV := SIMULATOR="$(SIMULATOR)" SIMULATOR_NETLIST_OPTIONS="$(SIMULATOR_NETLIST_OPTIONS)"
+
+.PHONY: cell_models scan_shift netlist_sim xcheck_netlist
+cell_models: $(BUILD_DIR)/final.odb
+	$(GATELEVEL_ENV) scripts/cell_models.py $(GATELEVEL_DIR)/cells $(FINAL_NETLIST) $(SYNTH_NETLIST)
+
+scan_shift: cell_models
+	$(GATELEVEL_ENV) scripts/scan_shift.sh $(FINAL_NETLIST) $(SCAN_REPORT) $(GATELEVEL_DIR)/scan_shift
+
+netlist_sim: cell_models
+	$(GATELEVEL_ENV) scripts/netlist_sim.sh "$(NETLIST_RUN)" $(SYNTH_NETLIST) $(GATELEVEL_DIR)/bist_synth
+	$(GATELEVEL_ENV) scripts/netlist_sim.sh "$(NETLIST_RUN)" $(FINAL_NETLIST) $(GATELEVEL_DIR)/bist_final
+
+xcheck_netlist: cell_models
+	printf '%s\n' $(FINAL_NETLIST) $(GATELEVEL_DIR)/cells/cells.v tb/models/fakeregfile_32x46.v \
+	  tb/models/fakeregfile_64x64.v > $(GATELEVEL_DIR)/xcheck_final.txt
+	$(GATELEVEL_ENV) scripts/xcheck.sh $(XCHECK_DIR)/final $(GATELEVEL_DIR)/xcheck_final.txt
 
 # MODEL
 .PHONY: model
@@ -122,6 +167,22 @@ bench:
 	  else echo "FAIL  $$run"; failed=1; fi; \
 	done < $(BENCH_DIR)/runs.txt; exit $$failed
 
+# POWER AND LAYOUT FIGURES
+# Standard-cell power in the idle, quarter-load and full-load windows of the testbench, simulated on the final
+# netlist and computed at the typical corner with its parasitics; macro enables from the same activity.
+POWER_DIR := $(BUILD_DIR)/power
+POWER_LIB_FILES := $(call cell_libs,TT) $(MACRO_LIBS)
+POWER_DRIVER_LIB_FILES := $(LIB_DIR)/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz
+
+.PHONY: power layout_figures
+power: $(BUILD_DIR)/final.odb
+	SIMULATOR="$(SIMULATOR)" ROUTER="$(ROUTER)" POWER_LIB_FILES="$(POWER_LIB_FILES)" \
+	  POWER_DRIVER_LIB_FILES="$(POWER_DRIVER_LIB_FILES)" \
+	  scripts/power_ratios.sh $(BUILD_DIR)/final.v $(BUILD_DIR)/final.spef $(FUNC_SDC) $(POWER_DIR)
+
+layout_figures: $(BUILD_DIR)/final.odb
+	python3 scripts/layout_figures.py $(BUILD_DIR)/final.def --settings flow/settings.tcl --lef $(LEF_FILES)
+
 # FOUR-STATE RESET CHECK
 # No control output may be unknown once reset has acted. The RTL runs now; the netlist run follows the layout.
 XCHECK_DIR := $(BUILD_DIR)/xcheck
@@ -142,7 +203,7 @@ signoff:
 	signoff run $(CONFIG)
 
 # Every CI step runs even after a failure, and the closing line counts them.
-CI_STEPS := function layout early floorplan_check
+CI_STEPS := function layout early floorplan_check route_check
 
 ci:
 	@passed=0; failed=0; \
@@ -152,18 +213,21 @@ ci:
 	done; \
 	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
 
-.PHONY: ci-function ci-layout ci-early ci-floorplan_check
+.PHONY: ci-function ci-layout ci-early ci-floorplan_check ci-route_check
 ci-function:
 	signoff run $(CONFIG) --only lock,design,bench,mutants
 
 ci-layout:
-	$(MAKE) place
+	$(MAKE) route
 
 ci-early: place
 	signoff run $(CONFIG) --early $(BUILD_DIR)/place.def
 
 ci-floorplan_check: place
 	python3 scripts/check_floorplan.py --netlist $(SYNTH_NETLIST) --stage placed $(BUILD_DIR)/place.def
+
+ci-route_check: route
+	python3 scripts/route_check.py $(REPORTS_DIR)/route_summary.rpt $(REPORTS_DIR)/route_drc.rpt
 
 .PHONY: clean
 clean:
