@@ -102,7 +102,8 @@ module xcheck_tb;
     end
   endtask
 
-  // Sampled at the falling edge, half a cycle after the registers have settled
+  // Sampled at the falling edge, half a cycle after the registers have settled. scan_out is left out:
+  // in the netlist it shows the last flop of a chain, a data register without reset.
   always @(negedge vclk) begin
     vclk_edges++;
     if (vclk_edges >= ACT_EDGES) begin
@@ -114,7 +115,6 @@ module xcheck_tb;
       report("rf_st_done", 32'(rf_st_done), $isunknown(rf_st_done));
       report("bank_req_valid", 32'(bank_req_valid), $isunknown(bank_req_valid));
       report("bank_req_write", 32'(bank_req_write), $isunknown(bank_req_write));
-      report("scan_out", 32'(scan_out), $isunknown(scan_out));
     end
   end
 
