@@ -1,0 +1,70 @@
+Runs
+====
+
+One row for each run that decided something. Slack is setup at SS and hold at FF, in ps, from
+the flow's own reports unless the row says sign-off. Area is standard cells, taps and macros
+over the core.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL and flow
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - Router DRC
+     - Area
+     - Record
+   * - Cycle model
+     - model only
+     - cycle model
+     - 4.7 to 7.99 elements a cycle
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``models.rst``
+   * - First placement
+     - first full RTL, window depth 16
+     - placement, ideal clocks
+     - -1,231 (-20 inside vclk)
+     - -63.6 ns
+     - not judged
+     - 0.099 density overflow
+     - -
+     - 70.7%
+     - ``place_first.rst``
+   * - CI placement
+     - 0984569, depth 8
+     - placement, ideal clocks
+     - met
+     - 0
+     - not judged
+     - -
+     - -
+     - 71.1%
+     - this table
+   * - First route
+     - RTL before 0984569, depth 8
+     - GDS
+     - +27.0 met
+     - 0
+     - +7.4
+     - 0
+     - 0
+     - 74.5%
+     - ``route_first.rst``
+   * - First sign-off
+     - ea44be9
+     - GDS and whole sign-off
+     - +25.3 (sign-off)
+     - 0
+     - +4.9 func, -37.9 shift
+     - 0
+     - 0
+     - 74.1%
+     - ``signoff_first.rst``
