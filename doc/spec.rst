@@ -721,7 +721,7 @@ Testbench
 
 The self-checking testbench drives the VRF links, models the sixteen banks with ``BANK_LATENCY`` = 8
 and the AHB master, and checks the port rules of the Balta-SAU interface document and the data of
-every beat and request against a reference model. It has eleven runs.
+every beat and request against a reference model. It has twelve runs.
 
 .. list-table::
    :header-rows: 1
@@ -747,7 +747,11 @@ every beat and request against a reference model. It has eleven runs.
    * - ``bank_error``
      - missing and unexpected bank responses, ``ERROR`` and its clear
    * - ``bist``
-     - a BIST started during loads, with an operation offered as the start becomes pending
+     - a BIST started during loads, with an operation offered as the start becomes pending, and a
+       second start right after the first ends
+   * - ``single_bank``
+     - operations whose elements all go to one bank or two, far past a queue's credits, with and
+       without ``rf_ld_ready`` stalls
 
 .. list-table:: Testbench figures (testbench, commit 0984569)
    :header-rows: 1
@@ -769,10 +773,10 @@ every beat and request against a reference model. It has eleven runs.
      - 2
      - at most 6
 
-All eleven runs pass on the RTL in Verilator and in the four-state simulator. A separate four-state
+All twelve runs pass on the RTL in Verilator and in the four-state simulator (commit df4505f). A separate four-state
 reset check (``scripts/xcheck.sh``) starts the design from unknown state, applies both resets and
 reports any unknown value on a control output (``rf_op_ready``, ``rf_sd_ready``, ``rf_ld_valid``, ``rf_ld_mask``,
-``rf_ld_last``, ``rf_st_done``, ``bank_req_valid``, ``bank_req_write``, ``scan_out``,
+``rf_ld_last``, ``rf_st_done``, ``bank_req_valid``, ``bank_req_write``,
 ``ahb_hreadyout``, ``ahb_hresp``) once reset has acted. RTL assertions are disabled while the reset
 of their domain is asserted.
 
