@@ -35,7 +35,15 @@ if {[llength [get_clocks -quiet {vclk hclk}]] == 2} {
 }
 
 # SYNTHESIS
-synthesize
+# The stage files and the word-level reference guide the equivalence check and leave the netlist as it is.
+set equiv_files {}
+if {[info exists ::env(SYNTH_STAGES)] && $::env(SYNTH_STAGES) ne ""} {
+  lappend equiv_files -stages $::env(SYNTH_STAGES)
+}
+if {[info exists ::env(SYNTH_WORDS)] && $::env(SYNTH_WORDS) ne ""} {
+  lappend equiv_files -words $::env(SYNTH_WORDS)
+}
+synthesize {*}$equiv_files
 write_netlist $::env(SYNTH_NETLIST)
 
 # REPORTS
