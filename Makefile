@@ -62,7 +62,7 @@ $(SYNTH_NETLIST): $(BUILD_DIR)/synth.hash
 	@mkdir -p $(REPORTS_DIR)
 	@env SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_TOP=$(SYNTH_TOP) SYNTH_PARAMETERS="$(SYNTH_PARAMETERS)" \
 	  SYNTH_RTL="$(RTL_FILES)" SYNTH_SDC=$(FUNC_SDC) SIGNOFF_SDC_DIR=/opt/signoff \
-	  SYNTH_NETLIST=$@ SYNTH_REPORTS=$(REPORTS_DIR) \
+	  SYNTH_NETLIST=$@ SYNTH_REPORTS=$(REPORTS_DIR) SYNTH_STAGES=$(BUILD_DIR)/stages SYNTH_WORDS=$(BUILD_DIR)/words.v \
 	  $(SYNTH) > $(BUILD_DIR)/synth.log 2>&1 || { tail -n 40 $(BUILD_DIR)/synth.log; exit 1; }
 	@cat $(REPORTS_DIR)/synth_cells.txt
 
@@ -183,6 +183,16 @@ power: $(BUILD_DIR)/final.odb
 layout_figures: $(BUILD_DIR)/final.odb
 	python3 scripts/layout_figures.py $(BUILD_DIR)/final.def --settings flow/settings.tcl --lef $(LEF_FILES)
 
+# EQUIVALENCE
+# The routed netlist against the RTL, register by register through the word-level reference that synthesis
+# writes; scan outputs are left out, since the RTL ties them low.
+EQUIV_DIR := $(BUILD_DIR)/equiv
+
+.PHONY: equiv
+equiv: $(BUILD_DIR)/final.odb
+	EQUIV="$(EQUIV)" EQUIV_WORDS=$(BUILD_DIR)/words.v EQUIV_REMOVE_PORTS=scan_out \
+	  $(EQUIV_SCRIPT) $(FINAL_NETLIST) "$(RTL_FILES)" $(EQUIV_DIR)/final
+
 # FOUR-STATE RESET CHECK
 # No control output may be unknown once reset has acted. The RTL runs now; the netlist run follows the layout.
 XCHECK_DIR := $(BUILD_DIR)/xcheck
@@ -203,7 +213,7 @@ signoff:
 	signoff run $(CONFIG)
 
 # Every CI step runs even after a failure, and the closing line counts them.
-CI_STEPS := function layout early floorplan_check route_check
+CI_STEPS := function layout early floorplan_check route_check equiv
 
 ci:
 	@passed=0; failed=0; \
@@ -213,12 +223,12 @@ ci:
 	done; \
 	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
 
-.PHONY: ci-function ci-layout ci-early ci-floorplan_check ci-route_check
+.PHONY: ci-function ci-layout ci-early ci-floorplan_check ci-route_check ci-equiv
 ci-function:
 	signoff run $(CONFIG) --only lock,design,bench,mutants
 
 ci-layout:
-	$(MAKE) route
+	$(MAKE) final
 
 ci-early: place
 	signoff run $(CONFIG) --early $(BUILD_DIR)/place.def
@@ -228,6 +238,12 @@ ci-floorplan_check: place
 
 ci-route_check: route
 	python3 scripts/route_check.py $(REPORTS_DIR)/route_summary.rpt $(REPORTS_DIR)/route_drc.rpt
+
+# An unproven netlist fails this step unless signoff/pending lists it under equiv_routed.
+ci-equiv: final
+	@if $(MAKE) --no-print-directory equiv; then echo "ci: equiv_routed proved"; \
+	elif grep -q '^equiv_routed ' signoff/pending; then echo "ci: equiv_routed open, listed in signoff/pending"; \
+	else exit 1; fi
 
 .PHONY: clean
 clean:
