@@ -14,6 +14,7 @@ foreach lib $::env(FAST_LIB_FILES) {
   read_liberty -corner ff $lib
 }
 read_db $::env(STAGE_INPUT)
+set_mode func
 read_sdc $::env(SDC_FILE)
 set_flow_rc
 set_dont_use $dont_use_cells
@@ -70,8 +71,14 @@ repair_clock_nets
 detailed_placement
 
 # TIMING REPAIR
-# Port budgets follow the mean clock arrival, so the constraints are read again with the tree in
+# Port budgets follow the mean clock arrival, so the constraints are read again with the tree in.
+# The port delays read before the tree are removed first, or the timer warns (STA-3438) while the
+# new ones replace them.
 set ::clock_tree_built 1
+foreach clock {vclk hclk} {
+  unset_input_delay -clock $clock [all_inputs]
+  unset_output_delay -clock $clock [all_outputs]
+}
 read_sdc $::env(SDC_FILE)
 set_flow_rc
 estimate_parasitics -placement
@@ -83,6 +90,22 @@ report_worst_slack -min >> $report_dir/cts_before_repair.rpt
 repair_design
 repair_timing -setup -setup_margin 10
 repair_timing -hold -hold_margin 10
+
+# SCAN SHIFT HOLD
+# The shift constraints time scan_in and the reset pins against vclk, which the functional ones
+# leave without hold checks. Hold is repaired in both modes at once.
+set_mode shift
+define_scene shift_ss -mode shift -liberty $::env(LIB_FILES)
+define_scene shift_ff -mode shift -liberty $::env(FAST_LIB_FILES)
+read_sdc -mode shift [file join [file dirname $::env(SDC_FILE)] shift.sdc]
+set_mode func
+set_flow_rc
+estimate_parasitics -placement
+repair_timing -hold -hold_margin 10
+
+# Timing repair leaves some of its new nets near the slew limit, which sign-off's extraction then
+# passes, so slew and load are repaired once more with a margin.
+repair_design -slew_margin 15 -cap_margin 10
 
 # LEGALIZATION
 detailed_placement
@@ -97,6 +120,7 @@ foreach corner {ss ff} {
 }
 report_checks -path_delay max -scenes ss -group_path_count 10 -format full_clock_expanded > $report_dir/cts_setup.rpt
 report_checks -path_delay min -scenes ff -group_path_count 10 -format full_clock_expanded > $report_dir/cts_hold.rpt
+report_checks -path_delay min -scenes {shift_ss shift_ff} -group_path_count 10 -format full_clock_expanded > $report_dir/cts_shift_hold.rpt
 report_wns > $report_dir/cts_summary.rpt
 report_tns >> $report_dir/cts_summary.rpt
 report_worst_slack -min >> $report_dir/cts_summary.rpt

@@ -14,7 +14,17 @@ foreach lib $::env(FAST_LIB_FILES) {
 }
 read_db $::env(STAGE_INPUT)
 set ::clock_tree_built 1
+set_mode func
 read_sdc $::env(SDC_FILE)
+
+# SCAN SHIFT HOLD
+# The shift constraints time scan_in and the reset pins against vclk, which the functional ones
+# leave without hold checks. The repairs here see both modes.
+set_mode shift
+define_scene shift_ss -mode shift -liberty $::env(LIB_FILES)
+define_scene shift_ff -mode shift -liberty $::env(FAST_LIB_FILES)
+read_sdc -mode shift [file join [file dirname $::env(SDC_FILE)] shift.sdc]
+set_mode func
 set_flow_rc
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -27,7 +37,7 @@ set block [ord::get_db_block]
 # EXTRACTED TIMING
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $out_dir/eco_input.spef
-foreach corner {ss ff} {
+foreach corner {ss ff shift_ss shift_ff} {
   read_spef -corner $corner $out_dir/eco_input.spef
 }
 
@@ -128,7 +138,7 @@ write_def $out_dir/eco.def
 if {$repair_needed} {
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
   write_spef $out_dir/eco.spef
-  foreach corner {ss ff} {
+  foreach corner {ss ff shift_ss shift_ff} {
     read_spef -corner $corner $out_dir/eco.spef
   }
   set after [format "setup %.1f ps, hold %.1f ps, slew %d, capacitance %d, %d nets routed again" \

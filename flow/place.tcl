@@ -248,6 +248,48 @@ estimate_parasitics -placement
 repair_design
 repair_timing -setup
 
+# PORT BUFFERS
+# Repair takes out buffers that only cost delay, port buffers too, so every signal port that is left
+# meeting logic directly gets its buffer back here. A port that meets only buffers, inverters and flops
+# needs none. The buffers and inverters at the ports are kept through the later repairs, the flops
+# are left free for the clock tree.
+set port_buffer_master BUFx4_ASAP7_75t_R
+set port_buffers {}
+set restored 0
+foreach port [$block getBTerms] {
+  set net [$port getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$port getName] in {vclk hclk}} {
+    continue
+  }
+  set pins [$net getITerms]
+  if {[llength $pins] == 0} {
+    continue
+  }
+  set buffered 1
+  foreach pin $pins {
+    if {![regexp {^(BUF|INV|HB|DFF|SDF)} [[[$pin getInst] getMaster] getName]]} {
+      set buffered 0
+    }
+  }
+  if {!$buffered} {
+    set name "port_buffer_[string map {[ _ ] {}} [$port getName]]"
+    insert_buffer -buffer_cell $port_buffer_master -net [$net getName] -buffer_name $name -net_name ${name}_net
+    incr restored
+    set pins [$net getITerms]
+  }
+  foreach pin $pins {
+    if {[regexp {^(BUF|INV|HB)} [[[$pin getInst] getMaster] getName]]} {
+      lappend port_buffers [$pin getInst]
+    }
+  }
+}
+foreach buffer $port_buffers {
+  $buffer setDoNotTouch 1
+}
+puts "place: $restored port buffers restored, [llength $port_buffers] kept"
+estimate_parasitics -placement
+repair_design
+
 # LEGALIZATION
 detailed_placement
 check_placement -verbose

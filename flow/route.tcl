@@ -14,7 +14,17 @@ foreach lib $::env(FAST_LIB_FILES) {
 }
 read_db $::env(STAGE_INPUT)
 set ::clock_tree_built 1
+set_mode func
 read_sdc $::env(SDC_FILE)
+
+# SCAN SHIFT HOLD
+# The shift constraints time scan_in and the reset pins against vclk, which the functional ones
+# leave without hold checks. The repairs here see both modes.
+set_mode shift
+define_scene shift_ss -mode shift -liberty $::env(LIB_FILES)
+define_scene shift_ff -mode shift -liberty $::env(FAST_LIB_FILES)
+read_sdc -mode shift [file join [file dirname $::env(SDC_FILE)] shift.sdc]
+set_mode func
 set_flow_rc
 set_dont_use $dont_use_cells
 
@@ -49,6 +59,10 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 5
 repair_timing -hold -hold_margin 5
+
+# Timing repair leaves some of its new nets near the slew limit, which sign-off's extraction then
+# passes, so slew and load are repaired once more with a margin.
+repair_design -slew_margin 15 -cap_margin 10
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/congestion_after_repair.rpt
 
@@ -102,6 +116,7 @@ write_spef $out_dir/route.spef
 read_spef $out_dir/route.spef
 report_checks -path_delay max -scenes ss -group_path_count 10 -format full_clock_expanded > $report_dir/route_setup.rpt
 report_checks -path_delay min -scenes ff -group_path_count 10 -format full_clock_expanded > $report_dir/route_hold.rpt
+report_checks -path_delay min -scenes {shift_ss shift_ff} -group_path_count 10 -format full_clock_expanded > $report_dir/route_shift_hold.rpt
 report_wns > $report_dir/route_summary.rpt
 report_tns >> $report_dir/route_summary.rpt
 report_worst_slack -min >> $report_dir/route_summary.rpt
