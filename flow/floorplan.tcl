@@ -36,10 +36,10 @@ initialize_floorplan -site $site_name \
 source $platform_dir/openRoad/make_tracks.tcl
 
 # BUMP GRID
-# Six columns, VDD and VSS alternating 25 um apart, centred on the die, so that each rail has three
-set bump_x0 [expr {($die_width - (2 * $bump_columns - 1) * $bump_rail_offset) / 2.0}]
-set bump_rows [expr {int(floor($die_height / $bump_pitch)) + 1}]
-set bump_y0 [expr {($die_height - ($bump_rows - 1) * $bump_pitch) / 2.0}]
+# Six columns, VDD and VSS alternating 25 um apart, so that each rail has three columns over the block.
+# The grid belongs to the chip, so its first bump is fixed from the die's corner, and the feed points
+# stay where they are while the outline follows the netlist.
+set bump_rows [expr {int(floor(($die_height - $bump_y0) / $bump_pitch)) + 1}]
 set bumps(VDD) {}
 set bumps(VSS) {}
 for {set column 0} {$column < $bump_columns} {incr column} {
@@ -173,9 +173,40 @@ source [file dirname [info script]]/scan_swap.tcl
 # OUTPUTS
 set out_dir $::env(OUT_DIR)
 file mkdir $out_dir
+
+# Each bump sits on a pad of bump_size, which joins every M9 strap of its net beneath it. Sign-off
+# feeds the grid at 1.5 um squares that end at each point's x, so the points stand 0.75 um east of
+# the strap's centre line, one square apart along it.
+set feed_square 1.5
+set feed_count [expr {int(floor($bump_size / $feed_square))}]
 set sources [open $out_dir/power_sources.toml w]
 foreach net {VDD VSS} {
-  set points [lmap bump $bumps($net) {format {["M9", %.3f, %.3f]} {*}$bump}]
+  set straps {}
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq "M9"} {
+        lappend straps [lmap coord [list [$box xMin] [$box xMax] [$box yMin] [$box yMax]] {expr {double($coord) / $dbu}}]
+      }
+    }
+  }
+  set points {}
+  foreach bump $bumps($net) {
+    lassign $bump bump_x bump_y
+    foreach strap $straps {
+      lassign $strap west east south north
+      if {$west < $bump_x - $bump_size / 2.0 || $east > $bump_x + $bump_size / 2.0} {
+        continue
+      }
+      set x [expr {($west + $east) / 2.0 + $feed_square / 2.0}]
+      for {set i 0} {$i < $feed_count} {incr i} {
+        set y [expr {$bump_y + ($i - ($feed_count - 1) / 2.0) * $feed_square}]
+        if {$y - $feed_square / 2.0 >= $south && $y + $feed_square / 2.0 <= $north} {
+          lappend points [format {["M9", %.3f, %.3f]} $x $y]
+        }
+      }
+    }
+  }
+  puts "floorplan: [llength $points] feed points on $net"
   puts $sources "sources.$net = \[[join $points {, }]\]"
 }
 close $sources

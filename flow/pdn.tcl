@@ -12,19 +12,13 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offse
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -pitch 10.8 -offset 1.0
 
-# M8 and M9 are near-solid, 1.5 um straps with the 1 um gap that wide metal needs. On M9 each
-# 10 um holds two VDD straps and then two VSS straps, so that every VDD bump and every VSS bump,
-# 25 um apart, lands on a strap of its own net.
+# M8 and M9 are near-solid straps with the 1 um gap that wide metal needs. Nine M9 pair pitches
+# make 50 um, so VDD and VSS bumps, 25 um apart, each land on the middle of a strap of their own net.
 add_pdn_stripe -grid core -layer M8 -width 1.5 -spacing 1.0 -pitch 5.0 -offset 0.5
-set m9_width 1.5
-set m9_offset [expr {fmod($bump_x0 - $m9_width / 2.0 - $core_margin, 10.0)}]
-if {$m9_offset < 0} {
-  set m9_offset [expr {$m9_offset + 10.0}]
-}
-foreach net {VDD VDD VSS VSS} shift {0.0 2.5 5.0 7.5} {
-  add_pdn_stripe -grid core -layer M9 -nets $net -width $m9_width -pitch 10.0 \
-    -offset [expr {fmod($m9_offset + $shift, 10.0)}]
-}
+set m9_pitch 5.556
+set m9_width 1.778
+add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing 1.0 -pitch $m9_pitch \
+  -offset [expr {fmod($bump_x0 - $core_margin, $m9_pitch)}]
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
@@ -36,10 +30,15 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # MACRO GRID
-# The RAMs bring their supply on M4 bars across the whole body: M5 straps over them pick these up
+# The RAMs draw about 9 mW each through their M4 bars, many times the logic's density, so each gets
+# its own dense M5, M6 and M7 straps, joined straight to the M8 straps above.
 define_pdn_grid -name macros -voltage_domains CORE -macro -default -halo 0.5
-add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.96 -pitch 2.16 -offset 0.5
+add_pdn_stripe -grid macros -layer M5 -width 0.216 -spacing 0.324 -pitch 1.08 -offset 0.3
+add_pdn_stripe -grid macros -layer M6 -width 0.288 -spacing 0.792 -pitch 2.16 -offset 0.5
+add_pdn_stripe -grid macros -layer M7 -width 0.544 -spacing 0.536 -pitch 2.16 -offset 0.6
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}
+add_pdn_connect -grid macros -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid macros -layers {M7 M8}
 
 pdngen

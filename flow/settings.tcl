@@ -49,6 +49,8 @@ set bump_pitch 50.0
 set bump_rail_offset 25.0
 set bump_columns 3
 set bump_size 16.0
+set bump_x0 4.271                            ;# first VDD bump from the die's corner
+set bump_y0 24.630
 
 # Horizontal pins on M4 and M6, vertical ones on M5 and M7
 set pin_layers_horizontal {M4 M6}
