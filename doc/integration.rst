@@ -112,9 +112,10 @@ Power and bumps
 
 The block's M8 and M9 straps are fed straight from VDD and VSS bumps. Each rail's bumps lie on a
 50 um pitch, the VSS columns 25 um from the VDD columns, with three columns of each rail over the
-block. The block was laid out with the six columns centred on its width, and the chip bump grid must
-match these positions. The ROB macros sit under the second and third columns, so a shift of the
-grid moves the current away from its feed.
+block. The first VDD bump lies at (4.271, 24.630) um from the block's south-west die corner, and
+the chip bump grid must match these positions. Each bump is taken as a 16 um pad that joins every
+M9 strap of its rail beneath it. The ROB macros sit under the second and third columns, so a shift
+of the grid moves the current away from its feed.
 
 The static IR limit is 3% of the supply per rail at 1.25 times full-load power, and drops at
 different levels of a hierarchy add. The block takes the whole 3% from the bumps down to the cell

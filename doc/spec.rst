@@ -574,9 +574,10 @@ with a free track between neighbours. The vclk pin is fixed in the middle of the
 under the trunk of its tree.
 
 *Bumps.* VDD and VSS bumps each lie on a 50 um pitch, with the two rails offset by 25 um. Six columns
-at 25 um spacing span 125 um, so a die wider than 125 um can carry three columns of each rail. We
-centre the columns on the die, which on the estimate puts VDD at 8.3, 58.3 and 108.3 um and VSS at
-33.3, 83.3 and 133.3 um from the west die edge.
+at 25 um spacing span 125 um, so a die wider than 125 um can carry three columns of each rail. The
+bump grid belongs to the chip, so its first VDD bump is fixed at (4.271, 24.630) um from the die's
+south-west corner: VDD columns at 4.3, 54.3 and 104.3 um, VSS columns at 29.3, 79.3 and 129.3 um,
+and four rows 50 um apart. Each bump is taken as a 16 um pad.
 
 *Macros.* Macros stay unrotated (R0 or MY) because their M4 pins are reached from the side.
 
@@ -609,33 +610,35 @@ the bump positions.
      - row
      - cell rails
    * - M5
-     - 0.12
-     - 5.4
-     - straps, and 2.16 um straps over the macros to pick up their M4 supply bars
+     - 0.12 (0.216 over macros)
+     - 5.4 (1.08 over macros)
+     - straps, denser over the macros to pick up their M4 supply bars
    * - M6
      - 0.288
-     - 5.4
+     - 5.4 (2.16 over macros)
      - straps
    * - M7
      - 0.544
-     - 10.8
+     - 10.8 (2.16 over macros)
      - straps
    * - M8
      - 1.5
      - 5.0
      - near-solid straps
    * - M9
-     - 1.5
-     - 10.0 per net pair
-     - two VDD then two VSS straps in each 10 um, placed so that each bump lands on a strap of its
-       net
+     - 1.778
+     - 5.556, alternating VDD and VSS
+     - nine pitches make 50 um, so each bump lands on the centre of a strap of its own net, and
+       each rail has about a third of the layer
 
 *Static IR budget.* The limit is 3% per rail at 1.25 times full-load power. Static drop scales with
 current, so we hold it as 2.4% at full-load power, which is 16.8 mV at the typical 0.7 V. Each queue
 macro counts 3 mW and each ROB macro 5 mW, 88 mW together (126 mA at 0.7 V), of which the ROB stack
-draws 40 mW. The ROB stack is therefore the hot spot and sits under two bump columns. A
-resistive-sheet estimate with practical M8/M9 straps gave 15.9 to 17.4 mV with three columns per rail
-over the block and 18.5 to 20.5 mV with two.
+draws 40 mW. The macros' own Liberty power comes on top in the sign-off's workload (about 124 mW),
+so the macros, and the queue RAMs among them (about 9 mW each in 6.08 x 16.8 um), are the hot spots.
+The grid over every macro therefore has M5, M6 and M7 straps at 2.16 um or less, and each bump feeds
+the grid over its pad rather than at a point. The sign-off drop on the routed layout is 1.45% on VDD
+and 1.72% on VSS (run record ``runs/ir_grid.rst``).
 
 Power
 -----
