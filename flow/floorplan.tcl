@@ -21,10 +21,17 @@ foreach inst [$block getInsts] {
   }
 }
 
-set core_area [expr {($cell_area + $macro_area) / $target_utilization}]
-set core_width [expr {sqrt($core_area / $core_aspect)}]
-set core_width [expr {ceil($core_width / $site_width) * $site_width}]
-set core_height [expr {ceil($core_width * $core_aspect / $row_height) * $row_height}]
+# The outline was fixed at RTL freeze from the synthesized area (settings). Before the freeze it
+# followed the netlist at the target utilization and aspect.
+if {[info exists frozen_core_width]} {
+  set core_width $frozen_core_width
+  set core_height $frozen_core_height
+} else {
+  set core_area [expr {($cell_area + $macro_area) / $target_utilization}]
+  set core_width [expr {sqrt($core_area / $core_aspect)}]
+  set core_width [expr {ceil($core_width / $site_width) * $site_width}]
+  set core_height [expr {ceil($core_width * $core_aspect / $row_height) * $row_height}]
+}
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um, die %.3f x %.3f um" \

@@ -40,6 +40,10 @@ set site_name asap7sc7p5t
 set site_width 0.054
 set row_height 0.27
 
+# Outline fixed at RTL freeze: 12,488.8 um2 of cells and 3,506.9 um2 of macros at 62% and 1.5:1
+set frozen_core_width 131.166
+set frozen_core_height 196.830
+
 set macro_halo 2.0
 set tap_distance 20
 set tap_master TAPCELL_ASAP7_75t_R
