@@ -72,7 +72,7 @@
       "+test=vreset",
       "+test=hreset",
       "+test=bank_error",
-      "+test=bist",
+      "+test=bist +ram_fault_ns=10000",
       "+test=single_bank"
     ]
   },

@@ -1344,6 +1344,7 @@ module balta_sau_tb;
     longint done_edge;
     longint accept_edge;
     int reads;
+    int fault_ns;
 
     plan_op(1'b1, addr_t'(200), 32'd1, 256);
     plan_op(1'b0, addr_t'(200), 32'd1, 256);
@@ -1433,6 +1434,27 @@ module balta_sau_tb;
     for (int k = 0; k < 400; k++)
       ahb_expect(REG_STATUS, 32'h18, 32'h1e);
     wait_drained();
+
+    // FAULTY RAMS
+    // With +ram_fault_ns=N the RAM models each read one bit wrong from N ns on, so a BIST after that time
+    // must flag all 24 RAMs. N must lie past every other check of this run.
+    if ($value$plusargs("ram_fault_ns=%d", fault_ns)) begin
+      if ($realtime >= fault_ns) begin
+        fail($sformatf("run reached %0.3f ns, past the RAM fault time %0d ns", $realtime, fault_ns));
+      end else begin
+        $display("checks ended at %0.3f ns, RAM fault at %0d ns", $realtime, fault_ns);
+        while ($realtime <= fault_ns)
+          @(posedge vclk);
+        cycles(4);
+        ahb_write(REG_BIST_CTRL, 32'h1);
+        wait_bist_started();
+        ahb_wait_for(REG_STATUS, 32'h08, 32'h0e, 3000);
+        ahb_expect(REG_STATUS, 32'h09, 32'h1f);
+        ahb_expect(REG_BIST_FAIL, 32'h00ff_ffff);
+      end
+    end else begin
+      $display("no +ram_fault_ns, BIST with faulty RAMs left out");
+    end
   endtask
 
   // MAIN
