@@ -31,11 +31,12 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # MACRO GRID
 # The RAMs draw about 9 mW each through their M4 bars, many times the logic's density, so each gets
-# its own dense M5, M6 and M7 straps, joined straight to the M8 straps above.
+# its own dense M5, M6 and M7 straps, joined straight to the M8 straps above. M6 and M7 stand at
+# 4.32 um, not 2.16, to leave tracks for the crossbars that pass over the queue RAMs.
 define_pdn_grid -name macros -voltage_domains CORE -macro -default -halo 0.5
 add_pdn_stripe -grid macros -layer M5 -width 0.216 -spacing 0.324 -pitch 1.08 -offset 0.3
-add_pdn_stripe -grid macros -layer M6 -width 0.288 -spacing 0.792 -pitch 2.16 -offset 0.5
-add_pdn_stripe -grid macros -layer M7 -width 0.544 -spacing 0.536 -pitch 2.16 -offset 0.6
+add_pdn_stripe -grid macros -layer M6 -width 0.288 -spacing 1.872 -pitch 4.32 -offset 0.5
+add_pdn_stripe -grid macros -layer M7 -width 0.544 -spacing 1.616 -pitch 4.32 -offset 0.6
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}
 add_pdn_connect -grid macros -layers {M6 M7} -cut_pitch 0.078
