@@ -119,7 +119,7 @@ clock_check: $(BUILD_DIR)/final.odb
 GATELEVEL_DIR := $(BUILD_DIR)/gatelevel
 FINAL_NETLIST := $(BUILD_DIR)/final.v
 SCAN_REPORT := $(REPORTS_DIR)/scan_chains.txt
-NETLIST_RUN := +test=bist +period_ns=0.909
+NETLIST_RUN := +test=bist +ram_fault_ns=10000 +period_ns=0.909
 GATELEVEL_ENV := SIMULATOR="$(SIMULATOR)" SIMULATOR_NETLIST_OPTIONS="$(SIMULATOR_NETLIST_OPTIONS)"
 
 .PHONY: cell_models scan_shift netlist_sim xcheck_netlist

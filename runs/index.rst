@@ -68,3 +68,23 @@ over the core.
      - 0
      - 74.1%
      - ``signoff_first.rst``
+   * - Grid run
+     - 45c2ed9, grid of 614bcca
+     - GDS and sign-off power, ir
+     - +23.9
+     - 0
+     - +2.4
+     - 0
+     - 0
+     - 74.5%
+     - ``ir_grid.rst``
+   * - Layout 2
+     - 45c2ed9, flow of c802005
+     - GDS, own checks
+     - met
+     - 0
+     - +5.0
+     - 0 (-43.3 ps at global route)
+     - 0
+     - 74.3%
+     - ``rtl_freeze.rst``, README
