@@ -8,8 +8,8 @@ later by reading the plan against the fixes. Rows M1 to M8 were found by the pro
 cycle model, the testbench and the four-state simulator once the RTL existed.
 
 Testbench figures come from the testbench at commit 0984569, where all eleven runs pass in Verilator
-and in the four-state simulator. Rows R4 to R6 depend on layout and stay planned until the layout
-runs named in them have been made.
+and in the four-state simulator; the twelfth run came later. The layout rows name the run records
+under ``runs/``.
 
 .. list-table::
    :header-rows: 1
@@ -56,8 +56,8 @@ runs named in them have been made.
      - serious
      - The pick is registered in its slice, the ROB is read one cycle later and the request leaves
        three cycles after the pick. Accept to first request stays within 9 cycles.
-     - testbench run ``latency``, ``first_request_cycles`` 9. Slow-corner timing of the slice-to-ROB
-       and ROB-to-bank paths after clock tree synthesis and at routed sign-off (planned).
+     - testbench run ``latency``, ``first_request_cycles`` 9. Slow-corner timing at placement (met,
+       ``runs/index.rst``) and at routed sign-off (setup +25.3 ps at SS, ``runs/signoff_first.rst``).
    * - R5
      - Static IR drop on the ROB stack against the west edge. The 88 mW of macros gave 18.5 to
        20.5 mV with two bump columns per rail over the block, against 16.8 mV.
@@ -65,15 +65,17 @@ runs named in them have been made.
      - The bump grid gives each rail three columns over the block, the ROB stack sits under a VSS and
        a VDD column, set in from the west edge, and the M8/M9 straps are near-solid. The estimate is
        then 15.9 to 17.4 mV.
-     - the early static IR run on the power grid of the floorplan, then the sign-off IR check on each
-       routed layout (planned)
+     - the early static IR estimate on the floorplan (``runs/place_first.rst``), then the sign-off IR
+       check: 8.46% with the first grid, 1.45% on VDD and 1.72% on VSS after the grid was rebuilt
+       (``runs/ir_grid.rst``)
    * - R6
      - The outline left the macros out of the utilization: 135 x 205 um holds the cells and macros at
        65.4%, not 62%.
      - minor
      - The core is (cell area + macro area) / 0.62 at 1.5:1, about 140 x 209 um on the estimate, fixed
        from the synthesized area at RTL freeze.
-     - floorplan check in CI on the placed layout of the frozen netlist (planned)
+     - floorplan check in CI on the placed layout: 62.0% of the core from the synthesized cells
+       and macros (``runs/rtl_freeze.rst``)
    * - R7
      - A stride-16 load fills bank 3's queue RAM and a BIST start overwrites it while the window
        refills from it. Returns in flight land on ROB ports that the march owns.
@@ -99,7 +101,7 @@ runs named in them have been made.
        state.
      - four-state reset check (``scripts/xcheck.sh``) on the RTL, and all eleven testbench runs in the
        four-state simulator. Gate-level simulation from random and all-ones starts at sign-off
-       (planned).
+       (pass, ``runs/signoff_first.rst``) and the four-state reset check on the final netlist.
    * - R10
      - A 3-cycle vclk reset during loads clears the expected-response schedule, and the response to
        the last read before the reset is flagged as unexpected.
@@ -180,8 +182,8 @@ runs named in them have been made.
      - serious
      - After one held cycle in reset the transfer-valid bit of the address-phase register is cleared.
        A load at ``ahb_hready`` still wins, so R8 stays fixed.
-     - testbench run ``hreset`` in the four-state simulator. Four-state netlist simulation at sign-off
-       (planned).
+     - testbench run ``hreset`` in the four-state simulator, and the four-state reset check on the
+       final netlist (pass, ``runs/signoff_first.rst``).
    * - M8
      - Four-state reset check on a synthesized netlist. ``bank_req_write`` had no reset and stayed
        unknown after reset until the first request of its bank.
