@@ -39,6 +39,13 @@ Report lines::
    PASS  gatesim      22 of 22 items passed, 4036 s
    PASS  drc          3 of 3 items passed, 4154 s
 
+The worst functional setup path at SS is the address generator's lane adder, from the stride
+multiple of lane 3 to the upper half of its address, after the split at bit 20::
+
+   Startpoint: u_front.u_addr_gen.setup_times3[20]$_DFFE_PP_
+   Endpoint: u_front.u_addr_gen.lane_high[3][18]$_DFFE_PP_
+   0.0253   slack (MET)
+
 Causes and fixes
 ----------------
 
