@@ -88,3 +88,13 @@ over the core.
      - 0
      - 74.3%
      - ``rtl_freeze.rst``, README
+   * - Layout 2 sign-off timing
+     - 45c2ed9, flow of c802005
+     - sign-off slack and electrical
+     - +13.9 (sign-off)
+     - 0
+     - +4.3 every mode, shift included
+     - -
+     - -
+     - -
+     - README (3 slew pins, 1 unbuffered port open)
