@@ -15,6 +15,8 @@ ROUTER_VERSION := $(shell $(ROUTER_TOOL) --version 2>/dev/null)
 SIMULATOR_TOOL := poppy
 SIMULATOR = $(SIMULATOR_TOOL) sim
 SIMULATOR_NETLIST_OPTIONS := --threads 4
+SIMULATOR_BENCH_OPTIONS := --threads 4
+SIMULATOR_TOP := --top
 SIMULATOR_VERSION := $(shell $(SIMULATOR_TOOL) --version 2>/dev/null)
 
 # EQUIVALENCE
