@@ -110,10 +110,13 @@ picture: $(BUILD_DIR)/final.odb
 
 # CLOCK TREE CHECK
 # Insertion delay and skew of vclk at the registers, at each corner, from the routed layout and its parasitics.
+# The router times it; CLOCK_TIMER="sta -no_init -exit" runs it in OpenSTA instead.
+CLOCK_TIMER = $(ROUTER)
+
 .PHONY: clock_check
 clock_check: $(BUILD_DIR)/final.odb
 	env CLOCK_NETLIST=$(BUILD_DIR)/final.v CLOCK_SPEF=$(BUILD_DIR)/final.spef SDC_FILE=$(FUNC_SDC) \
-	  sta -no_init -exit scripts/clock_report.tcl
+	  CLOCK_TIMER="$(CLOCK_TIMER)" $(CLOCK_TIMER) scripts/clock_report.tcl
 
 # GATE-LEVEL CHECKS
 GATELEVEL_DIR := $(BUILD_DIR)/gatelevel
@@ -144,28 +147,43 @@ model:
 	$(MAKE) -C model
 
 # TESTBENCH
-# The bench is built once with Verilator and run once for each plusargs entry of the design description, with
-# the first clock's period added last. Verilator's own closing lines start with "- " and are skipped.
+# The bench runs once for each plusargs entry of the design description, with the first clock's period added
+# last. make bench runs it in the simulator, and make bench_verilator in Verilator, which sign-off also uses.
+# Verilator's own closing lines start with "- " and are skipped.
 BENCH_DIR := $(BUILD_DIR)/bench
+BENCH_VERILATOR_DIR := $(BUILD_DIR)/bench_verilator
 SIM_MODELS := $(sort $(wildcard tb/models/*.v))
 read_design = python3 -c 'import json, sys; design = json.load(open(sys.argv[1])); print($(1))' $(DESIGN_JSON)
+bench_top = $$($(call read_design,design["bench"]["top"]))
+bench_files = $$($(call read_design," ".join(design["files"]))) $(SIM_MODELS) \
+  $$($(call read_design," ".join(design["bench"]["files"])))
 
-.PHONY: bench
-bench:
-	@mkdir -p $(BENCH_DIR)
-	@top=$$($(call read_design,design["bench"]["top"])); \
-	files="$$($(call read_design," ".join(design["files"]))) $(SIM_MODELS) $$($(call read_design," ".join(design["bench"]["files"])))"; \
-	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 --Mdir $(BENCH_DIR)/obj -o bench \
-	  --top-module $$top $$files > $(BENCH_DIR)/build.log 2>&1 || { tail -n 40 $(BENCH_DIR)/build.log; exit 1; }
+# Runs the bench once for each entry; $(1) is the folder, $(2) the command that takes the plusargs
+define bench_runs
 	@$(call read_design,"\n".join(run + " +period_ns=" + str(design["clocks"][0]["period_ns"]) \
-	  for run in design["bench"]["plusargs"])) > $(BENCH_DIR)/runs.txt
+	  for run in design["bench"]["plusargs"])) > $(1)/runs.txt
 	@failed=0; while read -r run; do \
-	  log=$(BENCH_DIR)/$$(echo "$$run" | sed 's/ +period_ns=.*//; s/[^A-Za-z0-9]\+/_/g; s/^_//').log; \
-	  $(BENCH_DIR)/obj/bench $$run > $$log 2>&1 || true; \
-	  last=$$(grep -v '^- ' $$log | tail -n 1); \
+	  log=$(1)/$$(echo "$$run" | sed 's/ +period_ns=.*//; s/[^A-Za-z0-9]\+/_/g; s/^_//').log; \
+	  $(2) $$run > $$log 2>&1 || true; \
+	  last=$$(grep -v '^- ' $$log | grep -v '^[[:space:]]*$$' | tail -n 1); \
 	  if [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$log; then echo "pass  $$run"; \
 	  else echo "FAIL  $$run"; failed=1; fi; \
-	done < $(BENCH_DIR)/runs.txt; exit $$failed
+	done < $(1)/runs.txt; exit $$failed
+endef
+
+.PHONY: bench bench_verilator
+bench:
+	@mkdir -p $(BENCH_DIR)
+	@echo $(bench_files) > $(BENCH_DIR)/files.txt
+	@echo $(bench_top) > $(BENCH_DIR)/top.txt
+	$(call bench_runs,$(BENCH_DIR),$(SIMULATOR) $(SIMULATOR_BENCH_OPTIONS) $$(cat $(BENCH_DIR)/files.txt) $(SIMULATOR_TOP) $$(cat $(BENCH_DIR)/top.txt))
+
+bench_verilator:
+	@mkdir -p $(BENCH_VERILATOR_DIR)
+	@verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 --Mdir $(BENCH_VERILATOR_DIR)/obj -o bench \
+	  --top-module $(bench_top) $(bench_files) > $(BENCH_VERILATOR_DIR)/build.log 2>&1 \
+	  || { tail -n 40 $(BENCH_VERILATOR_DIR)/build.log; exit 1; }
+	$(call bench_runs,$(BENCH_VERILATOR_DIR),$(BENCH_VERILATOR_DIR)/obj/bench)
 
 # POWER AND LAYOUT FIGURES
 # Standard-cell power in the idle, quarter-load and full-load windows of the testbench, simulated on the final

@@ -1,5 +1,5 @@
-# Run in OpenSTA: sta -no_init -exit scripts/clock_report.tcl
-# CLOCK_NETLIST and CLOCK_SPEF name the routed netlist and its extracted parasitics.
+# Run as CLOCK_TIMER scripts/clock_report.tcl, where CLOCK_TIMER is the router's or OpenSTA's command line
+# (sta -no_init -exit). CLOCK_NETLIST and CLOCK_SPEF name the routed netlist and its extracted parasitics.
 set script [file normalize [info script]]
 set script_dir [file dirname $script]
 set clock_name vclk
@@ -9,11 +9,15 @@ set skew_limit [expr {[info exists ::env(CLOCK_SKEW_LIMIT)] ? $::env(CLOCK_SKEW_
 
 # EACH CORNER IN A SESSION OF ITS OWN
 if {![info exists ::env(CLOCK_CORNER)]} {
+  if {![info exists ::env(CLOCK_TIMER)] || [llength $::env(CLOCK_TIMER)] == 0} {
+    puts "clock_report: FAIL, CLOCK_TIMER names no timer"
+    exit 1
+  }
   set failed 0
   puts [format "%-6s %9s %8s %8s %8s %8s %11s" corner registers min_ps mean_ps max_ps skew_ps macros_ps]
   foreach corner $corners {
     set ::env(CLOCK_CORNER) $corner
-    if {[catch {exec sta -no_init -exit $script 2>@1} output]} {
+    if {[catch {exec {*}$::env(CLOCK_TIMER) $script 2>@1} output]} {
       puts "clock_report: FAIL, the $corner session stopped"
       puts [join [lrange [split $output \n] end-10 end] \n]
       exit 1
