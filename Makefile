@@ -227,8 +227,56 @@ EARLY_INPUT := $(SYNTH_NETLIST)
 early: $(EARLY_INPUT)
 	signoff run $(CONFIG) --early $(EARLY_INPUT)
 
+# WHOLE SIGN-OFF
+# make signoff builds the layout and its views, runs the project's own checks two at a time, then the
+# sign-off run alone, since that needs about 36 GB. Each step keeps its log and exit status in
+# SIGNOFF_CHECK_DIR, and the table judges every row from those files.
+SIGNOFF_CHECK_DIR := $(BUILD_DIR)/signoff_checks
+SIGNOFF_OUT := $(BUILD_DIR)/signoff_run
+SIGNOFF_JOBS := 4
+SIGNOFF_LOCK := /var/cache/signoff.lock
+CHECK_JOBS := 2
+OWN_CHECKS := clock_check power layout_figures scan_shift netlist_sim xcheck xcheck_netlist equiv
+VIEW_FILES := $(addprefix $(BUILD_DIR)/views/$(DESIGN),.lef _ss.lib _tt.lib _ff.lib .v .sdc)
+
+# $(1) is the command, $(2) the name of its log and status files
+run_logged = mkdir -p $(SIGNOFF_CHECK_DIR); start=$$(date +%s); status=0; \
+  $(1) > $(SIGNOFF_CHECK_DIR)/$(2).log 2>&1 || status=$$?; \
+  echo "exit $$status seconds $$(( $$(date +%s) - start ))" > $(SIGNOFF_CHECK_DIR)/$(2).status; \
+  echo "signoff: $(2) exit $$status after $$(( $$(date +%s) - start )) s"
+
+$(SIGNOFF_CHECK_DIR)/%.status: FORCE
+	@$(call run_logged,$(MAKE) --no-print-directory -o $(BUILD_DIR)/final.odb $*,$*)
+
+# The checks take the layout as built: parallel runs that each refreshed the stage hashes would race on them.
+# The gate-level checks share the cell models of GATELEVEL_DIR, so they run one after another.
+$(SIGNOFF_CHECK_DIR)/netlist_sim.status: | $(SIGNOFF_CHECK_DIR)/scan_shift.status
+$(SIGNOFF_CHECK_DIR)/xcheck_netlist.status: | $(SIGNOFF_CHECK_DIR)/netlist_sim.status
+
+.PHONY: signoff_layout signoff_checks signoff_run signoff_table
+signoff_layout:
+	@$(call run_logged,{ $(MAKE) --no-print-directory final views && \
+	  for file in $(BUILD_DIR)/final.gds $(VIEW_FILES); do test -s $$file || { echo "LAYOUT NOT BUILT: no $$file"; exit 1; }; done && \
+	  echo "LAYOUT BUILT: $(BUILD_DIR)/final.gds and $(words $(VIEW_FILES)) views"; },layout)
+
+signoff_checks:
+	@$(MAKE) --no-print-directory -j $(CHECK_JOBS) $(foreach check,$(OWN_CHECKS),$(SIGNOFF_CHECK_DIR)/$(check).status)
+
+signoff_run:
+	@$(call run_logged,flock $(SIGNOFF_LOCK) signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT),signoff)
+
+signoff_table:
+	@python3 scripts/signoff_table.py $(SIGNOFF_CHECK_DIR)
+
+# Nothing is judged on a layout that did not build, so its rows stay without a log and fail as not run
 signoff:
-	signoff run $(CONFIG)
+	@rm -rf $(SIGNOFF_CHECK_DIR)
+	@$(MAKE) --no-print-directory signoff_layout
+	@if grep -q '^exit 0 ' $(SIGNOFF_CHECK_DIR)/layout.status; then \
+	  $(MAKE) --no-print-directory signoff_checks; \
+	  $(MAKE) --no-print-directory signoff_run; \
+	fi
+	@$(MAKE) --no-print-directory signoff_table
 
 # Every CI step runs even after a failure, and the closing line counts them.
 CI_STEPS := function layout early floorplan_check route_check equiv
