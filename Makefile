@@ -278,8 +278,9 @@ signoff:
 	fi
 	@$(MAKE) --no-print-directory signoff_table
 
+# CONTINUOUS INTEGRATION
 # Every CI step runs even after a failure, and the closing line counts them.
-CI_STEPS := function layout early floorplan_check route_check equiv
+CI_STEPS := function layout early floorplan_check route_check supply_check timing_check equiv
 
 ci:
 	@passed=0; failed=0; \
@@ -289,21 +290,33 @@ ci:
 	done; \
 	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
 
-.PHONY: ci-function ci-layout ci-early ci-floorplan_check ci-route_check ci-equiv
+.PHONY: ci-function ci-layout ci-early ci-floorplan_check ci-route_check ci-supply_check ci-timing_check ci-equiv
 ci-function:
-	signoff run $(CONFIG) --only lock,design,bench,mutants
+	flock $(SIGNOFF_LOCK) signoff run $(CONFIG) --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) \
+	  --out $(BUILD_DIR)/signoff_ci_function
 
 ci-layout:
 	$(MAKE) final
 
 ci-early: place
-	signoff run $(CONFIG) --early $(BUILD_DIR)/place.def
+	flock $(SIGNOFF_LOCK) signoff run $(CONFIG) --early $(BUILD_DIR)/place.def -j $(SIGNOFF_JOBS) \
+	  --out $(BUILD_DIR)/signoff_ci_early
 
 ci-floorplan_check: place
 	python3 scripts/check_floorplan.py --netlist $(SYNTH_NETLIST) --stage placed $(BUILD_DIR)/place.def
 
 ci-route_check: route
-	python3 scripts/route_check.py $(REPORTS_DIR)/route_summary.rpt $(REPORTS_DIR)/route_drc.rpt
+	python3 scripts/route_check.py $(REPORTS_DIR)/route_drc.rpt $(BUILD_DIR)/route.def
+
+ci-supply_check: final
+	env SUPPLY_DB=$(BUILD_DIR)/final.odb $(ROUTER) scripts/supply_check.tcl > $(BUILD_DIR)/supply_check.log 2>&1 \
+	  || { tail -n 20 $(BUILD_DIR)/supply_check.log; exit 1; }
+	grep '^supply_check: ' $(BUILD_DIR)/supply_check.log
+	grep -q '^supply_check: PASS$$' $(BUILD_DIR)/supply_check.log
+
+# Negative slack in the flow's final reports fails unless signoff/pending lists it
+ci-timing_check: final
+	python3 scripts/timing_check.py $(REPORTS_DIR)
 
 # An unproven netlist fails this step unless signoff/pending lists it under equiv_routed.
 ci-equiv: final

@@ -99,7 +99,7 @@ def read_def(path):
                 place = None
                 for index, word in enumerate(words):
                     if word in ("PLACED", "FIXED", "COVER"):
-                        place = (int(words[index + 2]), int(words[index + 3]), words[index + 5])
+                        place = (int(words[index + 2]), int(words[index + 3]), words[index + 5], word)
                 design["components"][words[1]] = (words[2], place)
             elif section == "PINS" and words[0] == "-":
                 layer = None
@@ -171,7 +171,18 @@ def check(design, settings, lefs, netlist_area, stage):
             orientation = ORIENTATION.get(place[2], place[2])
             if orientation not in ("R0", "MY"):
                 failures.append(f"macro {name} is placed {orientation}, not R0 or MY")
+            if place[3] != "FIXED":
+                failures.append(f"macro {name} is {place[3]}, not FIXED")
+            if place[0] < core[0] or place[1] < core[1] or place[0] + width > core[2] or place[1] + height > core[3]:
+                failures.append(f"macro {name} at ({place[0] / dbu:.3f}, {place[1] / dbu:.3f}) is not inside the core")
             macros.append((name, place[0] - halo, place[1] - halo, place[0] + width + halo, place[1] + height + halo))
+
+    # Halos may touch, but no macro may reach into another one's body
+    for index, first in enumerate(macros):
+        for second in macros[index + 1:]:
+            if (first[1] + halo < second[3] - halo and second[1] + halo < first[3] - halo
+                    and first[2] + halo < second[4] - halo and second[2] + halo < first[4] - halo):
+                failures.append(f"macros {first[0]} and {second[0]} overlap")
     intruders = 0
     for name, (master, place) in design["components"].items():
         if place is None or master not in lefs or lefs[master]["class"].startswith("BLOCK"):
