@@ -232,6 +232,7 @@ early: $(EARLY_INPUT)
 # sign-off run alone, since that needs about 36 GB. Each step keeps its log and exit status in
 # SIGNOFF_CHECK_DIR, and the table judges every row from those files.
 SIGNOFF_CHECK_DIR := $(BUILD_DIR)/signoff_checks
+SIGNOFF_TOOL := signoff
 SIGNOFF_OUT := $(BUILD_DIR)/signoff_run
 SIGNOFF_JOBS := 4
 SIGNOFF_LOCK := /var/cache/signoff.lock
@@ -263,7 +264,7 @@ signoff_checks:
 	@$(MAKE) --no-print-directory -j $(CHECK_JOBS) $(foreach check,$(OWN_CHECKS),$(SIGNOFF_CHECK_DIR)/$(check).status)
 
 signoff_run:
-	@$(call run_logged,flock $(SIGNOFF_LOCK) signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT),signoff)
+	@$(call run_logged,flock $(SIGNOFF_LOCK) $(SIGNOFF_TOOL) run $(CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT),signoff)
 
 signoff_table:
 	@python3 scripts/signoff_table.py $(SIGNOFF_CHECK_DIR)
