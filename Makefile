@@ -280,8 +280,10 @@ signoff:
 	@$(MAKE) --no-print-directory signoff_table
 
 # CONTINUOUS INTEGRATION
-# Every CI step runs even after a failure, and the closing line counts them.
+# Every CI step runs even after a failure, and the closing line counts them. The sign-off steps use four
+# cores on a shared machine; .ci/run gives them every core, which keeps CI near half an hour.
 CI_STEPS := function layout early floorplan_check route_check supply_check timing_check equiv
+CI_SIGNOFF_JOBS := 4
 
 ci:
 	@passed=0; failed=0; \
@@ -293,14 +295,14 @@ ci:
 
 .PHONY: ci-function ci-layout ci-early ci-floorplan_check ci-route_check ci-supply_check ci-timing_check ci-equiv
 ci-function:
-	flock $(SIGNOFF_LOCK) signoff run $(CONFIG) --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) \
+	flock $(SIGNOFF_LOCK) signoff run $(CONFIG) --only lock,design,bench,mutants,coverage -j $(CI_SIGNOFF_JOBS) \
 	  --out $(BUILD_DIR)/signoff_ci_function
 
 ci-layout:
 	$(MAKE) final
 
 ci-early: place
-	flock $(SIGNOFF_LOCK) signoff run $(CONFIG) --early $(BUILD_DIR)/place.def -j $(SIGNOFF_JOBS) \
+	flock $(SIGNOFF_LOCK) signoff run $(CONFIG) --early $(BUILD_DIR)/place.def -j $(CI_SIGNOFF_JOBS) \
 	  --out $(BUILD_DIR)/signoff_ci_early
 
 ci-floorplan_check: place
