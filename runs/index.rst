@@ -98,3 +98,13 @@ over the core.
      - -
      - -
      - README (3 slew pins, 1 unbuffered port open)
+   * - CI checks on bad inputs
+     - layout 2 and copies made bad
+     - own checks, CI steps, sign-off table
+     - +5.47 (final report)
+     - 0
+     - +5.0
+     - -
+     - 0
+     - 74.3%
+     - ``ci_checks.rst``
