@@ -166,6 +166,12 @@ says ``FAIL: no answer`` beside exit 0, and a ``SIGNOFF PASS`` line beside exit 
 
 The same folder with a ``SIGNOFF PASS`` log and exit 0 gives ``11 passed, 0 failed`` and exit 0.
 
+``make signoff SIGNOFF_TOOL=true`` on layout 2 walked every step in 27:06 with ``true`` in place
+of the sign-off command. The layout row (views rebuilt) took 270 s, the ten own rows passed, and the
+sign-off step waited 851 s for the sign-off lock behind other runs. It left no verdict line, so that
+row failed as not run and make exited 2. The lead's whole run will add the sign-off run itself,
+about 75 minutes at four cores.
+
 ``make signoff`` in an empty build folder with the kit's path made wrong stopped in synthesis. The
 layout row failed, nothing else ran, and every other row was marked ``could not run: no log``.
 

@@ -37,6 +37,7 @@ FIGURES = {
     "clock_check": r"^(SS|TT|FF)\s+\d+\s+\S+\s+\S+\s+(\S+)\s+(\S+)",
     "power_ratios": r"^POWER PASS: (\w+) standard-cell power is (\S+) of full load",
     "layout_figures": r"^LAYOUT PASS: (SLVT share|utilization) (\S+)",
+    "macro_enables": r"^MACRO ENABLES PASS: (\w+), (\d+) macros",
 }
 
 
@@ -62,6 +63,8 @@ def figures(name, lines):
     found = [match for match in found if match]
     if name == "clock_check":
         return ", ".join(f"{m.group(1)} {m.group(2)}/{m.group(3)} ps" for m in found) + " (insertion/skew)"
+    if name == "macro_enables":
+        return ", ".join(m.group(1) for m in found) + f" windows, {found[0].group(2)} macros" if found else ""
     return ", ".join(f"{m.group(1)} {m.group(2)}" for m in found)
 
 
