@@ -95,12 +95,43 @@ $(eval $(call layout_stage,eco,$(BUILD_DIR)/route.odb))
 $(eval $(call layout_stage,final,$(BUILD_DIR)/eco.odb))
 
 # HAND-OFF VIEWS
-# LEF abstract, Liberty for each corner (each written in a session of its own), netlist, SPEF and SDC.
+# The views keep their names from run to run, so that the integration notes can cite them. Each corner's
+# Liberty and each mode's SDC is written in a router session of its own.
+VIEW_DIR := $(BUILD_DIR)/views
+VIEW_CORNERS := SS TT FF
+VIEW_MODES := func shift bist
+VIEW_LOG_DIR := $(BUILD_DIR)/views_logs
+VIEW_ENV = STAGE_INPUT=$(BUILD_DIR)/final.odb VIEW_DIR=$(VIEW_DIR) THREADS=$(ROUTER_THREADS) \
+  VIEW_SPEF=$(VIEW_DIR)/$(DESIGN).spef
+
+# The timing views are written from copies of the constraints without set_driving_cell, since the
+# driver would be counted into every arc of the model and the top times its own drivers.
+VIEW_SDC_DIR := $(BUILD_DIR)/views_sdc
+
+define view_session
+	@echo "views: $(1)"
+	@env $(VIEW_ENV) $(2) $(ROUTER) flow/views.tcl > $(VIEW_LOG_DIR)/$(1).log 2>&1 \
+	  || { tail -n 40 $(VIEW_LOG_DIR)/$(1).log; exit 1; }
+
+endef
+
 .PHONY: views
+views: ROUTER_THREADS := 4
+
 views: $(BUILD_DIR)/final.odb
-	@env NETLIST=$(SYNTH_NETLIST) STAGE_INPUT=$(BUILD_DIR)/final.odb OUT_DIR=$(BUILD_DIR) SDC_FILE=$(FUNC_SDC) \
-	  REPORTS_DIR=$(REPORTS_DIR) THREADS=$(ROUTER_THREADS) ROUTER="$(ROUTER)" $(ROUTER) flow/views.tcl \
-	  > $(BUILD_DIR)/views.log 2>&1 || { tail -n 40 $(BUILD_DIR)/views.log; exit 1; }
+	@rm -rf $(VIEW_DIR) $(VIEW_SDC_DIR) $(VIEW_LOG_DIR)
+	@mkdir -p $(VIEW_DIR) $(VIEW_SDC_DIR) $(VIEW_LOG_DIR)
+	@for sdc in $(SDC_FILES); do sed '/^[[:space:]]*set_driving_cell/d' $$sdc > $(VIEW_SDC_DIR)/$$(basename $$sdc); done
+	@if grep -n set_driving_cell $(VIEW_SDC_DIR)/*.sdc; then echo "views: set_driving_cell left in $(VIEW_SDC_DIR)"; exit 1; fi
+	@ln -f $(BUILD_DIR)/final.gds $(VIEW_DIR)/$(DESIGN).gds
+	@ln -f $(BUILD_DIR)/final.v $(VIEW_DIR)/$(DESIGN).v
+	@ln -f $(BUILD_DIR)/final.spef $(VIEW_DIR)/$(DESIGN).spef
+	$(call view_session,lef,VIEW_LIB_FILES="$(LIB_FILES)" SDC_FILE=$(FUNC_SDC))
+	$(foreach corner,$(VIEW_CORNERS),$(call view_session,liberty_$(corner),VIEW_CORNER=$(corner) \
+	  VIEW_LIB_FILES="$(call cell_libs,$(corner)) $(MACRO_LIBS)" SDC_FILE=$(VIEW_SDC_DIR)/func.sdc))
+	$(foreach mode,$(VIEW_MODES),$(call view_session,sdc_$(mode),VIEW_MODE=$(mode) \
+	  VIEW_LIB_FILES="$(LIB_FILES)" SDC_FILE=constraints/$(mode).sdc))
+	@ls $(VIEW_DIR)
 
 # LAYOUT PICTURE
 .PHONY: picture
