@@ -115,8 +115,8 @@ define view_session
 
 endef
 
-.PHONY: views
-views: ROUTER_THREADS := 4
+.PHONY: views views_check
+views views_check: ROUTER_THREADS := 4
 
 views: $(BUILD_DIR)/final.odb
 	@rm -rf $(VIEW_DIR) $(VIEW_SDC_DIR) $(VIEW_LOG_DIR)
@@ -132,6 +132,30 @@ views: $(BUILD_DIR)/final.odb
 	$(foreach mode,$(VIEW_MODES),$(call view_session,sdc_$(mode),VIEW_MODE=$(mode) \
 	  VIEW_LIB_FILES="$(LIB_FILES)" SDC_FILE=constraints/$(mode).sdc))
 	@ls $(VIEW_DIR)
+
+# VIEW CHECKS
+# The LEF is read back into the router and its pins are held to the netlist and the floorplan's sides.
+# Each Liberty view is held to the timer's port figures on the routed layout at its own corner.
+VIEW_CHECK_DIR := $(BUILD_DIR)/views_check
+
+lower = $(shell echo $(1) | tr A-Z a-z)
+
+define view_check_corner
+	@env $(VIEW_ENV) VIEW_LIB_FILES="$(call cell_libs,$(1)) $(MACRO_LIBS)" SDC_FILE=$(VIEW_SDC_DIR)/func.sdc \
+	  VIEW_PORT_TIMING=$(VIEW_CHECK_DIR)/port_timing_$(1).tsv $(ROUTER) scripts/port_timing.tcl \
+	  > $(VIEW_CHECK_DIR)/port_timing_$(1).log 2>&1 || { tail -n 20 $(VIEW_CHECK_DIR)/port_timing_$(1).log; exit 1; }
+	python3 scripts/check_liberty.py $(VIEW_DIR)/$(DESIGN)_$(call lower,$(1)).lib $(VIEW_CHECK_DIR)/port_timing_$(1).tsv \
+	  --known flow/views_known.txt
+
+endef
+
+views_check:
+	@mkdir -p $(VIEW_CHECK_DIR)
+	@env LEF_FILES="$(firstword $(LEF_FILES)) $(VIEW_DIR)/$(DESIGN).lef" VIEW_TOP=$(DESIGN) \
+	  VIEW_PINS=$(VIEW_CHECK_DIR)/lef_pins.tsv $(ROUTER) scripts/lef_pins.tcl > $(VIEW_CHECK_DIR)/lef_pins.log 2>&1 \
+	  || { tail -n 20 $(VIEW_CHECK_DIR)/lef_pins.log; exit 1; }
+	python3 scripts/check_lef.py $(VIEW_CHECK_DIR)/lef_pins.tsv $(VIEW_DIR)/$(DESIGN).v
+	$(foreach corner,$(VIEW_CORNERS),$(call view_check_corner,$(corner)))
 
 # LAYOUT PICTURE
 .PHONY: picture
