@@ -240,12 +240,13 @@ def main():
         difference = arcs[key] - figures[key]
         text = (f"{port} {kind} {edge} against {clock}: view {arcs[key]:.2f} ps, "
                 f"timer {figures[key]:.2f} ps, off by {difference:+.2f}")
-        if abs(difference) <= TOLERANCE_PS:
-            pass
-        elif entry and entry[2] - TOLERANCE_PS <= difference <= entry[3] + TOLERANCE_PS:
-            notes.append(text)
+        if entry:
+            if entry[2] - TOLERANCE_PS <= difference <= entry[3] + TOLERANCE_PS:
+                notes.append(text)
+            else:
+                faults.append(text)
             continue
-        else:
+        if abs(difference) > TOLERANCE_PS:
             faults.append(text)
         if abs(difference) >= abs(worst[kind]):
             worst[kind] = difference
