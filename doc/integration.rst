@@ -160,28 +160,51 @@ a maximum transition of 150 ps on every output.
 Hand-off views
 --------------
 
-The Makefile builds the hand-off views from the final routed layout. None of them has been built
-yet.
+``make views`` builds the hand-off views from the final routed layout into
+``build/balta_sau/views/``, and ``make views_check`` checks the LEF and the Liberty views against
+that layout. The names stay the same from layout to layout. The views of layout 2 and their checks
+are recorded in ``runs/views.rst``.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 80
+   :widths: 30 70
 
-   * - View
+   * - File
      - Contents
-   * - GDS
-     - the routed block merged with the kit's standard-cell layouts. The kit has no layout for the
-       register-file macros, so they remain as abstract cells from their LEF.
-   * - LEF
-     - outline, pins and obstructions for chip placement and routing
-   * - Liberty
-     - one view for each corner (SS, TT, FF), with the port timing and the clock insertion delay
-   * - Netlist
-     - final Verilog netlist, scan chains included
-   * - SPEF
-     - extracted parasitics of the routed block
-   * - SDC
-     - one file for each mode (``func``, ``shift``, ``bist``)
+   * - ``balta_sau.gds``
+     - the signed-off GDS, the routed block merged with the kit's standard-cell layouts. The kit has
+       no layout for the register-file macros, so they remain as abstract cells from their LEF.
+   * - ``balta_sau.lef``
+     - outline (133.326 x 198.990 um), the signal pins on the edges and layers of the pin order
+       above, VDD and VSS as pins on the M8 and M9 straps, and M1 to M7 closed over the whole block
+   * - ``balta_sau_ss.lib``, ``balta_sau_tt.lib``, ``balta_sau_ff.lib``
+     - one timing view for each corner, in the functional mode, with the port timing and the
+       ``vclk`` and ``hclk`` insertion delays
+   * - ``balta_sau.v``
+     - final Verilog netlist, scan chains included, without fill and tap cells
+   * - ``balta_sau.spef``
+     - parasitics of the routed block. The kit has one set of RC rules, so this one extraction
+       serves all three corners.
+   * - ``balta_sau_func.sdc``, ``balta_sau_shift.sdc``, ``balta_sau_bist.sdc``
+     - the constraints of each mode as read on the routed layout, with the port budgets counted
+       from the register clock pins that stand for the mean clock arrival
+
+The timing views are written without the input drivers of the block's constraints, so each arc
+starts at the pin with the slew that the chip gives it. They contain no clock uncertainty, and the
+chip's own applies. Their setup and hold arcs include the block's 5% derates, but the clock-to-output
+arcs are nominal, so the chip must derate the block's cell arcs as it derates its other cells.
+
+The views differ from the block's own timing in three places:
+
+* ``vrst_n``, ``hrst_n`` and ``scan_in`` are bounded inside the block by a maximum delay, not by a
+  clock, and the views give them a setup against ``vclk`` or ``hclk`` instead. The chip can leave
+  these arcs untimed, because the reset pins need no relation to the clocks (see Resets) and
+  ``scan_in`` is static in functional use.
+* The late clock-to-output arcs of ``ahb_hrdata[25]``, ``[28]`` and ``[30]`` are up to 257 ps (SS)
+  later, and their early arcs up to 6 ps earlier, than the block's own timing. Both are on the
+  safe side.
+* The setup arcs of ``ahb_hready``, ``ahb_hwdata[0]``, ``ahb_hwdata[1]`` and ``rf_op_valid`` are up to
+  6 ps larger, which is also on the safe side.
 
 Figures that rest on the typical-only views of the register-file macros, SRAM power among them, are
 estimates.

@@ -98,3 +98,13 @@ over the core.
      - -
      - -
      - README (3 slew pins, 1 unbuffered port open)
+   * - Views on layout 2
+     - 45c2ed9, flow of c802005
+     - hand-off views, LEF and Liberty checked
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``views.rst``

@@ -1,0 +1,148 @@
+Hand-off views on layout 2
+==========================
+
+We built the hand-off views from layout 2 and checked the LEF and the three Liberty views against
+the layout. Every figure below is from this run on layout 2, in the build folder of the ``views``
+branch.
+
+Build
+-----
+
+``flow/views.tcl`` is one of the inputs of every stage's content hash, so a change to it reruns the
+whole layout. Before changing it we confirmed that ``final.hash`` matched the committed flow, so the
+routed layout in the build folder is layout 2. We then built the views without remaking it::
+
+   make views -o build/balta_sau/final.odb
+   make views_check
+
+``make views`` took 3 min 20 s and ``make views_check`` 2 min 3 s, both with four threads. The views
+are in ``build/balta_sau/views/`` and the session logs in ``build/balta_sau/views_logs/``.
+
+=========================  ===========  ==================================================
+File                       Size         Contents
+=========================  ===========  ==================================================
+``balta_sau.gds``          176.4 MB     the final GDS, linked from ``final.gds``
+``balta_sau.lef``          0.67 MB      3,900 signal pins, VDD and VSS on M8 and M9,
+                                        M1 to M7 closed over the die
+``balta_sau.v``            14.7 MB      the final netlist, without fill and taps
+``balta_sau.spef``         188.9 MB     the final extraction (one RC model, every corner)
+``balta_sau_ss.lib``       10.5 MB      timing view at SS, functional mode
+``balta_sau_tt.lib``       10.7 MB      timing view at TT
+``balta_sau_ff.lib``       10.9 MB      timing view at FF
+``balta_sau_func.sdc``     5.1 MB       functional constraints as read on the layout
+``balta_sau_shift.sdc``    2.0 MB       scan shift constraints
+``balta_sau_bist.sdc``     5.1 MB       BIST constraints
+=========================  ===========  ==================================================
+
+The final stage extracts once, with the kit's single set of RC rules, so one SPEF serves all three
+corners and no other corner was extracted.
+
+What the timing views hold
+--------------------------
+
+Comparing the first view with the timer showed three conventions of the model writer, which the
+check now follows:
+
+- Setup and hold arcs leave out clock uncertainty. The view's setup at ``rf_sd_data[0]`` was
+  34.64 ps where the timer, with 27 ps of uncertainty, gave 61.64 ps. The top adds its own.
+- Setup and hold arcs keep the block's derates, but clock-to-output arcs are nominal. At
+  ``rf_ld_valid`` the late arc gave 472.3 ps, the timer 495.5 ps with derates and 471.9 ps without.
+  The top's own 5% cell derate therefore applies to them.
+- The load axis of an output is the port net's whole capacitance, from its own wire (4.2 fF at
+  ``rf_ld_valid``) upwards.
+
+Results
+-------
+
+The LEF check read the abstract back into the router and found every port of the netlist as a pin
+on its side:
+
+.. code-block:: text
+
+   check_lef: macro balta_sau 133.326 x 198.990 um, 3900 signal pins for 3900 ports
+   check_lef: pins by floorplan side west 1120, east 2656, south 124
+   check_lef: PASS
+
+The Liberty check compares each arc at zero clock and data slew, and each output at its port's load
+with the SDC's 4 fF. The tolerance is 2 ps. Setup and hold fall on a point of every table and agreed
+to 0.24 ps. Output delays are interpolated between two load points, which cost up to 0.96 ps. A view
+of the wrong corner is off by 30 ps and more on most arcs.
+
+======  ============  ============  ============  ============  ==========  ============  ======
+Corner  Setup arcs    Hold arcs     Late arcs     Early arcs    Known       Not compared  Result
+======  ============  ============  ============  ============  ==========  ============  ======
+SS      3,342, +0.19  3,306, +0.01  4,372, +0.93  4,372, -0.96  20          40            pass
+TT      3,342, +0.23  3,306, -0.01  4,372, -0.50  4,372, -0.69  20          40            pass
+FF      3,342, +0.18  3,306, -0.01  4,372, +0.53  4,372, -0.38  20          40            pass
+======  ============  ============  ============  ============  ==========  ============  ======
+
+Each figure after an arc count is the largest difference of the view from the timer in ps, over the
+arcs not listed in ``flow/views_known.txt``. That file lists the arcs that differ for a known reason,
+with the bounds they must stay in:
+
+- ``vrst_n``, ``hrst_n`` and ``scan_in`` are bounded by ``set_max_delay -ignore_clock_latency``
+  only, which a setup arc against a clock cannot state. They are not compared (40 arcs, the timer's
+  and the view's together).
+- ``ahb_hrdata[25]``, ``[28]`` and ``[30]``, which the view marks as one signal, have late arcs
+  94 to 257 ps after the timer's and early arcs 3 to 6 ps before it. We did not find the cause.
+  Both errors lie on the safe side at the top.
+- The setup arcs of ``ahb_hready``, ``ahb_hwdata[0]``, ``ahb_hwdata[1]`` and ``rf_op_valid`` are 1 to
+  6 ps above the timer's, also on the safe side. Taking out the exceptions that the model writer
+  drops (those with ``-to``) did not change them.
+
+Failing inputs
+--------------
+
+Each check was run once on a bad input. The bad files are in ``build/balta_sau/views_bad/``.
+
+A LEF with ``rf_op_valid`` moved from the west to the east edge, and one with ``bank_req_valid[3]``
+deleted, both read back into the router with ``scripts/lef_pins.tcl``:
+
+.. code-block:: text
+
+   $ python3 scripts/check_lef.py build/balta_sau/views_bad/moved_pin.tsv build/balta_sau/views/balta_sau.v
+   check_lef: FAIL pin rf_op_valid on east, expected west
+   check_lef: FAIL, 1 faults                                        (exit 1)
+
+   $ python3 scripts/check_lef.py build/balta_sau/views_bad/deleted_pin.tsv build/balta_sau/views/balta_sau.v
+   check_lef: FAIL port bank_req_valid[3] has no pin
+   check_lef: FAIL, 1 faults                                        (exit 1)
+
+The SS view with the first value of the setup arc of ``rf_sd_data[0]`` raised by 10 ps, and the FF
+view held to the SS timer figures:
+
+.. code-block:: text
+
+   $ python3 scripts/check_liberty.py build/balta_sau/views_bad/changed_arc_ss.lib \
+       build/balta_sau/views_check/port_timing_SS.tsv --known flow/views_known.txt
+   check_liberty: FAIL rf_sd_data[0] setup rise against vclk: view 44.64 ps, timer 34.64 ps, off by +10.00
+   check_liberty: changed_arc_ss.lib: FAIL, 1 faults                (exit 1)
+
+   $ python3 scripts/check_liberty.py build/balta_sau/views/balta_sau_ff.lib \
+       build/balta_sau/views_check/port_timing_SS.tsv --known flow/views_known.txt
+   check_liberty: FAIL ahb_haddr[0] setup fall against hclk: view 35.34 ps, timer 95.10 ps, off by -59.76
+   check_liberty: balta_sau_ff.lib: FAIL, 15229 faults              (exit 1)
+
+A missing timer table fails as well (``check_liberty: FAIL: ... not found``, exit 1). The guard in
+``make views`` that no ``set_driving_cell`` is left in the copies of the constraints stopped on a
+command that sets the driver inside a Tcl block:
+
+.. code-block:: text
+
+   $ make views -o build/balta_sau/final.odb SDC_FILES=build/balta_sau/views_bad/guard_src/environment.sdc \
+       VIEW_DIR=build/balta_sau/views_bad/guard VIEW_SDC_DIR=build/balta_sau/views_bad/guard_sdc \
+       VIEW_LOG_DIR=build/balta_sau/views_bad/guard_logs
+   1:if {1} { set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs] }
+   views: set_driving_cell left in build/balta_sau/views_bad/guard_sdc     (exit 2)
+
+Open and unchecked
+------------------
+
+- The cause of the known differences at ``ahb_hrdata[25]``, ``[28]`` and ``[30]`` and at the four
+  setup arcs is not found.
+- The clock tree arcs of the views (the ``vclk`` insertion delay), pin capacitances and the
+  transition and capacitance limits are not compared with the layout.
+- The three SDC files were written but not read back on their own.
+- The LEF closes M4 to M7 over the whole die, the pins included. The top's router must reach them
+  from the die edge, which we have not tried in a top.
+- The GDS is the signed-off file and was not checked again.
