@@ -149,6 +149,19 @@ define view_check_corner
 
 endef
 
+# Each mode's SDC as written must give the same slacks on the layout as the constraints it came from.
+define view_check_mode
+	@for source in constraints/$(1).sdc $(VIEW_DIR)/$(DESIGN)_$(1).sdc; do \
+	  env $(VIEW_ENV) VIEW_LIB_FILES="$(LIB_FILES)" SDC_FILE=$$source \
+	    VIEW_SLACKS=$(VIEW_CHECK_DIR)/slacks_$(1)_$$(basename $$(dirname $$source)).txt $(ROUTER) scripts/sdc_slacks.tcl \
+	    > $(VIEW_CHECK_DIR)/slacks_$(1).log 2>&1 || { tail -n 20 $(VIEW_CHECK_DIR)/slacks_$(1).log; exit 1; }; \
+	done
+	@if diff $(VIEW_CHECK_DIR)/slacks_$(1)_constraints.txt $(VIEW_CHECK_DIR)/slacks_$(1)_views.txt \
+	  > $(VIEW_CHECK_DIR)/slacks_$(1).diff; then echo "views_check: $(DESIGN)_$(1).sdc: PASS"; \
+	else head -n 10 $(VIEW_CHECK_DIR)/slacks_$(1).diff; echo "views_check: $(DESIGN)_$(1).sdc: FAIL"; exit 1; fi
+
+endef
+
 views_check:
 	@mkdir -p $(VIEW_CHECK_DIR)
 	@env LEF_FILES="$(firstword $(LEF_FILES)) $(VIEW_DIR)/$(DESIGN).lef" VIEW_TOP=$(DESIGN) \
@@ -156,6 +169,7 @@ views_check:
 	  || { tail -n 20 $(VIEW_CHECK_DIR)/lef_pins.log; exit 1; }
 	python3 scripts/check_lef.py $(VIEW_CHECK_DIR)/lef_pins.tsv $(VIEW_DIR)/$(DESIGN).v
 	$(foreach corner,$(VIEW_CORNERS),$(call view_check_corner,$(corner)))
+	$(foreach mode,$(VIEW_MODES),$(call view_check_mode,$(mode)))
 
 # LAYOUT PICTURE
 .PHONY: picture
