@@ -161,8 +161,8 @@ Hand-off views
 --------------
 
 ``make views`` builds the hand-off views from the final routed layout into
-``build/balta_sau/views/``, and ``make views_check`` checks the LEF and the Liberty views against
-that layout. The names stay the same from layout to layout. The views of layout 2 and their checks
+``build/balta_sau/views/``, and ``make views_check`` checks the LEF, the Liberty views and the SDC
+files against that layout. The names stay the same from layout to layout. The views of layout 2 and their checks
 are recorded in ``runs/views.rst``.
 
 .. list-table::

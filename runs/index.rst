@@ -100,7 +100,7 @@ over the core.
      - README (3 slew pins, 1 unbuffered port open)
    * - Views on layout 2
      - 45c2ed9, flow of c802005
-     - hand-off views, LEF and Liberty checked
+     - hand-off views, LEF, Liberty and SDC checked
      - -
      - -
      - -

@@ -15,8 +15,9 @@ routed layout in the build folder is layout 2. We then built the views without r
    make views -o build/balta_sau/final.odb
    make views_check
 
-``make views`` took 3 min 20 s and ``make views_check`` 2 min 3 s, both with four threads. The views
-are in ``build/balta_sau/views/`` and the session logs in ``build/balta_sau/views_logs/``.
+``make views`` took 3 min 20 s and ``make views_check`` 4 min 1 s, both with four threads. The views
+are in ``build/balta_sau/views/``, the session logs in ``build/balta_sau/views_logs/`` and the check
+files in ``build/balta_sau/views_check/``.
 
 =========================  ===========  ==================================================
 File                       Size         Contents
@@ -90,6 +91,19 @@ with the bounds they must stay in:
   6 ps above the timer's, also on the safe side. Taking out the exceptions that the model writer
   drops (those with ``-to``) did not change them.
 
+Each mode's SDC was read on the layout at SS beside the constraints it came from. The worst setup
+and hold slack and the four slacks of every port agreed in every mode:
+
+=====  ============  ===========  ======
+Mode   Worst setup   Worst hold   Result
+=====  ============  ===========  ======
+func   +5.47 ps      +8.62 ps     pass
+shift  +5,542.56 ps  +8.62 ps     pass
+bist   +5.47 ps      +8.62 ps     pass
+=====  ============  ===========  ======
+
+These are slacks of the router's timer at one corner, not sign-off figures.
+
 Failing inputs
 --------------
 
@@ -123,6 +137,16 @@ view held to the SS timer figures:
    check_liberty: FAIL ahb_haddr[0] setup fall against hclk: view 35.34 ps, timer 95.10 ps, off by -59.76
    check_liberty: balta_sau_ff.lib: FAIL, 15229 faults              (exit 1)
 
+A functional SDC without the two input delays of ``rf_sd_data[0]``, timed with
+``scripts/sdc_slacks.tcl`` and compared as ``views_check`` does:
+
+.. code-block:: text
+
+   $ diff build/balta_sau/views_check/slacks_func_constraints.txt build/balta_sau/views_bad/slacks_func_bad.txt
+   < rf_sd_data[0] slack_max_fall 192.75
+   ...
+   > rf_sd_data[0] slack_max_fall INF                                 (exit 1)
+
 A missing timer table fails as well (``check_liberty: FAIL: ... not found``, exit 1). The guard in
 ``make views`` that no ``set_driving_cell`` is left in the copies of the constraints stopped on a
 command that sets the driver inside a Tcl block:
@@ -142,7 +166,7 @@ Open and unchecked
   setup arcs is not found.
 - The clock tree arcs of the views (the ``vclk`` insertion delay), pin capacitances and the
   transition and capacitance limits are not compared with the layout.
-- The three SDC files were written but not read back on their own.
+- The SDC files were compared with their sources at SS only, at the ports and the worst paths.
 - The LEF closes M4 to M7 over the whole die, the pins included. The top's router must reach them
   from the die edge, which we have not tried in a top.
 - The GDS is the signed-off file and was not checked again.
