@@ -33,7 +33,8 @@ if {[info exists ::env(VIEW_MODE)]} {
 
 # LEF ABSTRACT
 # Signal pins as placed, the supply straps on M8 and M9 as power pins, and M1 to M7 closed over
-# the whole die. The top routes no signal over the block, so M8 and M9 carry no obstruction.
+# the whole die. M8 and M9 hold nothing but those straps, so they carry no obstruction, and the top
+# must route no signal across the block on them.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
