@@ -1,8 +1,8 @@
 Hand-off views on layout 2
 ==========================
 
-We built the hand-off views from layout 2 and checked the LEF and the three Liberty views against
-the layout. Every figure below is from this run on layout 2, in the build folder of the ``views``
+We built the hand-off views from layout 2 and checked the LEF, the three Liberty views and the
+three SDC files against the layout. Every figure below is from this run on layout 2, in the build folder of the ``views``
 branch.
 
 Build
@@ -15,7 +15,9 @@ routed layout in the build folder is layout 2. We then built the views without r
    make views -o build/balta_sau/final.odb
    make views_check
 
-``make views`` took 3 min 20 s and ``make views_check`` 4 min 1 s, both with four threads. The views
+``make views`` took 3 min 20 s and ``make views_check`` 4 min 1 s, both with four threads. Both ran
+again at commit 20ddb4e, after the last change to ``flow/views.tcl`` (a comment), and gave the same
+results. The views
 are in ``build/balta_sau/views/``, the session logs in ``build/balta_sau/views_logs/`` and the check
 files in ``build/balta_sau/views_check/``.
 
@@ -34,6 +36,10 @@ File                       Size         Contents
 ``balta_sau_shift.sdc``    2.0 MB       scan shift constraints
 ``balta_sau_bist.sdc``     5.1 MB       BIST constraints
 =========================  ===========  ==================================================
+
+A fresh clone of the branch at commit ccb29e4, with an empty build folder, ran ``make views`` from
+synthesis to the views in 28 min. Its ``final.def`` was the same as layout 2's byte for byte, and
+``make views_check`` of commit 20ddb4e passed on it with the figures below.
 
 The final stage extracts once, with the kit's single set of RC rules, so one SPEF serves all three
 corners and no other corner was extracted.
