@@ -162,8 +162,8 @@ Hand-off views
 
 ``make views`` builds the hand-off views from the final routed layout into
 ``build/balta_sau/views/``, and ``make views_check`` checks the LEF, the Liberty views and the SDC
-files against that layout. The names stay the same from layout to layout. The views of layout 2 and their checks
-are recorded in ``runs/views.rst``.
+files against that layout. The names stay the same from layout to layout. The views of layout 2
+and their checks are recorded in ``runs/views.rst``.
 
 .. list-table::
    :header-rows: 1
@@ -172,8 +172,9 @@ are recorded in ``runs/views.rst``.
    * - File
      - Contents
    * - ``balta_sau.gds``
-     - the signed-off GDS, the routed block merged with the kit's standard-cell layouts. The kit has
-       no layout for the register-file macros, so they remain as abstract cells from their LEF.
+     - the final GDS that sign-off reads, the routed block merged with the kit's standard-cell
+       layouts. The kit has no layout for the register-file macros, so they remain as abstract
+       cells from their LEF.
    * - ``balta_sau.lef``
      - outline (133.326 x 198.990 um), the signal pins on the edges and layers of the pin order
        above, VDD and VSS as pins on the M8 and M9 straps, and M1 to M7 closed over the whole block

@@ -175,4 +175,5 @@ Open and unchecked
 - The SDC files were compared with their sources at SS only, at the ports and the worst paths.
 - The LEF closes M4 to M7 over the whole die, the pins included. The top's router must reach them
   from the die edge, which we have not tried in a top.
-- The GDS is the signed-off file and was not checked again.
+- The GDS is the final stage's file, which sign-off reads, and was not checked again here. Layout 2
+  has had no whole sign-off run yet.
