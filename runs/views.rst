@@ -170,8 +170,10 @@ Open and unchecked
 
 - The cause of the known differences at ``ahb_hrdata[25]``, ``[28]`` and ``[30]`` and at the four
   setup arcs is not found.
-- The clock tree arcs of the views (the ``vclk`` insertion delay), pin capacitances and the
-  transition and capacitance limits are not compared with the layout.
+- The clock tree arcs of the views, pin capacitances and the transition and capacitance limits are
+  not in ``views_check``. By hand, the latest clock tree arcs at SS (291.77 ps for ``vclk``, 83.73 ps
+  for ``hclk``) equal the latest nominal clock arrival at the registers, but the earliest ``vclk``
+  arc (230.47 ps) matched no figure that we tried.
 - The SDC files were compared with their sources at SS only, at the ports and the worst paths.
 - The LEF closes M4 to M7 over the whole die, the pins included. The top's router must reach them
   from the die edge, which we have not tried in a top.
