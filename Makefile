@@ -95,12 +95,81 @@ $(eval $(call layout_stage,eco,$(BUILD_DIR)/route.odb))
 $(eval $(call layout_stage,final,$(BUILD_DIR)/eco.odb))
 
 # HAND-OFF VIEWS
-# LEF abstract, Liberty for each corner (each written in a session of its own), netlist, SPEF and SDC.
-.PHONY: views
+# The views keep their names from run to run, so that the integration notes can cite them. Each corner's
+# Liberty and each mode's SDC is written in a router session of its own.
+VIEW_DIR := $(BUILD_DIR)/views
+VIEW_CORNERS := SS TT FF
+VIEW_MODES := func shift bist
+VIEW_LOG_DIR := $(BUILD_DIR)/views_logs
+VIEW_ENV = STAGE_INPUT=$(BUILD_DIR)/final.odb VIEW_DIR=$(VIEW_DIR) THREADS=$(ROUTER_THREADS) \
+  VIEW_SPEF=$(VIEW_DIR)/$(DESIGN).spef
+
+# The timing views are written from copies of the constraints without set_driving_cell, since the
+# driver would be counted into every arc of the model and the top times its own drivers.
+VIEW_SDC_DIR := $(BUILD_DIR)/views_sdc
+
+define view_session
+	@echo "views: $(1)"
+	@env $(VIEW_ENV) $(2) $(ROUTER) flow/views.tcl > $(VIEW_LOG_DIR)/$(1).log 2>&1 \
+	  || { tail -n 40 $(VIEW_LOG_DIR)/$(1).log; exit 1; }
+
+endef
+
+.PHONY: views views_check
+views views_check: ROUTER_THREADS := 4
+
 views: $(BUILD_DIR)/final.odb
-	@env NETLIST=$(SYNTH_NETLIST) STAGE_INPUT=$(BUILD_DIR)/final.odb OUT_DIR=$(BUILD_DIR) SDC_FILE=$(FUNC_SDC) \
-	  REPORTS_DIR=$(REPORTS_DIR) THREADS=$(ROUTER_THREADS) ROUTER="$(ROUTER)" $(ROUTER) flow/views.tcl \
-	  > $(BUILD_DIR)/views.log 2>&1 || { tail -n 40 $(BUILD_DIR)/views.log; exit 1; }
+	@rm -rf $(VIEW_DIR) $(VIEW_SDC_DIR) $(VIEW_LOG_DIR)
+	@mkdir -p $(VIEW_DIR) $(VIEW_SDC_DIR) $(VIEW_LOG_DIR)
+	@for sdc in $(SDC_FILES); do sed '/^[[:space:]]*set_driving_cell/d' $$sdc > $(VIEW_SDC_DIR)/$$(basename $$sdc); done
+	@if grep -n set_driving_cell $(VIEW_SDC_DIR)/*.sdc; then echo "views: set_driving_cell left in $(VIEW_SDC_DIR)"; exit 1; fi
+	@ln -f $(BUILD_DIR)/final.gds $(VIEW_DIR)/$(DESIGN).gds
+	@ln -f $(BUILD_DIR)/final.v $(VIEW_DIR)/$(DESIGN).v
+	@ln -f $(BUILD_DIR)/final.spef $(VIEW_DIR)/$(DESIGN).spef
+	$(call view_session,lef,VIEW_LIB_FILES="$(LIB_FILES)" SDC_FILE=$(FUNC_SDC))
+	$(foreach corner,$(VIEW_CORNERS),$(call view_session,liberty_$(corner),VIEW_CORNER=$(corner) \
+	  VIEW_LIB_FILES="$(call cell_libs,$(corner)) $(MACRO_LIBS)" SDC_FILE=$(VIEW_SDC_DIR)/func.sdc))
+	$(foreach mode,$(VIEW_MODES),$(call view_session,sdc_$(mode),VIEW_MODE=$(mode) \
+	  VIEW_LIB_FILES="$(LIB_FILES)" SDC_FILE=constraints/$(mode).sdc))
+	@ls $(VIEW_DIR)
+
+# VIEW CHECKS
+# The LEF is read back into the router and its pins are held to the netlist and the floorplan's sides.
+# Each Liberty view is held to the timer's port figures on the routed layout at its own corner.
+VIEW_CHECK_DIR := $(BUILD_DIR)/views_check
+
+lower = $(shell echo $(1) | tr A-Z a-z)
+
+define view_check_corner
+	@env $(VIEW_ENV) VIEW_LIB_FILES="$(call cell_libs,$(1)) $(MACRO_LIBS)" SDC_FILE=$(VIEW_SDC_DIR)/func.sdc \
+	  VIEW_PORT_TIMING=$(VIEW_CHECK_DIR)/port_timing_$(1).tsv $(ROUTER) scripts/port_timing.tcl \
+	  > $(VIEW_CHECK_DIR)/port_timing_$(1).log 2>&1 || { tail -n 20 $(VIEW_CHECK_DIR)/port_timing_$(1).log; exit 1; }
+	python3 scripts/check_liberty.py $(VIEW_DIR)/$(DESIGN)_$(call lower,$(1)).lib $(VIEW_CHECK_DIR)/port_timing_$(1).tsv \
+	  --known flow/views_known.txt
+
+endef
+
+# Each mode's SDC as written must give the same slacks on the layout as the constraints it came from.
+define view_check_mode
+	@for source in constraints/$(1).sdc $(VIEW_DIR)/$(DESIGN)_$(1).sdc; do \
+	  env $(VIEW_ENV) VIEW_LIB_FILES="$(LIB_FILES)" SDC_FILE=$$source \
+	    VIEW_SLACKS=$(VIEW_CHECK_DIR)/slacks_$(1)_$$(basename $$(dirname $$source)).txt $(ROUTER) scripts/sdc_slacks.tcl \
+	    > $(VIEW_CHECK_DIR)/slacks_$(1).log 2>&1 || { tail -n 20 $(VIEW_CHECK_DIR)/slacks_$(1).log; exit 1; }; \
+	done
+	@if diff $(VIEW_CHECK_DIR)/slacks_$(1)_constraints.txt $(VIEW_CHECK_DIR)/slacks_$(1)_views.txt \
+	  > $(VIEW_CHECK_DIR)/slacks_$(1).diff; then echo "views_check: $(DESIGN)_$(1).sdc: PASS"; \
+	else head -n 10 $(VIEW_CHECK_DIR)/slacks_$(1).diff; echo "views_check: $(DESIGN)_$(1).sdc: FAIL"; exit 1; fi
+
+endef
+
+views_check:
+	@mkdir -p $(VIEW_CHECK_DIR)
+	@env LEF_FILES="$(firstword $(LEF_FILES)) $(VIEW_DIR)/$(DESIGN).lef" VIEW_TOP=$(DESIGN) \
+	  VIEW_PINS=$(VIEW_CHECK_DIR)/lef_pins.tsv $(ROUTER) scripts/lef_pins.tcl > $(VIEW_CHECK_DIR)/lef_pins.log 2>&1 \
+	  || { tail -n 20 $(VIEW_CHECK_DIR)/lef_pins.log; exit 1; }
+	python3 scripts/check_lef.py $(VIEW_CHECK_DIR)/lef_pins.tsv $(VIEW_DIR)/$(DESIGN).v
+	$(foreach corner,$(VIEW_CORNERS),$(call view_check_corner,$(corner)))
+	$(foreach mode,$(VIEW_MODES),$(call view_check_mode,$(mode)))
 
 # LAYOUT PICTURE
 .PHONY: picture

@@ -108,3 +108,13 @@ over the core.
      - 0
      - 74.3%
      - ``ci_checks.rst``
+   * - Views on layout 2
+     - 45c2ed9, flow of c802005
+     - hand-off views, LEF, Liberty and SDC checked
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``views.rst``
