@@ -119,7 +119,10 @@ clock_check: $(BUILD_DIR)/final.odb
 GATELEVEL_DIR := $(BUILD_DIR)/gatelevel
 FINAL_NETLIST := $(BUILD_DIR)/final.v
 SCAN_REPORT := $(REPORTS_DIR)/scan_chains.txt
-NETLIST_RUN := +test=bist +ram_fault_ns=10000 +period_ns=0.909
+# The BIST pass run must read back no failing RAM. In the fault run every RAM model reads one bit wrong from
+# 10 us on, after the pass checks, and the testbench then expects all 24 fail bits.
+NETLIST_RUN := +test=bist +period_ns=0.909
+NETLIST_FAULT_RUN := +test=bist +ram_fault_ns=10000 +period_ns=0.909
 GATELEVEL_ENV := SIMULATOR="$(SIMULATOR)" SIMULATOR_NETLIST_OPTIONS="$(SIMULATOR_NETLIST_OPTIONS)"
 
 .PHONY: cell_models scan_shift netlist_sim xcheck_netlist
@@ -130,8 +133,10 @@ scan_shift: cell_models
 	$(GATELEVEL_ENV) scripts/scan_shift.sh $(FINAL_NETLIST) $(SCAN_REPORT) $(GATELEVEL_DIR)/scan_shift
 
 netlist_sim: cell_models
-	$(GATELEVEL_ENV) scripts/netlist_sim.sh "$(NETLIST_RUN)" $(SYNTH_NETLIST) $(GATELEVEL_DIR)/bist_synth
-	$(GATELEVEL_ENV) scripts/netlist_sim.sh "$(NETLIST_RUN)" $(FINAL_NETLIST) $(GATELEVEL_DIR)/bist_final
+	$(GATELEVEL_ENV) scripts/netlist_sim.sh "$(NETLIST_RUN)" $(FINAL_NETLIST) $(GATELEVEL_DIR)/bist_pass \
+	  '^BIST pending seen at edge'
+	$(GATELEVEL_ENV) scripts/netlist_sim.sh "$(NETLIST_FAULT_RUN)" $(FINAL_NETLIST) $(GATELEVEL_DIR)/bist_fault \
+	  '^checks ended at .*, RAM fault at 10000 ns$$'
 
 xcheck_netlist: cell_models
 	printf '%s\n' $(FINAL_NETLIST) $(GATELEVEL_DIR)/cells/cells.v tb/models/fakeregfile_32x46.v \

@@ -1,11 +1,13 @@
 #!/bin/bash
-# Usage: SIMULATOR="COMMAND" scripts/netlist_sim.sh "PLUSARGS" NETLIST OUT_DIR
+# Usage: SIMULATOR="COMMAND" scripts/netlist_sim.sh "PLUSARGS" NETLIST OUT_DIR ["EXPECTED LINE"]
+# An expected line is an extended regular expression that some line of the log must match.
 set -u -o pipefail
 cd "$(dirname "$0")/.."
 
 run=${1:-}
 netlist=${2:-}
 out_dir=${3:-}
+expected=${4:-}
 time_limit=${NETLIST_SIM_TIME_LIMIT:-3600}
 
 fail() {
@@ -48,9 +50,12 @@ seconds=$(( $(date +%s) - start ))
 # VERDICT
 # Only the bench's pass line as the last line passes, so a compile error, a crash or a time-out fails
 last=$(grep -v '^[[:space:]]*$' "$log" | grep -v '^- ' | tail -n 1)
-if [ "$status" -eq 0 ] && [ "$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' "$log"; then
-  echo "NETLIST SIM PASS: $top $run on $netlist, $seconds s, log $log"
-  exit 0
+if [ "$status" -ne 0 ] || [ "$last" != "BENCH PASS" ] || grep -q 'BENCH FAIL' "$log"; then
+  tail -n 20 "$log" >&2
+  fail "$run on $netlist: exit status $status after $seconds s, last line '$last' (log $log)"
 fi
-tail -n 20 "$log" >&2
-fail "$run on $netlist: exit status $status after $seconds s, last line '$last' (log $log)"
+if [ -n "$expected" ] && ! grep -Eq -- "$expected" "$log"; then
+  fail "$run on $netlist: no line matches '$expected' (log $log)"
+fi
+[ -z "$expected" ] || grep -E -- "$expected" "$log"
+echo "NETLIST SIM PASS: $top $run on $netlist, $seconds s, log $log"
