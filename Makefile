@@ -175,14 +175,16 @@ bench:
 # POWER AND LAYOUT FIGURES
 # Standard-cell power in the idle, quarter-load and full-load windows of the testbench, simulated on the final
 # netlist and computed at the typical corner with its parasitics; macro enables from the same activity.
+# The tables go to $(POWER_DIR)/power_report.rst, headed with POWER_LABEL.
 POWER_DIR := $(BUILD_DIR)/power
-POWER_LIB_FILES := $(call cell_libs,TT) $(MACRO_LIBS)
-POWER_DRIVER_LIB_FILES := $(LIB_DIR)/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz
+POWER_CORNER := TT
+POWER_LIB_FILES := $(call cell_libs,$(POWER_CORNER)) $(MACRO_LIBS)
+POWER_LABEL ?= the layout in $(BUILD_DIR)
 
 .PHONY: power layout_figures
 power: $(BUILD_DIR)/final.odb
 	SIMULATOR="$(SIMULATOR)" ROUTER="$(ROUTER)" POWER_LIB_FILES="$(POWER_LIB_FILES)" \
-	  POWER_DRIVER_LIB_FILES="$(POWER_DRIVER_LIB_FILES)" \
+	  POWER_CORNER=$(POWER_CORNER) POWER_LABEL="$(POWER_LABEL)" \
 	  scripts/power_ratios.sh $(BUILD_DIR)/final.v $(BUILD_DIR)/final.spef $(FUNC_SDC) $(POWER_DIR)
 
 layout_figures: $(BUILD_DIR)/final.odb

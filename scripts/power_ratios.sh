@@ -1,9 +1,8 @@
 #!/bin/bash
 # Usage: scripts/power_ratios.sh NETLIST SPEF SDC OUT_DIR
-# SIMULATOR and ROUTER give the commands, POWER_LIB_FILES the typical Liberty files, and
-# POWER_DRIVER_LIB_FILES the libraries that the constraints' driving cells name. CELL_MODELS may
-# name a folder that holds cells.v for the netlist. An empty SPEF leaves out the parasitics, and the
-# result is then marked as such.
+# SIMULATOR and ROUTER give the commands, POWER_LIB_FILES the Liberty files and POWER_CORNER their
+# corner. CELL_MODELS may name a folder that holds cells.v for the netlist. An empty SPEF leaves out
+# the parasitics, and the result is then marked as such. POWER_LABEL names the layout in the report.
 set -u -o pipefail
 cd "$(dirname "$0")/.."
 
@@ -30,6 +29,7 @@ fail() {
 [ -n "${SIMULATOR:-}" ] || fail "SIMULATOR is not set"
 [ -n "${ROUTER:-}" ] || fail "ROUTER is not set"
 [ -n "${POWER_LIB_FILES:-}" ] || fail "POWER_LIB_FILES is not set"
+[ -n "${POWER_CORNER:-}" ] || fail "POWER_CORNER is not set"
 read -r -a simulator <<< "$SIMULATOR"
 read -r -a router <<< "$ROUTER"
 command -v "${simulator[0]}" > /dev/null || fail "simulator command ${simulator[0]} not found"
@@ -93,11 +93,14 @@ figure() {
   awk -v name="$2" '$1 == "FIGURE" && $2 == name {print $3}' "$1" | tail -n 1
 }
 
-declare -A std_mw macro_lib_mw macro_est_mw window_ns annotated status
+declare -A status
 verdict=0
 
+# A step that stops a window early leaves "incomplete" in its status file, which the report fails.
 for run in workload quarter idle; do
   status[$run]=ok
+  rm -f "$out_dir/${run}"_*.log "$out_dir/${run}_enables.txt"
+  echo incomplete > "$out_dir/${run}_status.txt"
 
   # WINDOW FROM THE RTL RUN
   rtl_log=$out_dir/${run}_rtl.log
@@ -130,89 +133,32 @@ for run in workload quarter idle; do
   fi
   python3 scripts/vcd_window.py "$raw_vcd" "$vcd" --to-ns "$to_ns" > /dev/null || { status[$run]=FAIL; verdict=1; continue; }
   rm -f "$raw_vcd"
-  window_ns[$run]=$(python3 -c "print(f'{$to_ns - $from_ns:.1f}')")
 
   # MACRO ENABLES
   python3 scripts/macro_enables.py "$vcd" --run $run > "$out_dir/${run}_enables.txt"
   enables_status=$?
   tail -n 1 "$out_dir/${run}_enables.txt"
   [ "$run" = quarter ] || [ $enables_status -eq 0 ] || verdict=1
-  read -r queue_count queue_rate < <(awk '$1 == "ACCESS" && $2 == "queue" {print $3, $4}' "$out_dir/${run}_enables.txt")
-  read -r rob_count rob_rate < <(awk '$1 == "ACCESS" && $2 == "rob" {print $3, $4}' "$out_dir/${run}_enables.txt")
-  [ -n "${queue_rate:-}" ] && [ -n "${rob_rate:-}" ] || { status[$run]=FAIL; verdict=1; continue; }
-  macro_est_mw[$run]=$(python3 -c "print(f'{$queue_count * $queue_mw * $queue_rate + $rob_count * $rob_mw * $rob_rate:.3f}')")
+  grep -q '^MACRO ENABLES ' "$out_dir/${run}_enables.txt" || { status[$run]=FAIL; verdict=1; continue; }
 
   # POWER
   power_log=$out_dir/${run}_power.log
-  POWER_LIB_FILES="$POWER_LIB_FILES" POWER_DRIVER_LIB_FILES="${POWER_DRIVER_LIB_FILES:-}" POWER_NETLIST="$netlist" POWER_SPEF="$spef" POWER_SDC="$sdc" \
+  POWER_LIB_FILES="$POWER_LIB_FILES" POWER_NETLIST="$netlist" POWER_SPEF="$spef" POWER_SDC="$sdc" \
     POWER_VCD="$vcd" POWER_SCOPE=power_window_tb/bench/dut \
-    timeout "$time_limit" "${router[@]}" scripts/power_ratios.tcl > "$power_log" 2>&1
-  read -r std macro pins < <(python3 - "$power_log" <<'EOF'
-import re
-import sys
-
-text = open(sys.argv[1]).read()
-report = re.search(r"POWER REPORT BEGIN(.*?)POWER REPORT END", text, re.S)
-annotated = re.search(r"^vcd\s+(\d+)$", text, re.M)
-missing = re.search(r"^unannotated\s+(\d+)$", text, re.M)
-if not report or not annotated or not missing:
-    sys.exit(1)
-seen = int(annotated.group(1))
-if seen < 0.95 * (seen + int(missing.group(1))):
-    print(f"only {seen} of {seen + int(missing.group(1))} pins have activity", file=sys.stderr)
-    sys.exit(1)
-rows = {}
-for line in report.group(1).splitlines():
-    words = line.split()
-    if len(words) >= 5 and words[0] in ("Sequential", "Combinational", "Clock", "Macro", "Pad", "Total"):
-        rows[words[0]] = float(words[4]) * 1e3
-if "Total" not in rows or "Macro" not in rows:
-    sys.exit(1)
-standard = rows["Total"] - rows["Macro"] - rows.get("Pad", 0.0)
-print(f"{standard:.3f} {rows['Macro']:.3f} {seen}")
-EOF
-  )
-  if [ -z "${std:-}" ]; then
+    timeout "$time_limit" "${pinned[@]}" "${router[@]}" scripts/power_ratios.tcl > "$power_log" 2>&1
+  if ! grep -q '^POWER REPORT END' "$power_log"; then
     echo "$run: no power report in $power_log"
     tail -n 5 "$power_log" | sed 's/^/  /'
     status[$run]=FAIL
     verdict=1
-    continue
   fi
-  std_mw[$run]=$std
-  macro_lib_mw[$run]=$macro
-  annotated[$run]=$pins
+  echo "${status[$run]}" > "$out_dir/${run}_status.txt"
 done
 
-# TABLE
-echo
-[ -n "$spef" ] || echo "NOTE: no parasitics were read, so the wires carry only the constraints' loads"
-printf '%-9s %-7s %10s %10s %16s %16s %12s\n' run bench "window ns" "cells mW" "SRAM lib mW" "SRAM est. mW" "pins seen"
-for run in workload quarter idle; do
-  printf '%-9s %-7s %10s %10s %16s %16s %12s\n' $run "${status[$run]}" "${window_ns[$run]:--}" "${std_mw[$run]:--}" \
-    "${macro_lib_mw[$run]:--}" "${macro_est_mw[$run]:--}" "${annotated[$run]:--}"
-done
-echo "SRAM power is an estimate: the specification's 3 mW per queue macro and 5 mW per reorder macro at"
-echo "full rate, scaled by the enables seen, beside the typical-only Liberty of the macros."
-
-# RATIOS
-ratio_line() {
-  local run=$1 limit=$2
-  if [ -z "${std_mw[$run]:-}" ] || [ -z "${std_mw[workload]:-}" ] || [ "${status[$run]}" != ok ] \
-     || [ "${status[workload]}" != ok ]; then
-    echo "POWER FAIL: $run ratio not measured"
-    verdict=1
-    return
-  fi
-  local percent
-  percent=$(python3 -c "print(f'{100 * ${std_mw[$run]} / ${std_mw[workload]}:.1f}')")
-  if python3 -c "import sys; sys.exit(not $percent <= $limit)"; then
-    echo "POWER PASS: $run standard-cell power is ${percent}% of full load (limit ${limit}%)"
-  else
-    echo "POWER FAIL: $run standard-cell power is ${percent}% of full load (limit ${limit}%)"
-    verdict=1
-  fi
-}
-ratio_line idle $idle_limit
-ratio_line quarter $quarter_limit
+# REPORT
+report_options=()
+[ -n "$spef" ] || report_options+=(--no-parasitics)
+python3 scripts/power_report.py "$out_dir" --report "$out_dir/power_report.rst" \
+  --label "${POWER_LABEL:-the layout}" --corner "$POWER_CORNER" --limit idle=$idle_limit --limit quarter=$quarter_limit \
+  --ram-mw queue=$queue_mw --ram-mw rob=$rob_mw "${report_options[@]}" || verdict=1
 exit $verdict

@@ -9,13 +9,6 @@ foreach name {POWER_LIB_FILES POWER_NETLIST POWER_SDC POWER_VCD POWER_SCOPE} {
 foreach lib $::env(POWER_LIB_FILES) {
   read_liberty $lib
 }
-# The constraints name the slow library for their input drivers. It is read after the typical
-# ones, so that every instance still links to a typical cell.
-if {[info exists ::env(POWER_DRIVER_LIB_FILES)]} {
-  foreach lib $::env(POWER_DRIVER_LIB_FILES) {
-    read_liberty $lib
-  }
-}
 read_verilog $::env(POWER_NETLIST)
 link_design balta_sau
 read_sdc $::env(POWER_SDC)
