@@ -98,3 +98,23 @@ over the core.
      - -
      - -
      - README (3 slew pins, 1 unbuffered port open)
+   * - Layout 2 power
+     - 45c2ed9, flow of c802005, power scripts of 491be64
+     - netlist simulation and power at TT
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``power_layout2.rst`` (quarter load 40.1%, over the limit)
+   * - Layout 2 BIST on the netlist
+     - 45c2ed9, flow of c802005
+     - pass and fault runs on the routed netlist
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``bist_netlist.rst``
