@@ -2,46 +2,73 @@ Balta-SAU integration notes
 ===========================
 
 Balta-SAU is delivered as one hardened block, ``balta_sau``, placed once per vector core between the
-vector register file (VRF) and the core's sixteen memory banks. These notes give what the chip needs
-to place, clock, feed and test it. The port protocols are in the Balta-SAU interface document.
+vector register file (VRF) and the core's sixteen memory banks. The die is 133.326 x 198.990 um. It
+contains 16 queue RAMs and 8 reorder RAMs, its own vclk tree and its own power grid up to M9. These
+notes give what the chip needs to place, clock, feed and test it. The port protocols and the register
+map are defined in the Balta-SAU interface document.
+
+Figures below name their run. *Layout 2* is the routed layout of RTL 45c2ed9 with the flow of commit
+c802005, on which our own checks ran. *Grid run* is the sign-off ``power`` and ``ir`` run of the
+earlier grid described in the run record "Power grid for the static IR limit". No whole sign-off run
+has been made on layout 2 yet.
 
 Clocks
 ------
 
 .. list-table::
    :header-rows: 1
-   :widths: 15 15 70
+   :widths: 12 12 18 58
 
    * - Clock
      - Period
-     - Notes
+     - Pin
+     - Use
    * - ``vclk``
      - 0.909 ns
-     - datapath, VRF links and bank ports. Pin in the middle of the south edge.
+     - south, x = 66.684 um, M5
+     - datapath, VRF links, bank ports, BIST
    * - ``hclk``
      - 2.0 ns
+     - south, x = 54.540 um, M5
      - AHB-Lite slave only
    * - shift
      - 10 ns
-     - scan shift at 100 MHz, both domains clocked from ``vclk``
+     - ``vclk`` pin
+     - scan shift at 100 MHz. The hclk side is clocked from ``vclk`` in ``test_mode``.
 
-``vclk`` and ``hclk`` are asynchronous to each other, and the crossings inside the block are
-synchronised, so chip timing must not relate them.
+``vclk`` and ``hclk`` are asynchronous to each other. Every crossing inside the block is
+synchronised, so chip timing must not relate the two clocks.
 
-The block contains its vclk tree. Its insertion delay is at most 380 ps and its skew at most 60 ps at
-every corner, so that it balances with the register file and the bank controllers on the same tree.
-The insertion delay of the delivered tree is in the Liberty views, and the chip tree should meet
-``vclk`` at the pin early by that amount.
+The block contains its vclk tree, which has to balance with the register file and the bank
+controllers on the same chip tree. Its insertion delay must stay at or below 380 ps and its skew at
+or below 60 ps at every corner. Layout 2 measures as follows (``make clock_check``), from the
+``vclk`` pin to the 18,450 register clock pins, with the router's extracted parasitics and without
+the OCV derates:
+
+====== ============== ============ ============ ========== =====================
+Corner Earliest (ps)  Mean (ps)    Latest (ps)  Skew (ps)  RAM clock pins (ps)
+====== ============== ============ ============ ========== =====================
+SS     253.6          268.4        302.0        48.4       258 to 281
+TT     186.0          199.5        223.4        37.3       191 to 210
+FF     146.6          162.0        180.2        33.6       154 to 170
+====== ============== ============ ============ ========== =====================
+
+The corners are the kit's SS (0.63 V, 100 C), TT (0.7 V, 25 C) and FF (0.77 V, 0 C). The latest pin
+at SS is a bank-port flop of bank 5. The port budgets below count from the mean arrival, so the chip
+tree should reach the ``vclk`` pin earlier than the neighbouring registers by the mean insertion
+delay of the corner.
 
 Resets
 ------
 
-``vrst_n`` and ``hrst_n`` are active low and asynchronous at the pins. Each passes through two plain
-flops of its own clock, and the result is used as a synchronous reset. It acts on the registers at
-the third edge after the pin falls and ends after the second edge that samples the pin high. The
-paths from the pins to the first synchroniser flops are held to 909 ps (vclk) and 2,000 ps (hclk)
-inside the block. The pins may be driven in any order and need no relation to the clocks. In
-``test_mode`` they drive the resets directly.
+``vrst_n`` and ``hrst_n`` are active low and asynchronous at the pins, which sit on the south edge
+beside ``hclk``. Each passes through two plain flops of its own clock, and the result is used as a
+synchronous reset. It acts on the registers at the third edge after the pin falls and ends after the
+second edge that samples the pin high. The paths from the pins to the first synchroniser flops are
+held to 909 ps (vclk) and 2,000 ps (hclk) inside the block. The pins may be driven in any order and
+need no relation to the clocks. In ``test_mode`` they drive the resets directly.
+
+Each reset can be asserted alone. The interface document, section Resets, gives the full behaviour.
 
 .. list-table::
    :header-rows: 1
@@ -66,29 +93,8 @@ first cycle after ``hrst_n`` rises and performs it once the reset ends, which is
 allow when ``hrst_n`` is asserted alone. The fabric must hold ``ahb_hready`` low while the block
 drives ``ahb_hreadyout`` low.
 
-AHB slave
----------
-
-The slave answers with zero wait states, and ``ahb_hresp`` is always OKAY. Only word accesses are
-defined, and ``ahb_hsize`` is not decoded. Unmapped addresses read 0 and ignore writes. A write of 1
-to an ``ERROR`` bit crosses to vclk through a handshake, so firmware that polls the bit after
-clearing it can see the old value for 4 to 5 hclk cycles.
-
-Test
-----
-
-* ``test_mode`` is 1 for scan. The resets then come straight from the pins and a clock mux clocks the
-  hclk side from ``vclk``, so all chains shift on one clock and need no lockup latches. The mux is
-  built from kit cells, and case analysis on ``test_mode`` = 0 removes ``vclk`` from the hclk side in
-  functional timing.
-* ``scan_en`` is the shift enable and the test enable of the clock gates.
-* There are 16 balanced chains from ``scan_in[i]`` to ``scan_out[i]``. The scan flops have only a
-  QN output, so a chain inverts at each stage. Chain lengths differ by at most one flop.
-* In functional use ``test_mode`` and ``scan_en`` must be tied or driven to 0.
-* Memory BIST of all 24 macros is started over AHB and needs no test pins.
-
-Pin order
----------
+Ports and budgets
+-----------------
 
 .. list-table::
    :header-rows: 1
@@ -107,21 +113,39 @@ Pin order
 The bank controllers should sit east of the block in the same bank order, and the VRF to the west.
 No signal crosses the block on M8 or M9.
 
-Power and bumps
----------------
+The input and output delays are the time taken outside the block, counted from the mean clock
+arrival at the block's registers, with a minimum of 0. Every input, the clocks included, is timed as
+driven by an RVT ``BUFx4_ASAP7_75t_R``, and every output as loaded by 4 fF (a flop input and about
+20 um of wire). Outputs are held to a transition of 150 ps. Sign-off uses the same driver and load.
 
-The block's M8 and M9 straps are fed straight from VDD and VSS bumps. Each rail's bumps lie on a
-50 um pitch, the VSS columns 25 um from the VDD columns, with three columns of each rail over the
-block. The first VDD bump lies at (4.271, 24.630) um from the block's south-west die corner, and
-the chip bump grid must match these positions. Each bump is taken as a 16 um pad that joins every
-M9 strap of its rail beneath it. The ROB macros sit under the second and third columns, so a shift
-of the grid moves the current away from its feed.
+.. list-table::
+   :header-rows: 1
+   :widths: 34 14 22 30
 
-The static IR limit is 3% of the supply per rail at 1.25 times full-load power, and drops at
-different levels of a hierarchy add. The block takes the whole 3% from the bumps down to the cell
-rails. Static drop scales with current, so the block holds it as 2.4% at full-load power, which is
-16.8 mV at 0.7 V. Any drop that the chip adds between the bumps and the block's M9 straps is
-therefore outside this budget and must be covered at chip level.
+   * - Ports
+     - Clock
+     - Functional and BIST
+     - Scan shift
+   * - ``rf_*``
+     - ``vclk``
+     - 365 ps
+     - 2.0 ns
+   * - ``bank_*``
+     - ``vclk``
+     - 455 ps
+     - 2.0 ns
+   * - ``ahb_*``
+     - ``hclk``
+     - 1.0 ns
+     - 2.0 ns (on ``vclk``)
+   * - ``scan_in``, ``scan_out``
+     - ``vclk``
+     - ``scan_out`` 365 ps
+     - 2.0 ns
+   * - ``vrst_n``, ``hrst_n``
+     - none
+     - at most 909 ps and 2.0 ns to the synchroniser
+     - 2.0 ns (on ``vclk``)
 
 Bank controllers
 ----------------
@@ -133,55 +157,190 @@ whatever ``bank_rsp_valid`` says. It only compares ``bank_rsp_valid`` with its s
 the sticky bits of the ``ERROR`` register on a mismatch, so a controller with another latency
 returns wrong load data and shows up in ``ERROR``. Firmware should read ``ERROR`` after bring-up.
 
-Port budgets
-------------
+AHB slave
+---------
 
-The input and output delays below are counted from the mean clock arrival at the block's registers,
-with a minimum of 0. Inputs are timed as driven by an RVT BUFx4 and outputs as loaded by 4 fF, with
-a maximum transition of 150 ps on every output.
+The slave answers with zero wait states, and ``ahb_hresp`` is always OKAY. Only word accesses are
+defined, and ``ahb_hsize`` is not decoded. Unmapped addresses read 0 and ignore writes. A write of 1
+to an ``ERROR`` bit crosses to vclk through a handshake, so firmware that polls the bit after
+clearing it can see the old value for 4 to 5 hclk cycles.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 40 20 40
+Memory BIST
+-----------
 
-   * - Ports
-     - Clock
-     - Outside delay
-   * - ``rf_*``, ``scan_in``, ``scan_out``
-     - ``vclk``
-     - 365 ps
-   * - ``bank_*``
-     - ``vclk``
-     - 455 ps
-   * - ``ahb_*``
-     - ``hclk``
-     - 1.0 ns
+The BIST runs a March C- test on all 24 RAMs at vclk speed and is started over AHB. It needs no
+test pins. The registers it uses are these (the interface document, section Register map, defines
+them):
+
+======  =============  =======================================================================
+Offset  Register       Use
+======  =============  =======================================================================
+0x008   ``STATUS``     [1] ``bist_pending``, [2] ``bist_running``, [3] ``bist_done``,
+                       [4] ``bist_pass``
+0x010   ``BIST_CTRL``  write 1 to [0] to request a start
+0x014   ``BIST_FAIL``  [15:0] queue RAM of bank 0 to 15 failed, [23:16] reorder RAM 0 to 7 failed
+======  =============  =======================================================================
+
+The procedure is:
+
+#. Let the VRF take every load beat and give all store data it owes, since a start waits until the
+   unit is idle.
+#. Write 0x1 to ``BIST_CTRL``. ``STATUS.bist_pending`` is set and ``rf_op_ready`` falls.
+#. Poll ``STATUS`` until ``bist_done`` is 1. While the BIST runs, the VRF and bank ports are quiet.
+#. Read ``bist_pass``. If it is 0, ``BIST_FAIL`` names the failing RAMs. ``rf_op_ready`` rises
+   again once ``bist_done`` is set.
+
+A BIST runs for 647 vclk cycles (588 ns) after it leaves pending: 640 cycles of march accesses over
+64 rows, 6 drain cycles and 1 flush cycle. On the routed netlist of layout 2 the pass run read back
+pass for all 24 RAMs, and the fault run, with every RAM model reading one bit wrong, read back
+``BIST_FAIL`` = 0x00ff_ffff. The run record "Memory BIST on the routed netlist" gives both runs.
+
+Test
+----
+
+* ``test_mode`` is 1 for scan. The resets then come straight from the pins and a clock mux clocks the
+  hclk side from ``vclk``, so all chains shift on one clock and need no lockup latches. The mux is
+  built from kit cells, and case analysis on ``test_mode`` = 0 removes ``vclk`` from the hclk side in
+  functional timing.
+* ``scan_en`` is the shift enable and the test enable of the clock gates. Its pin is on the south
+  edge at x = 93.612 um.
+* In functional use and during the memory BIST, ``test_mode`` and ``scan_en`` must be tied or driven
+  to 0.
+
+The 16 chains run from ``scan_in[i]`` to ``scan_out[i]`` and hold 18,540 scan flops in layout 2.
+The scan flops have only a QN output, so a chain inverts at each stage and a chain of odd length
+inverts from end to end.
+
+==============  ===============  ==========================
+Chains          Length (flops)   From ``scan_in`` to out
+==============  ===============  ==========================
+0 to 11         1,159            inverted
+12 to 15        1,158            not inverted
+==============  ===============  ==========================
+
+On layout 2 the scan shift simulation of the routed netlist passed on all 16 chains, with 4,699
+shifts at the 10 ns shift period and no mismatch (``make scan_shift``).
+
+Power
+-----
+
+Standard-cell power of layout 2 at TT, with the extracted parasitics and the testbench's own
+activity on the routed netlist, and the RAM estimate (run record "Power of layout 2"):
+
+==============  ===================  ==========================  ============================
+Window          Standard cells (mW)  Against full load (limit)   RAMs, estimate (mW)
+==============  ===================  ==========================  ============================
+full load       55.6                 -                           20.0
+quarter load    22.3                 40.1% (40%, missed)         5.1
+idle            4.2                  7.6% (15%)                  0.0
+==============  ===================  ==========================  ============================
+
+Each RAM is counted at the specification's full-rate power (3 mW for a queue RAM, 5 mW for a reorder
+RAM) times its access duty, where full rate is one write and one read in every cycle. At full load
+the reorder RAMs run at half rate and the queue RAMs are bypassed, so no RAM is busy in every cycle.
+The RAMs' Liberty adds 3.1 mW of leakage for all 24, which the estimate leaves out.
+
+Power and bumps
+---------------
+
+The power pins ``VDD`` and ``VSS`` are the block's M9 straps, 1.778 um wide at a 5.556 um pitch
+over the full height, so that every bump lands on straps of its own rail. M8 carries near-solid
+straps beneath them, and M1 to M7 carry the rails and straps down to the cells and the RAMs.
+
+Each rail has twelve bumps, three columns of four, on a 50 um pitch, with the VSS columns 25 um
+east of the VDD columns. Positions are the bump centres from the block's south-west die corner, and
+``bumps_VDD.csv`` and ``bumps_VSS.csv`` beside the layout list them with the pad size (16 um) and
+the voltage. The chip bump grid must match these positions. The two columns of reorder RAMs sit under the
+first VSS column and the second VDD column, so a shift of the grid moves their current away from its
+feed.
+
+======  ========================  ==================================
+Rail    x (um)                    y (um)
+======  ========================  ==================================
+VDD     4.271, 54.271, 104.271    24.630, 74.630, 124.630, 174.630
+VSS     29.271, 79.271, 129.271   24.630, 74.630, 124.630, 174.630
+======  ========================  ==================================
+
+The static IR limit is 3% of the supply per rail at 1.25 times full-load power. The drops of the
+levels of a hierarchy add, and the block's grid has been sized to take the whole 3% from the bump
+pads down to the cell rails, which is 2.4% at full-load power (16.8 mV at 0.7 V). Anything that the
+chip adds above the bump pads then comes on top. The measured drop leaves some room:
+
+=================================  =================  =================  ============================
+Run                                VDD                VSS                Status
+=================================  =================  =================  ============================
+grid run, at full load (266 mW)    1.45% (10.2 mV)    1.72% (12.0 mV)    sign-off ``power``, ``ir``
+grid run, scaled to 1.25 times     1.81%              2.15%              scaled from the row above
+layout 2, our own grid analysis    1.6% (11.5 mV)     1.5% (10.8 mV)     not signed off
+=================================  =================  =================  ============================
+
+On the grid run's figures the chip can take up to 0.85% of the supply (6.0 mV) above the bumps on
+VSS and 1.19% on VDD at 1.25 times full-load power. Layout 2 has the M6 and M7 straps over the RAMs
+at 4.32 um where the grid run had 2.16 um, so these shares hold for layout 2 only once its own
+sign-off IR run confirms them.
+
+RAM models
+----------
+
+============  =====  =======================  ============================================
+RAM           Count  Macro                    Place
+============  =====  =======================  ============================================
+queue RAM     16     ``fakeregfile_32x46``    east two thirds, two per band, in bank order
+reorder RAM   8      ``fakeregfile_64x64``    west third, two columns of four
+============  =====  =======================  ============================================
+
+The kit gives the RAMs a LEF abstract and a Liberty view at the typical corner only (0.7 V, 25 C),
+and no layout. The following rests on those typical views:
+
+- Timing at SS and FF uses the typical RAM arcs, with an OCV derate of 10% where the cells have 5%.
+  The block's SS and FF Liberty views carry those arcs too.
+- The RAM power figures are estimates from the specification's full-rate figures, not from the
+  views. The views charge a fixed energy on every clock edge whatever the enables.
+- The IR analysis counts each RAM at its Liberty power and at the specification's full-rate power.
+- The GDS holds the RAMs as abstract cells from their LEF, and DRC and LVS treat them as black
+  boxes. The chip must merge the RAM layouts and check them there.
+- Simulation uses behavioural models of the two macros from the testbench.
 
 Hand-off views
 --------------
 
-The Makefile builds the hand-off views from the final routed layout. None of them has been built
-yet.
+``make views`` builds the views from the final routed layout. They have not been built for layout 2,
+and the file names under ``build/balta_sau/views/`` are to be confirmed.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 80
+   :widths: 14 36 50
 
    * - View
+     - File
      - Contents
    * - GDS
-     - the routed block merged with the kit's standard-cell layouts. The kit has no layout for the
-       register-file macros, so they remain as abstract cells from their LEF.
+     - ``build/balta_sau/final.gds`` (layout 2)
+     - the routed block merged with the kit's standard-cell layouts, with the RAMs as abstract cells
    * - LEF
+     - ``views/balta_sau.lef``, to be confirmed
      - outline, pins and obstructions for chip placement and routing
    * - Liberty
-     - one view for each corner (SS, TT, FF), with the port timing and the clock insertion delay
+     - ``views/balta_sau_ss.lib``, ``_tt.lib``, ``_ff.lib``, to be confirmed
+     - one view for each corner, with the port timing and the clock insertion delay
    * - Netlist
-     - final Verilog netlist, scan chains included
+     - ``views/balta_sau.v``, to be confirmed
+     - final Verilog netlist, scan chains included, without physical cells
    * - SPEF
+     - one file per corner, names to be confirmed
      - extracted parasitics of the routed block
    * - SDC
-     - one file for each mode (``func``, ``shift``, ``bist``)
+     - one file per mode (``func``, ``shift``, ``bist``), names to be confirmed
+     - the block's constraints in each mode
 
-Figures that rest on the typical-only views of the register-file macros, SRAM power among them, are
-estimates.
+Open
+----
+
+- Quarter-load power is 40.1% of full load on layout 2, over its 40% limit.
+- No whole sign-off run has been made on layout 2, so DRC and IR of its grid are not confirmed.
+- Three scan-enable pins of bank-port clock gates exceed 0.32 ns of slew at SS (0.3326 ns), and one
+  port (``bank_rsp_rdata[997]``) has no buffer, on layout 2.
+- The hand-off views are not built.
+- The power ratios were taken at TT only.
+- The order of the 24 bits of ``BIST_FAIL`` has not been checked by simulating a fault in a single
+  RAM.
