@@ -342,5 +342,6 @@ Open
   port (``bank_rsp_rdata[997]``) has no buffer, on layout 2.
 - The hand-off views are not built.
 - The power ratios were taken at TT only.
+- The hclk tree is not measured, although the AHB budgets count from its mean arrival.
 - The order of the 24 bits of ``BIST_FAIL`` has not been checked by simulating a fault in a single
   RAM.

@@ -96,6 +96,24 @@ fill only when a bank falls behind, as in the single-bank and irregular runs.
 The IR check counts all 24 RAMs at full rate (88 mW), more than four times this estimate, so it
 stays a bound on the RAMs whatever their duty.
 
+Checks seen to fail
+-------------------
+
+Besides the quarter-load ratio above, each check of the power step was run once on a bad input:
+
+- The report with one window marked incomplete, and with activity on 1,000 of 462,345 pins::
+
+     POWER FAIL: idle: incomplete
+     POWER FAIL: idle: only 1000 of 462345 pins have activity
+
+- The enable check of the idle window given the quarter-load activity::
+
+     MACRO ENABLES FAIL: 16 faults in the idle window
+
+- The window cut given an end past the recorded activity::
+
+     vcd_window: build/balta_sau/power/idle.vcd ends before 99999.0 ns
+
 Not checked
 -----------
 
