@@ -21,7 +21,7 @@ Clocks
 
    * - Clock
      - Period
-     - Pin
+     - Pin (layout 2)
      - Use
    * - ``vclk``
      - 0.909 ns
