@@ -65,6 +65,12 @@ and done at edge 783, which is 647 cycles. Each poll is one AHB read, about 4 vc
 measurement holds to that resolution. At 0.909 ns the BIST takes 588 ns, plus the two-flop crossing
 of done to hclk before a read can see it.
 
+To time the march itself, we ran the pass run once more on the routed netlist with the power
+window recorder (``tests/power_window_tb.sv``, activity from 60 to 760 ns) and counted the enables
+at the RAM pins with a one-off script that is not kept. From the first BIST access, every reorder
+RAM has an access in each of 640 consecutive vclk cycles, and every queue RAM has 320 accesses, the
+last in the 608th cycle, because its 32 rows end at the middle of the address space.
+
 Checks seen to fail
 -------------------
 
