@@ -38,8 +38,8 @@ The earlier power step read the SS library of the RVT buffers and inverters afte
 libraries, for the driving cell of the port constraints. The constraints name that cell
 (``BUFx4_ASAP7_75t_R``) without a library, so the TT library serves as well. The timer takes a
 cell's data from the library read last, so the 37 RVT buffer and inverter cells, 30,935 instances
-in layout 2, were costed at SS (0.63 V, 100 C). Their internal power is lower and their leakage
-higher there, which moved the three windows by different amounts. The power step now reads TT
+in layout 2, were costed at SS (0.63 V, 100 C). Their internal and switching power are lower there and their
+leakage higher, which moved the three windows by different amounts. The power step now reads TT
 alone.
 
 ================  ===================  ===================
@@ -51,8 +51,8 @@ idle              3.82 mW (7.0%)       4.21 mW (7.6%)
 ================  ===================  ===================
 
 Layout 2 therefore misses the quarter-load limit by 0.1 points, where the README had it met with
-0.1 points of margin. The change lies wholly in the combinational group (21.69 to 23.08 mW at full
-load), and the simulations and activity files are the same in both.
+0.1 points of margin. Nearly all of the change lies in the combinational group (21.69 to 23.08 mW
+at full load), and the simulations and activity files are the same in both.
 
 Corner
 ------
