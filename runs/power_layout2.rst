@@ -52,7 +52,8 @@ idle              3.82 mW (7.0%)       4.21 mW (7.6%)
 
 Layout 2 therefore misses the quarter-load limit by 0.1 points, where the README had it met with
 0.1 points of margin. Nearly all of the change lies in the combinational group (21.69 to 23.08 mW
-at full load), and the simulations and activity files are the same in both.
+at full load). Read with TT alone, the earlier full-load activity file also gives 55.59 mW, so
+the new simulations play no part in the change.
 
 Corner
 ------
