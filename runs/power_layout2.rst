@@ -2,12 +2,12 @@ Power of layout 2
 =================
 
 We ran ``make power`` on layout 2 (RTL 45c2ed9, flow c802005) with the power scripts of commit
-491be64. Each window of the testbench (full load, quarter load and idle) was first run on
-the RTL to find its bounds, then simulated on the routed netlist, and the activity of that window
-was read by the timer with the extracted parasitics of the final layout. The generated tables are
-in the report "Power report of layout 2" beside this record, and ``build/balta_sau/power/power_report.rst``
-holds the same file after a run. That file was written again from the same folder after a change to
-its header and title lines, with the same figures.
+491be64. Each window of the testbench (full load, quarter load and idle) was first run on the RTL to
+find its bounds, then simulated on the routed netlist, and the activity of that window was read by
+the timer with the extracted parasitics of the final layout. The generated tables are in the report
+"Power report of layout 2" beside this record, and ``build/balta_sau/power/power_report.rst`` holds
+the same file after a run. That file was written again from the same folder after a change to its
+header and title lines, with the same figures.
 
 Results
 -------
@@ -34,13 +34,12 @@ Lines from the run (``build/balta_sau/power``)::
 Mixed corners in the earlier figures
 ------------------------------------
 
-The earlier power step read the SS library of the RVT buffers and inverters after the TT
-libraries, for the driving cell of the port constraints. The constraints name that cell
-(``BUFx4_ASAP7_75t_R``) without a library, so the TT library serves as well. The timer takes a
-cell's data from the library read last, so the 37 RVT buffer and inverter cells, 30,935 instances
-in layout 2, were costed at SS (0.63 V, 100 C). Their internal and switching power are lower there
-and their leakage higher, which moved the three windows by different amounts. The power step now reads TT
-alone.
+The earlier power step read the SS library of the RVT buffers and inverters after the TT libraries,
+for the driving cell of the port constraints. The constraints name that cell (``BUFx4_ASAP7_75t_R``)
+without a library, so the TT library serves as well. The timer takes a cell's data from the library
+read last, so the 37 RVT buffer and inverter cells, 30,935 instances in layout 2, were costed at SS
+(0.63 V, 100 C). Their internal and switching power are lower there and their leakage higher, which
+moved the three windows by different amounts. The power step now reads TT alone.
 
 ================  ===================  ===================
 Standard cells    SS buffers (before)  TT alone (after)
@@ -50,9 +49,9 @@ quarter load      21.59 mW (39.9%)     22.31 mW (40.1%)
 idle              3.82 mW (7.0%)       4.21 mW (7.6%)
 ================  ===================  ===================
 
-Layout 2 therefore misses the quarter-load limit by 0.1 points, where the earlier figures had it
-met with 0.1 points of margin. Nearly all of the change lies in the combinational group (21.69 to 23.08 mW
-at full load). Read with TT alone, the earlier full-load activity file also gives 55.59 mW, so
+Layout 2 therefore misses the quarter-load limit by 0.1 points, where the earlier figures had it met
+with 0.1 points of margin. Nearly all of the change lies in the combinational group (21.69 to 23.08
+mW at full load). Read with TT alone, the earlier full-load activity file also gives 55.59 mW, so
 the new simulations play no part in the change.
 
 Corner
