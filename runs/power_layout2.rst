@@ -2,12 +2,12 @@ Power of layout 2
 =================
 
 We ran ``make power`` on layout 2 (RTL 45c2ed9, flow c802005) with the power scripts of commit
-491be64. Each window of the testbench (full load, quarter load and idle) was first run on the RTL to
-find its bounds, then simulated on the routed netlist, and the activity of that window was read by
-the timer with the extracted parasitics of the final layout. The generated tables are in the report
-"Power report of layout 2" beside this record, and ``build/balta_sau/power/power_report.rst`` holds
-the same file after a run. That file was written again from the same folder after a change to its
-header and title lines, with the same figures.
+491be64, and again with those of commit 126f5df, which wrote the same report byte for byte. Each
+window of the testbench (full load, quarter load and idle) was first run on the RTL to find its
+bounds, then simulated on the routed netlist, and the activity of that window was read by the timer
+with the extracted parasitics of the final layout. The generated tables are in the report "Power
+report of layout 2" beside this record, and ``build/balta_sau/power/power_report.rst`` holds the
+same file after a run.
 
 Results
 -------
