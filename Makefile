@@ -71,10 +71,11 @@ synth: $(SYNTH_NETLIST)
 
 # LAYOUT
 # Each stage runs flow/STAGE.tcl in the router. It reads the previous checkpoint (STAGE_INPUT) and writes
-# OUT_DIR/STAGE.odb.
+# OUT_DIR/STAGE.odb. The scripts that only read a finished layout stay out of the stage hashes.
+OFFLINE_SCRIPTS := flow/views.tcl flow/picture.tcl flow/ir_early.tcl
 define layout_stage
 $(BUILD_DIR)/$(1).hash: $(2) FORCE
-	@$$(call refresh_hash,$$@,$(sort flow/$(1).tcl $(wildcard flow/*.tcl)) $(2) $(SDC_FILES),$(ROUTER_VERSION) $(LIB_FILES) $(LEF_FILES))
+	@$$(call refresh_hash,$$@,$(sort flow/$(1).tcl $(filter-out $(OFFLINE_SCRIPTS),$(wildcard flow/*.tcl))) $(2) $(SDC_FILES),$(ROUTER_VERSION) $(LIB_FILES) $(LEF_FILES))
 
 $(BUILD_DIR)/$(1).odb: $(BUILD_DIR)/$(1).hash
 	@echo "$(1) of $(DESIGN)"
@@ -311,7 +312,7 @@ SIGNOFF_CHECK_DIR := $(BUILD_DIR)/signoff_checks
 SIGNOFF_TOOL := signoff
 SIGNOFF_OUT := $(BUILD_DIR)/signoff_run
 SIGNOFF_JOBS := 4
-SIGNOFF_LOCK := /var/cache/signoff.lock
+SIGNOFF_LOCK ?= /tmp/$(DESIGN)_signoff.lock
 CHECK_JOBS := 2
 OWN_CHECKS := clock_check power layout_figures scan_shift netlist_sim xcheck xcheck_netlist equiv
 VIEW_FILES := $(addprefix $(BUILD_DIR)/views/$(DESIGN),.lef _ss.lib _tt.lib _ff.lib .v .sdc)
