@@ -107,6 +107,14 @@ repair_timing -hold -hold_margin 10
 # passes, so slew and load are repaired once more with a margin.
 repair_design -slew_margin 15 -cap_margin 10
 
+# SCAN ENABLE TREE
+# The tree and the clock gates moved here: the tree is built again from where its loads now are,
+# and kept out of the later repairs (flow/scan_enable.tcl).
+source [file dirname [info script]]/scan_enable.tcl
+set scan_enable [[$block findBTerm scan_en] getNet]
+puts "cts: [scan_enable_remove $scan_enable] scan_en tree buffers taken out"
+scan_enable_build $scan_enable
+
 # LEGALIZATION
 detailed_placement
 check_placement -verbose
@@ -114,6 +122,7 @@ global_connect
 
 # REPORTS
 estimate_parasitics -placement
+scan_enable_report $report_dir/cts_scan_enable.rpt
 foreach corner {ss ff} {
   report_clock_latency -scenes $corner > $report_dir/cts_latency_$corner.rpt
   report_clock_skew -scenes $corner >> $report_dir/cts_latency_$corner.rpt

@@ -51,6 +51,8 @@ report_tns >> $report_dir/final_summary.rpt
 report_worst_slack -min >> $report_dir/final_summary.rpt
 report_design_area >> $report_dir/final_summary.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report_dir/final_summary.rpt
+source [file dirname [info script]]/scan_enable.tcl
+scan_enable_report $report_dir/final_scan_enable.rpt
 
 # GDS
 # The register-file macros have no drawn layout and stay empty cells

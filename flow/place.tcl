@@ -192,55 +192,11 @@ puts "scan: $flop_count flops in $scan_chains chains of [tcl::mathfunc::min {*}$
 puts "scan: [llength [lsearch -all -not [lmap inst [concat {*}$chains] {clock_source [[$inst findITerm CLK] getNet]}] vclk]] flops not clocked from vclk"
 
 # SCAN ENABLE TREE
-# The functional SDC holds scan_en by case analysis, so repair would leave its 20,000 loads on one
-# net. Its tree is built here by location, a level at a time, each buffer driving at most
-# max_fanout loads from its centroid.
-set enable_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
-set loads {}
-foreach iterm [$scan_enable getITerms] {
-  if {[$iterm isInputSignal]} {
-    lappend loads $iterm
-  }
-}
-set level 0
-while {[llength $loads] > $max_fanout} {
-  set points {}
-  foreach iterm $loads {
-    set box [[$iterm getInst] getBBox]
-    lappend points [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-  }
-  set groups [expr {([llength $points] + $max_fanout - 1) / $max_fanout}]
-  set strips [expr {int(ceil(sqrt($groups)))}]
-  set strip_size [expr {int(ceil(double([llength $points]) / $strips))}]
-  set points [lsort -integer -index 1 $points]
-  set next {}
-  set index 0
-  for {set strip 0} {$strip * $strip_size < [llength $points]} {incr strip} {
-    set column [lsort -integer -index 2 [lrange $points [expr {$strip * $strip_size}] [expr {($strip + 1) * $strip_size - 1}]]]
-    for {set first 0} {$first < [llength $column]} {incr first $max_fanout} {
-      set group [lrange $column $first [expr {$first + $max_fanout - 1}]]
-      set name "scan_en_buffer_${level}_$index"
-      set buffer [odb::dbInst_create $block $enable_buffer $name]
-      set net [odb::dbNet_create $block "scan_en_${level}_$index"]
-      set x [expr {round([tcl::mathop::+ {*}[lmap point $group {lindex $point 1}]] / double([llength $group]))}]
-      set y [expr {round([tcl::mathop::+ {*}[lmap point $group {lindex $point 2}]] / double([llength $group]))}]
-      $buffer setLocation $x $y
-      $buffer setPlacementStatus PLACED
-      foreach point $group {
-        set iterm [lindex $point 0]
-        $iterm disconnect
-        $iterm connect $net
-      }
-      [$buffer findITerm Y] connect $net
-      [$buffer findITerm A] connect $scan_enable
-      lappend next [$buffer findITerm A]
-      incr index
-    }
-  }
-  puts "scan: scan_en level $level has $index buffers"
-  set loads $next
-  incr level
-}
+# Planned by location and kept out of repair (flow/scan_enable.tcl); the clock tree stage builds it again
+# once the clock gates have moved.
+source [file dirname [info script]]/scan_enable.tcl
+puts "scan: [scan_enable_remove $scan_enable] buffers and inverters of placement's repair taken off scan_en"
+scan_enable_build $scan_enable
 
 # REPAIR
 set_max_fanout $max_fanout [current_design]
@@ -250,9 +206,10 @@ repair_timing -setup
 
 # PORT BUFFERS
 # Repair takes out buffers that only cost delay, port buffers too, so every signal port that is left
-# meeting logic directly gets its buffer back here. A port that meets only buffers, inverters and flops
-# needs none. The buffers and inverters at the ports are kept through the later repairs, the flops
-# are left free for the clock tree.
+# meeting anything but buffers and inverters gets its buffer back here. Sign-off counts a flop's data
+# pin as logic, so a port that meets a flop gets one too: in layout 2, bank_rsp_rdata[997] went straight
+# to its response flop, where hold repair had by chance put buffers before the other 1,003 such ports.
+# The buffers and inverters at the ports are kept through the later repairs.
 set port_buffer_master BUFx4_ASAP7_75t_R
 set port_buffers {}
 set restored 0
@@ -267,7 +224,7 @@ foreach port [$block getBTerms] {
   }
   set buffered 1
   foreach pin $pins {
-    if {![regexp {^(BUF|INV|HB|DFF|SDF)} [[[$pin getInst] getMaster] getName]]} {
+    if {![regexp {^(BUF|INV|HB)} [[[$pin getInst] getMaster] getName]]} {
       set buffered 0
     }
   }
@@ -297,6 +254,7 @@ global_connect
 
 # REPORTS
 estimate_parasitics -placement
+scan_enable_report $report_dir/place_scan_enable.rpt
 report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -fields {slew cap fanout} > $report_dir/place_setup.rpt
 report_wns > $report_dir/place_summary.rpt
 report_tns >> $report_dir/place_summary.rpt
