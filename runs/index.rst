@@ -98,3 +98,13 @@ over the core.
      - -
      - -
      - README (3 slew pins, 1 unbuffered port open)
+   * - Layout 3
+     - 45c2ed9, flow of cc505fd
+     - GDS, sign-off slack and electrical
+     - +30.5 (sign-off)
+     - 0
+     - +5.2 every mode, shift included (sign-off)
+     - 0 (+9.6 ps at global route)
+     - 0
+     - 75.7%
+     - ``layout3.rst``
