@@ -180,6 +180,12 @@ power: $(BUILD_DIR)/final.odb
 	  POWER_DRIVER_LIB_FILES="$(POWER_DRIVER_LIB_FILES)" \
 	  scripts/power_ratios.sh $(BUILD_DIR)/final.v $(BUILD_DIR)/final.spef $(FUNC_SDC) $(POWER_DIR)
 
+# Standard-cell power of the same windows by unit and by group, from the files that power left.
+.PHONY: power_breakdown
+power_breakdown:
+	ROUTER="$(ROUTER)" POWER_LIB_FILES="$(POWER_LIB_FILES)" POWER_DRIVER_LIB_FILES="$(POWER_DRIVER_LIB_FILES)" \
+	  scripts/power_breakdown.sh $(POWER_DIR) $(FUNC_SDC)
+
 layout_figures: $(BUILD_DIR)/final.odb
 	python3 scripts/layout_figures.py $(BUILD_DIR)/final.def --settings flow/settings.tcl --lef $(LEF_FILES)
 
