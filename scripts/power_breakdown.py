@@ -5,7 +5,8 @@ Registers, clock gates and macros keep their hierarchical names in the netlist, 
 their name's path. Combinational cells have no such name: each is counted with the registers,
 clock gates and macros that it feeds, through any combinational cells between, shared evenly at
 each fan-out. Clock buffers and clock gates are counted the same way, with the registers they clock.
-Generate indices (g_bank[3], g_slot[1]) are folded into [*] unless --banks asks for each bank.
+Generate indices (g_bank[3], g_slot[1]) are folded into [*] unless --banks asks for each bank, and
+generate blocks at the end of a unit's path count with the unit.
 
 Usage: power_breakdown.py NAME=DUMP [NAME=DUMP ...] [--depth N] [--registers N]
 """
@@ -35,6 +36,9 @@ def fold(path, depth, banks):
     parts = path.split(".")[:depth]
     if not banks:
         parts = [re.sub(r"^(g_[a-z_]+)\[\d+\]$", r"\1[*]", part) for part in parts]
+    # Generate blocks at the end of a path belong to the unit that holds them
+    while len(parts) > 1 and parts[-1].startswith("g_"):
+        parts.pop()
     return ".".join(parts)
 
 
