@@ -320,7 +320,7 @@ SIGNOFF_OUT := $(BUILD_DIR)/signoff_run
 SIGNOFF_JOBS := 4
 SIGNOFF_LOCK ?= /tmp/$(DESIGN)_signoff.lock
 CHECK_JOBS := 2
-OWN_CHECKS := clock_check power layout_figures scan_shift netlist_sim xcheck xcheck_netlist equiv
+OWN_CHECKS := clock_check power layout_figures scan_shift netlist_sim xcheck xcheck_netlist equiv views_check
 VIEW_FILES := $(addprefix $(BUILD_DIR)/views/$(DESIGN),.lef _ss.lib _tt.lib _ff.lib .v .sdc)
 
 # $(1) is the command, $(2) the name of its log and status files

@@ -30,6 +30,11 @@ ROWS = [
      [r"^XCHECK PASS"], r"XCHECK FAIL"),
     ("equiv", "equiv", "equivalence of the routed netlist and the RTL",
      [r"^equiv: PASS: equivalent, final\.v"], r"^equiv: FAIL"),
+    ("views_check", "views_check", "hand-off views against the routed layout",
+     [r"^check_lef: PASS", r"^check_liberty: \S+_ss\.lib: PASS", r"^check_liberty: \S+_tt\.lib: PASS",
+      r"^check_liberty: \S+_ff\.lib: PASS", r"^views_check: \S+_func\.sdc: PASS",
+      r"^views_check: \S+_shift\.sdc: PASS", r"^views_check: \S+_bist\.sdc: PASS"],
+     r"(^check_lef: FAIL|^check_liberty: .*FAIL|^views_check: .*FAIL)"),
 ]
 
 # Figures quoted beside a pass
