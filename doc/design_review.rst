@@ -5,7 +5,8 @@ The plan was reviewed before design work began, by working concrete cases throug
 its budgets. Each finding below has its failing case, the fix now in the design, and the test or run
 that covers it. Rows R1 to R10 are the findings of that review, and rows A1 and A2 are cases found
 later by reading the plan against the fixes. Rows M1 to M8 were found by the protocol models, the
-cycle model, the testbench and the four-state simulator once the RTL existed.
+cycle model, the testbench and the four-state simulator once the RTL existed. Row P1 was found by
+the power review after the RTL freeze.
 
 Testbench figures come from the testbench at commit 0984569, where all eleven runs pass in Verilator
 and in the four-state simulator; the twelfth run came later. The layout rows name the run records
@@ -191,6 +192,17 @@ under ``runs/``.
      - ``bank_req_write`` is reset to 0 and loaded only with a request. ``bank_req_addr`` and
        ``bank_req_wdata`` keep no reset, as the interface allows.
      - four-state reset check (``scripts/xcheck.sh``) on the RTL and the netlist
+   * - P1
+     - Power run on layout 2. Quarter-load standard-cell power was 39.9% of full load against the
+       40% limit. A window collapse clocked every slot above the pick, empty ones included; the
+       drain's row records, assembly slots and output data were clocked whenever the drain was
+       busy; the store-data and staging crossbars toggled with no store to move.
+     - serious
+     - Window slot gates open only for a slot that receives an entry; the drain has its own gates
+       for those groups behind its unit gate; the store-data select and the staging crossbar's
+       read are held at zero without a store (``runs/power_review.rst``).
+     - ``make power`` ratios and ``make power_breakdown`` on the run of e41c87d, from testbench
+       runs ``quarter``, ``workload`` and ``idle``; all twelve runs and ``make equiv``.
 
 Two budgets were noted without a fault. An RVT clock tree comes to about 410 ps of insertion
 against the 380 ps limit and an LVT tree to about 335 ps, so the tree is built from LVT cells. The

@@ -98,3 +98,23 @@ over the core.
      - -
      - -
      - README (3 slew pins, 1 unbuffered port open)
+   * - Power review, run 1
+     - 560c4ef, flow of c802005
+     - GDS, power ratios
+     - +42.3
+     - 0
+     - +5.6
+     - 0 (-0.9 ps at global route)
+     - 0
+     - 73.9%
+     - ``power_review.rst`` (35.9%, not kept)
+   * - Power review, run 2
+     - e41c87d, flow of c802005
+     - GDS, power ratios, equivalence
+     - +21.5
+     - 0
+     - +4.9
+     - 0 (-5.9 ps at global route)
+     - 0
+     - 73.9%
+     - ``power_review.rst`` (quarter 35.5%, idle 7.4%)

@@ -34,3 +34,32 @@ Die        133.326         198.990         26,530.5
 
 The core margin is 1.08 um on each side. The bump grid is fixed from the die's corner, so the
 feed points of the IR check no longer move with the outline.
+
+Changes after the freeze
+------------------------
+
+The power review (``power_review.rst``) found registers clocked and crossbars toggling for work
+they did not do, with the quarter-load ratio at 39.9% against a 40% limit. We changed the RTL in
+560c4ef and e41c87d. The ports and the cycle behaviour stay as they were; only window slots above
+the last entry now keep their old, unused contents. The frozen testbench, the mutant and coverage
+bars and the equivalence proof all pass on e41c87d:
+
+- ``sau_window``: a slot's gate opens on a collapse only if the slot receives an entry.
+- ``sau_drain``: 19 more clock gates behind the unit's gate, for the row records, the 16 assembly
+  slots, the output data and the skid data, with their old load enables.
+- ``sau_bank_array``: the store-data select of a bank pair is zero unless a store issues on it.
+- ``sau_store_stage``: the staging crossbar reads the store buffer only while it holds a beat.
+
+Synthesis of e41c87d (``make synth``, window depth 8), against the freeze:
+
+=========================  ==============  ==============
+Figure                     Freeze          e41c87d
+=========================  ==============  ==============
+Cells                      89,479          88,094
+Flip-flops                 18,540          18,540
+Clock gates                210             229
+Cell area (Liberty)        12,488.8 um2    12,305.4 um2
+=========================  ==============  ==============
+
+The cell count and area fall because the load-enable multiplexers of the newly gated registers go.
+The outline stays as fixed above.
