@@ -100,7 +100,7 @@ over the core.
      - README (3 slew pins, 1 unbuffered port open)
    * - Layout 3
      - 45c2ed9, flow of cc505fd
-     - GDS, sign-off slack and electrical
+     - GDS, sign-off slack, electrical, power, ir
      - +30.5 (sign-off)
      - 0
      - +5.2 every mode, shift included (sign-off)

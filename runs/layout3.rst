@@ -73,8 +73,27 @@ them, OpenROAD, func at SS), which gave 0.3326 ns on layout 2 as sign-off did: o
 SE pin is u_front.u_drain.rf_ld_data[72] at 148 ps and the worst tree buffer input
 scan_en_buffer_3_0/A at 223 ps, none of the 18,750 SE pins over 250 ps.
 
-Power and IR drop: sign-off ``--only power,ir`` on layout 3 was started after the run above; its
-figures are not in this record yet.
+Power and IR drop, sign-off ``--only power,ir`` on layout 3 (run *layout 3 IR*, 1,443 s), the
+first sign-off reading of layout 2's lighter macro grid (M6 and M7 over the RAMs at 4.32 um since
+c802005), against the grid run at 2.16 um (``ir_grid.rst``)::
+
+   PASS  power        4 of 4 items passed, 1134 s
+   PASS  ir           2 of 2 items passed, 1443 s
+   figures: power_mw=266.48
+
+==================  ================================  ==========================================
+Item                Grid run, 2.16 um                 Layout 3, 4.32 um
+==================  ================================  ==========================================
+drop/VDD            1.45%, 10.2 mV                    2.07%, 14.5 mV at bank 2's queue RAM
+drop/VSS            1.72%, 12.0 mV                    1.98%, 13.9 mV at bank 3's queue RAM
+Workload power      266 mW                            266.5 mW (212.1 mW macros)
+==================  ================================  ==========================================
+
+Both rails pass the 2.4% limit (16.8 mV), but the lighter grid took 0.6 point of VDD's margin and
+the worst drop moved under the queue RAMs: 2.3 mV is left on VDD. Scaled linearly to 1.25
+times full load, where the specification allows 3%, the drop would be about 2.6%. If the power
+changes that are under way raise the RAMs' draw, our proposal (not tried) is to put back M7 over
+the macros at 2.16 um (``flow/pdn.tcl``, MACRO GRID) and keep M6 at 4.32 um for the crossbars.
 
 The flow's own reports on layout 3 (layout 2 in brackets):
 
@@ -103,7 +122,10 @@ pass. The extra port buffers and the larger tree cost 350 um2.
 Not checked
 -----------
 
-Only slack, electrical, power and ir ran on layout 3; DRC, LVS, gate-level simulation,
-equivalence and the rest of a whole sign-off run did not. The tree's wire is the router's
+Only slack, electrical, power and ir ran on layout 3, with the CI's route and floorplan checks
+(``scripts/route_check.py``, ``scripts/check_floorplan.py``: pass). DRC, LVS, gate-level
+simulation, the scan-shift simulation of the rebuilt tree (``make scan_shift``), equivalence
+(``make equiv``) and the rest of a whole sign-off run did not. The README still gives layout 2's
+figures. The tree's wire is the router's
 (no layer or width rule); its slew after routing is judged by sign-off and by the flow's own
 report with the case analysis lifted, which read 6 to 8% above sign-off's extraction on layout 2.
