@@ -72,7 +72,7 @@ synth: $(SYNTH_NETLIST)
 # LAYOUT
 # Each stage runs flow/STAGE.tcl in the router. It reads the previous checkpoint (STAGE_INPUT) and writes
 # OUT_DIR/STAGE.odb. The scripts that only read a finished layout stay out of the stage hashes.
-OFFLINE_SCRIPTS := flow/views.tcl flow/picture.tcl flow/ir_early.tcl
+OFFLINE_SCRIPTS := flow/views.tcl flow/ir_early.tcl
 define layout_stage
 $(BUILD_DIR)/$(1).hash: $(2) FORCE
 	@$$(call refresh_hash,$$@,$(sort flow/$(1).tcl $(filter-out $(OFFLINE_SCRIPTS),$(wildcard flow/*.tcl))) $(2) $(SDC_FILES),$(ROUTER_VERSION) $(LIB_FILES) $(LEF_FILES))
@@ -176,7 +176,7 @@ views_check:
 .PHONY: picture
 picture: $(BUILD_DIR)/final.odb
 	env QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(BUILD_DIR)/final.def PICTURE=$(BUILD_DIR)/layout.png \
-	  LEF_FILES="$(LEF_FILES)" openroad -no_init -no_splash -exit flow/picture.tcl > $(BUILD_DIR)/picture.log 2>&1
+	  LEF_FILES="$(LEF_FILES)" klayout -zz -r scripts/layout_picture.py > $(BUILD_DIR)/picture.log 2>&1
 
 # CLOCK TREE CHECK
 # Insertion delay and skew of vclk at the registers, at each corner, from the routed layout and its parasitics.
