@@ -321,7 +321,7 @@ SIGNOFF_JOBS := 4
 SIGNOFF_LOCK ?= /tmp/$(DESIGN)_signoff.lock
 CHECK_JOBS := 2
 OWN_CHECKS := clock_check power layout_figures scan_shift netlist_sim xcheck xcheck_netlist equiv views_check
-VIEW_FILES := $(addprefix $(BUILD_DIR)/views/$(DESIGN),.lef _ss.lib _tt.lib _ff.lib .v .sdc)
+VIEW_FILES := $(addprefix $(BUILD_DIR)/views/$(DESIGN),.gds .lef _ss.lib _tt.lib _ff.lib .v .spef _func.sdc _shift.sdc _bist.sdc)
 
 # $(1) is the command, $(2) the name of its log and status files
 run_logged = mkdir -p $(SIGNOFF_CHECK_DIR); start=$$(date +%s); status=0; \
