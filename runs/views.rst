@@ -179,3 +179,61 @@ Open and unchecked
   from the die edge, which we have not tried in a top.
 - The GDS is the final stage's file, which sign-off reads, and was not checked again here. Layout 2
   has had no whole sign-off run yet.
+
+Layout 4 at SS
+==============
+
+Layout 4 is the RTL of e41c87d built with the flow of 9ed39a6, the same flow as the release. We
+copied its final layout, extraction, views and constraint copies into ``build/release_copy/`` and
+timed them at SS with two threads. ``make views_check`` on this layout stops at the SS view:
+
+.. code-block:: text
+
+   check_liberty: balta_sau_ss.lib: setup 3342 arcs, worst +0.37 ps, hold 3306 arcs, worst +8.52 ps,
+     late 4372 arcs, worst -1.08 ps, early 4372 arcs, worst -1.32 ps
+   check_liberty: FAIL rf_sd_valid hold rise against vclk: view 185.78 ps, timer 177.26 ps, off by +8.52
+   check_liberty: balta_sau_ss.lib: FAIL, 1 faults
+
+The known arcs of layout 2 stay within their bounds. The setup of ``ahb_hready`` now agrees exactly,
+and the others are as before (``ahb_hwdata[0]`` and ``[1]`` +3.4 to +4.7 ps, ``rf_op_valid`` +4.3 and
++5.4 ps, ``ahb_hrdata[25]``, ``[28]`` and ``[30]`` +198 to +259 ps late and -5.4 to -6.4 ps early).
+
+What the timer shows at rf_sd_valid
+-----------------------------------
+
+We reported the hold paths from ``rf_sd_valid`` to all 2,056 endpoints it reaches, with the input
+at the ``vclk`` edge, no uncertainty and the layout's derates, as ``scripts/port_timing.tcl`` times it.
+
+=====  ============================  ==========  =========  ========  ===========
+Input  Worst endpoint                Required    Arrival    Timer     View
+=====  ============================  ==========  =========  ========  ===========
+rise   ``buffer_write_ptr`` (D fall)  286.80 ps  109.55 ps  177.26    185.78
+fall   ``pushed`` (D rise)            289.38 ps  124.14 ps  165.24    165.24
+=====  ============================  ==========  =========  ========  ===========
+
+The falling input agrees exactly, so the difference is confined to the rising input. The worst
+endpoint of the rising input is clocked through the clock gate ``u_store_stage.u_gate.u_icg`` (clock
+arrival 277.45 ps, hold time 9.36 ps), and its data passes a NAND3, an AO33 and a hold buffer.
+
+We ruled out one cause. If the view paired the latest clock and hold time of one endpoint with the
+earliest data of another, the rising hold could reach at most 293.06 ps less 109.55 ps, which is
+183.51 ps and still short of 185.78 ps. No pair of endpoints gives the view's figure. The view must
+therefore see an earlier data arrival (8.52 ps earlier), a later clock or a larger hold time at one
+endpoint than the timer does. We did not find which.
+
+Result
+------
+
+The cause of the difference at ``rf_sd_valid`` is not found, so the check was left unchanged and
+``views_check`` still fails at SS on layout 4. The difference lies on the safe side at the top,
+because the view asks for 8.52 ps more hold than the block needs, but it is not listed as known.
+
+Open and unchecked on layout 4
+------------------------------
+
+- The cause of the ``rf_sd_valid`` hold difference, and of the layout 2 differences, is not found.
+  The next step is the view writer's own path at ``buffer_write_ptr`` for a rising input, which the
+  router's debug output for the model writer did not print in our session.
+- The TT and FF views and the three SDC files were not checked on layout 4, since the check stops
+  at the first failing corner.
+- The bad-input runs were not repeated, since the check is unchanged.
