@@ -204,12 +204,12 @@ What the timer shows at rf_sd_valid
 We reported the hold paths from ``rf_sd_valid`` to all 2,056 endpoints it reaches, with the input
 at the ``vclk`` edge, no uncertainty and the layout's derates, as ``scripts/port_timing.tcl`` times it.
 
-=====  ============================  ==========  =========  ========  ===========
-Input  Worst endpoint                Required    Arrival    Timer     View
-=====  ============================  ==========  =========  ========  ===========
-rise   ``buffer_write_ptr`` (D fall)  286.80 ps  109.55 ps  177.26    185.78
-fall   ``pushed`` (D rise)            289.38 ps  124.14 ps  165.24    165.24
-=====  ============================  ==========  =========  ========  ===========
+=====  =============================  =========  =========  =========  =========
+Input  Worst endpoint                 Required   Arrival    Timer      View
+=====  =============================  =========  =========  =========  =========
+rise   ``buffer_write_ptr`` (D fall)  286.80 ps  109.55 ps  177.26 ps  185.78 ps
+fall   ``pushed`` (D rise)            289.38 ps  124.14 ps  165.24 ps  165.24 ps
+=====  =============================  =========  =========  =========  =========
 
 The falling input agrees exactly, so the difference is confined to the rising input. The worst
 endpoint of the rising input is clocked through the clock gate ``u_store_stage.u_gate.u_icg`` (clock
