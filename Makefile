@@ -145,8 +145,8 @@ define view_check_corner
 	@env $(VIEW_ENV) VIEW_LIB_FILES="$(call cell_libs,$(1)) $(MACRO_LIBS)" SDC_FILE=$(VIEW_SDC_DIR)/func.sdc \
 	  VIEW_PORT_TIMING=$(VIEW_CHECK_DIR)/port_timing_$(1).tsv $(ROUTER) scripts/port_timing.tcl \
 	  > $(VIEW_CHECK_DIR)/port_timing_$(1).log 2>&1 || { tail -n 20 $(VIEW_CHECK_DIR)/port_timing_$(1).log; exit 1; }
-	python3 scripts/check_liberty.py $(VIEW_DIR)/$(DESIGN)_$(call lower,$(1)).lib $(VIEW_CHECK_DIR)/port_timing_$(1).tsv \
-	  --known flow/views_known.txt
+	-python3 scripts/check_liberty.py $(VIEW_DIR)/$(DESIGN)_$(call lower,$(1)).lib $(VIEW_CHECK_DIR)/port_timing_$(1).tsv \
+	  --known flow/views_known.txt | tee $(VIEW_CHECK_DIR)/result_$(1).txt
 
 endef
 
@@ -157,20 +157,27 @@ define view_check_mode
 	    VIEW_SLACKS=$(VIEW_CHECK_DIR)/slacks_$(1)_$$(basename $$(dirname $$source)).txt $(ROUTER) scripts/sdc_slacks.tcl \
 	    > $(VIEW_CHECK_DIR)/slacks_$(1).log 2>&1 || { tail -n 20 $(VIEW_CHECK_DIR)/slacks_$(1).log; exit 1; }; \
 	done
-	@if diff $(VIEW_CHECK_DIR)/slacks_$(1)_constraints.txt $(VIEW_CHECK_DIR)/slacks_$(1)_views.txt \
+	-@if diff $(VIEW_CHECK_DIR)/slacks_$(1)_constraints.txt $(VIEW_CHECK_DIR)/slacks_$(1)_views.txt \
 	  > $(VIEW_CHECK_DIR)/slacks_$(1).diff; then echo "views_check: $(DESIGN)_$(1).sdc: PASS"; \
-	else head -n 10 $(VIEW_CHECK_DIR)/slacks_$(1).diff; echo "views_check: $(DESIGN)_$(1).sdc: FAIL"; exit 1; fi
+	else head -n 10 $(VIEW_CHECK_DIR)/slacks_$(1).diff; echo "views_check: $(DESIGN)_$(1).sdc: FAIL"; exit 1; fi \
+	  | tee $(VIEW_CHECK_DIR)/result_$(1).txt
 
 endef
 
+# Every view is checked even after one fails, and the last line judges them all.
 views_check:
 	@mkdir -p $(VIEW_CHECK_DIR)
+	@rm -f $(VIEW_CHECK_DIR)/result_*.txt
 	@env LEF_FILES="$(firstword $(LEF_FILES)) $(VIEW_DIR)/$(DESIGN).lef" VIEW_TOP=$(DESIGN) \
 	  VIEW_PINS=$(VIEW_CHECK_DIR)/lef_pins.tsv $(ROUTER) scripts/lef_pins.tcl > $(VIEW_CHECK_DIR)/lef_pins.log 2>&1 \
 	  || { tail -n 20 $(VIEW_CHECK_DIR)/lef_pins.log; exit 1; }
-	python3 scripts/check_lef.py $(VIEW_CHECK_DIR)/lef_pins.tsv $(VIEW_DIR)/$(DESIGN).v
+	-python3 scripts/check_lef.py $(VIEW_CHECK_DIR)/lef_pins.tsv $(VIEW_DIR)/$(DESIGN).v | tee $(VIEW_CHECK_DIR)/result_lef.txt
 	$(foreach corner,$(VIEW_CORNERS),$(call view_check_corner,$(corner)))
 	$(foreach mode,$(VIEW_MODES),$(call view_check_mode,$(mode)))
+	@failed=0; for view in lef $(VIEW_CORNERS) $(VIEW_MODES); do \
+	  tail -n 1 $(VIEW_CHECK_DIR)/result_$$view.txt 2>/dev/null | grep -q ': PASS$$' \
+	    || { echo "views_check: $$view did not pass"; failed=1; }; \
+	done; exit $$failed
 
 # LAYOUT PICTURE
 .PHONY: picture

@@ -43,6 +43,8 @@ set row_height 0.27
 # Outline fixed at RTL freeze: 12,488.8 um2 of cells and 3,506.9 um2 of macros at 62% and 1.5:1
 set frozen_core_width 131.166
 set frozen_core_height 196.830
+set frozen_cell_area 12488.8
+set frozen_macro_area 3506.9
 
 set macro_halo 2.0
 set tap_distance 20

@@ -148,13 +148,25 @@ def check(design, settings, lefs, netlist_area, stage):
     if utilization > float(settings["max_utilization"]):
         failures.append(f"utilization {100 * utilization:.1f}% is over {100 * float(settings['max_utilization']):.0f}%")
 
-    # The outline holds the synthesized cells and the macros at the target utilization
+    # The outline is fixed at RTL freeze, sized for the frozen RTL's cells and macros at the target
+    # utilization. A later netlist may fill it less, but never more than that.
     target = float(settings["target_utilization"])
+    frozen = (float(settings["frozen_core_width"]), float(settings["frozen_core_height"]))
+    if abs(core_width - frozen[0]) > 0.001 or abs(core_height - frozen[1]) > 0.001:
+        failures.append(f"core {core_width:.3f} x {core_height:.3f} um is not the outline fixed at RTL freeze, "
+                        f"{frozen[0]:.3f} x {frozen[1]:.3f} um")
+    frozen_start = (float(settings["frozen_cell_area"]) + float(settings["frozen_macro_area"])) / (frozen[0] * frozen[1])
+    notes.append(f"at RTL freeze {settings['frozen_cell_area']} um2 of cells and {settings['frozen_macro_area']} um2 "
+                 f"of macros filled {100 * frozen_start:.1f}% of the outline")
+    if abs(frozen_start - target) > 0.005:
+        failures.append(f"the outline fixed at RTL freeze starts at {100 * frozen_start:.1f}% utilization, "
+                        f"not {100 * target:.0f}%")
     start = (netlist_area["cells"] + netlist_area["macros"]) / (core_width * core_height)
     notes.append(f"synthesized cells {netlist_area['cells']:.1f} um2 and macros {netlist_area['macros']:.1f} um2 "
                  f"fill {100 * start:.1f}% of the core")
-    if abs(start - target) > 0.005:
-        failures.append(f"the outline starts at {100 * start:.1f}% utilization, not {100 * target:.0f}%")
+    if start > target + 0.005:
+        failures.append(f"the synthesized netlist starts at {100 * start:.1f}% utilization, over the "
+                        f"{100 * target:.0f}% that the outline was fixed for")
     aspect = core_height / core_width
     if abs(aspect - float(settings["core_aspect"])) > 0.01:
         failures.append(f"core aspect {aspect:.3f} is not {settings['core_aspect']}")
