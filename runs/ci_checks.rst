@@ -37,6 +37,32 @@ as measured here, the early step alone would add about 15 minutes, so ``.ci/run`
 function and early steps as long as in runs ``func_ci`` and ``ci_early`` plus up to three minutes
 for coverage, CI should take 28 to 31 minutes. That is an estimate, not a clean-clone run.
 
+A clean clone of commit acf532f then ran ``.ci/run`` with an empty ``HOME`` in 30:21, with the
+steps at every core: seven steps passed and ``floorplan_check`` failed (below).
+
+Floorplan check: the outline fixed at RTL freeze
+------------------------------------------------
+
+After the power change the synthesized cells take 12,305.4 um2, against 12,488.8 um2 at RTL
+freeze, so the check's old rule (the synthesized netlist fills the core at 62% within half a
+point) failed the layout of acf532f::
+
+   check_floorplan: synthesized cells 12305.4 um2 and macros 3506.9 um2 fill 61.2% of the core
+   check_floorplan: FAIL: the outline starts at 61.2% utilization, not 62%
+
+The outline is fixed at RTL freeze, so the check now holds the core to the frozen outline, holds
+the frozen areas (now in ``flow/settings.tcl``) to 62%, and fails a netlist that fills more than
+the outline was fixed for. On the same ``place.def`` it passes. Three copies of the settings made
+bad fail it:
+
+=======================================  ==================================================================================
+Settings copy                            Lines
+=======================================  ==================================================================================
+frozen width 130.000 um                  ``FAIL: core 131.166 x 196.830 um is not the outline fixed at RTL freeze, 130.000 x 196.830 um``
+frozen cell area 13,100 um2              ``FAIL: the outline fixed at RTL freeze starts at 64.3% utilization, not 62%``
+target 60%, frozen cell area 11,800 um2  ``FAIL: the synthesized netlist starts at 61.2% utilization, over the 60% that the outline was fixed for``
+=======================================  ==================================================================================
+
 Floorplan check: illegal macros
 -------------------------------
 
