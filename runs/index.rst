@@ -168,3 +168,13 @@ over the core.
      - 0
      - 73.9%
      - ``power_review.rst`` (quarter 35.5%, idle 7.4%)
+   * - Layout 4
+     - e41c87d, flow of 9ed39a6, clean clone
+     - GDS, own checks
+     - met
+     - 0
+     - +5.2
+     - 0 (-9.5 ps at global route)
+     - 0
+     - 74.9%
+     - ``layout4.rst`` (quarter 37.7%, ``views_check`` fails at ``rf_sd_valid``)
