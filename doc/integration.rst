@@ -7,10 +7,13 @@ contains 16 queue RAMs and 8 reorder RAMs, its own vclk tree and its own power g
 notes give what the chip needs to place, clock, feed and test it. The port protocols and the register
 map are defined in the Balta-SAU interface document.
 
-Figures below name their run. *Layout 2* is the routed layout of RTL 45c2ed9 with the flow of commit
-c802005, on which our own checks ran. *Grid run* is the sign-off ``power`` and ``ir`` run of the
-earlier grid described in the run record "Power grid for the static IR limit". No whole sign-off run
-has been made on layout 2 yet.
+Figures below name their run. *Layout 4* is the release candidate, the RTL of e41c87d built with
+the flow of commit 9ed39a6 by ``make signoff`` from a clean clone, and its own checks are recorded in
+``runs/layout4.rst``. *Layout 3* is the frozen RTL with the same layout scripts, on which sign-off
+measured power and IR drop (``runs/layout3.rst``). *Grid run* is the sign-off ``power`` and ``ir``
+run of the earlier grid described in the run record "Power grid for the static IR limit". Figures
+that only the whole sign-off run of layout 4 can give read SIGNOFF-FIGURE until that run is
+recorded.
 
 Clocks
 ------
@@ -21,7 +24,7 @@ Clocks
 
    * - Clock
      - Period
-     - Pin (layout 2)
+     - Pin (layout 4)
      - Use
    * - ``vclk``
      - 0.909 ns
@@ -29,7 +32,7 @@ Clocks
      - datapath, VRF links, bank ports, BIST
    * - ``hclk``
      - 2.0 ns
-     - south, x = 54.540 um, M5
+     - south, x = 48.012 um, M5
      - AHB-Lite slave only
    * - shift
      - 10 ns
@@ -41,20 +44,20 @@ synchronised, so chip timing must not relate the two clocks.
 
 The block contains its vclk tree, which has to balance with the register file and the bank
 controllers on the same chip tree. Its insertion delay must stay at or below 380 ps and its skew at
-or below 60 ps at every corner. Layout 2 measures as follows (``make clock_check``), from the
+or below 60 ps at every corner. Layout 4 measures as follows (``make clock_check``), from the
 ``vclk`` pin to the 18,450 register clock pins, with the router's extracted parasitics and without
 the OCV derates:
 
 ====== ============== ============ ============ ========== =====================
 Corner Earliest (ps)  Mean (ps)    Latest (ps)  Skew (ps)  RAM clock pins (ps)
 ====== ============== ============ ============ ========== =====================
-SS     253.6          268.4        302.0        48.4       258 to 281
-TT     186.0          199.5        223.4        37.3       191 to 210
-FF     146.6          162.0        180.2        33.6       154 to 170
+SS     257.3          277.0        304.3        47.1       266 to 304
+TT     191.8          206.1        230.4        38.5       201 to 226
+FF     152.5          167.4        190.0        37.5       165 to 184
 ====== ============== ============ ============ ========== =====================
 
 The corners are the kit's SS (0.63 V, 100 C), TT (0.7 V, 25 C) and FF (0.77 V, 0 C). The latest pin
-at SS is a bank-port flop of bank 5. The port budgets below count from the mean arrival, so the chip
+at SS is a bank-port flop of bank 14. The port budgets below count from the mean arrival, so the chip
 tree should reach the ``vclk`` pin earlier than the neighbouring registers by the mean insertion
 delay of the corner.
 
@@ -117,6 +120,7 @@ The input and output delays are the time taken outside the block, counted from t
 arrival at the block's registers, with a minimum of 0. Every input, the clocks included, is timed as
 driven by an RVT ``BUFx4_ASAP7_75t_R``, and every output as loaded by 4 fF (a flop input and about
 20 um of wire). Outputs are held to a transition of 150 ps. Sign-off uses the same driver and load.
+The worst port slack of layout 4 at sign-off is SIGNOFF-FIGURE.
 
 .. list-table::
    :header-rows: 1
@@ -191,9 +195,10 @@ The procedure is:
    again once ``bist_done`` is set.
 
 A BIST runs for 647 vclk cycles (588 ns) after it leaves pending: 640 cycles of march accesses over
-64 rows, 6 drain cycles and 1 flush cycle. On the routed netlist of layout 2 the pass run read back
+64 rows, 6 drain cycles and 1 flush cycle. On the routed netlist of layout 4 the pass run read back
 pass for all 24 RAMs, and the fault run, with every RAM model reading one bit wrong, read back
-``BIST_FAIL`` = 0x00ff_ffff. The run record "Memory BIST on the routed netlist" gives both runs.
+``BIST_FAIL`` = 0x00ff_ffff (``make netlist_sim``). The run record "Memory BIST on the routed
+netlist" describes both runs on layout 2.
 
 Test
 ----
@@ -203,11 +208,11 @@ Test
   built from kit cells, and case analysis on ``test_mode`` = 0 removes ``vclk`` from the hclk side in
   functional timing.
 * ``scan_en`` is the shift enable and the test enable of the clock gates. Its pin is on the south
-  edge at x = 93.612 um.
+  edge at x = 88.236 um.
 * In functional use and during the memory BIST, ``test_mode`` and ``scan_en`` must be tied or driven
   to 0.
 
-The 16 chains run from ``scan_in[i]`` to ``scan_out[i]`` and hold 18,540 scan flops in layout 2.
+The 16 chains run from ``scan_in[i]`` to ``scan_out[i]`` and hold 18,540 scan flops in layout 4.
 The scan flops have only a QN output, so a chain inverts at each stage and a chain of odd length
 inverts from end to end.
 
@@ -218,21 +223,21 @@ Chains          Length (flops)   From ``scan_in`` to out
 12 to 15        1,158            not inverted
 ==============  ===============  ==========================
 
-On layout 2 the scan shift simulation of the routed netlist passed on all 16 chains, with 4,699
+On layout 4 the scan shift simulation of the routed netlist passed on all 16 chains, with 4,699
 shifts at the 10 ns shift period and no mismatch (``make scan_shift``).
 
 Power
 -----
 
-Standard-cell power of layout 2 at TT, with the extracted parasitics and the testbench's own
-activity on the routed netlist, and the RAM estimate (run record "Power of layout 2"):
+Standard-cell power of layout 4 at TT, with the extracted parasitics and the testbench's own
+activity on the routed netlist, and the RAM estimate (``make power`` in run *layout 4*):
 
 ==============  ===================  ==========================  ============================
 Window          Standard cells (mW)  Against full load (limit)   RAMs, estimate (mW)
 ==============  ===================  ==========================  ============================
-full load       55.6                 -                           20.0
-quarter load    22.3                 40.1% (40%, missed)         5.1
-idle            4.2                  7.6% (15%)                  0.0
+full load       54.4                 -                           20.0
+quarter load    20.5                 37.7% (40%)                 5.1
+idle            5.7                  10.5% (15%)                 0.0
 ==============  ===================  ==========================  ============================
 
 Each RAM is counted at the specification's full-rate power (3 mW for a queue RAM, 5 mW for a reorder
@@ -271,13 +276,14 @@ Run                                VDD                VSS                Status
 =================================  =================  =================  ============================
 grid run, at full load (266 mW)    1.45% (10.2 mV)    1.72% (12.0 mV)    sign-off ``power``, ``ir``
 grid run, scaled to 1.25 times     1.81%              2.15%              scaled from the row above
-layout 2, our own grid analysis    1.6% (11.5 mV)     1.5% (10.8 mV)     not signed off
+layout 3, at full load (266 mW)    2.07% (14.5 mV)    1.98% (13.9 mV)    sign-off ``power``, ``ir``
+layout 4, at full load             SIGNOFF-FIGURE     SIGNOFF-FIGURE     whole sign-off run
 =================================  =================  =================  ============================
 
-On the grid run's figures the chip can take up to 0.85% of the supply (6.0 mV) above the bumps on
-VSS and 1.19% on VDD at 1.25 times full-load power. Layout 2 has the M6 and M7 straps over the RAMs
-at 4.32 um where the grid run had 2.16 um, so these shares hold for layout 2 only once its own
-sign-off IR run confirms them.
+Layouts 3 and 4 have the M6 and M7 straps over the RAMs at 4.32 um where the grid run had 2.16 um.
+Scaled linearly to 1.25 times full-load power, layout 3's drop is about 2.59% on VDD and 2.48% on
+VSS, so the chip can take up to 0.41% of the supply (2.9 mV) above the bumps on VDD and 0.52%
+(3.7 mV) on VSS. These shares hold for layout 4 once its own sign-off IR figures confirm them.
 
 RAM models
 ----------
@@ -306,8 +312,8 @@ Hand-off views
 
 ``make views`` builds the hand-off views from the final routed layout into
 ``build/balta_sau/views/``, and ``make views_check`` checks the LEF, the Liberty views and the SDC
-files against that layout. The names stay the same from layout to layout. The views of layout 2
-and their checks are recorded in ``runs/views.rst``.
+files against that layout. The names stay the same from layout to layout, and layout 4 has the
+ten files below. The views of layouts 2 and 4 and their checks are recorded in ``runs/views.rst``.
 
 .. list-table::
    :header-rows: 1
@@ -339,25 +345,32 @@ starts at the pin with the slew that the chip gives it. They contain no clock un
 chip's own applies. Their setup and hold arcs include the block's 5% derates, but the clock-to-output
 arcs are nominal, so the chip must derate the block's cell arcs as it derates its other cells.
 
-The views differ from the block's own timing in three places:
+On layout 4 the views differ from the block's own timing in four places:
 
 * ``vrst_n``, ``hrst_n`` and ``scan_in`` are bounded inside the block by a maximum delay, not by a
   clock, and the views give them a setup against ``vclk`` or ``hclk`` instead. The chip can leave
   these arcs untimed, because the reset pins need no relation to the clocks (see Resets) and
   ``scan_in`` is static in functional use.
-* The late clock-to-output arcs of ``ahb_hrdata[25]``, ``[28]`` and ``[30]`` are up to 257 ps (SS)
-  later, and their early arcs up to 6 ps earlier, than the block's own timing. Both are on the
+* The late clock-to-output arcs of ``ahb_hrdata[25]``, ``[28]`` and ``[30]`` are up to 259 ps (SS)
+  later, and their early arcs up to 6.4 ps earlier, than the block's own timing. Both are on the
   safe side.
-* The setup arcs of ``ahb_hready``, ``ahb_hwdata[0]``, ``ahb_hwdata[1]`` and ``rf_op_valid`` are up to
-  6 ps larger, which is also on the safe side.
+* The setup arcs of ``ahb_hwdata[0]``, ``ahb_hwdata[1]`` and ``rf_op_valid`` are up to 5.4 ps larger
+  (SS), which is also on the safe side. The setup of ``ahb_hready`` now agrees with the block.
+* The hold arc of ``rf_sd_valid`` for a rising input against ``vclk`` is larger than the block's own
+  timing by 8.52 ps at SS, 5.10 ps at TT and 3.64 ps at FF. It is on the safe side, but its cause is
+  not found and it is not listed as known, so ``make views_check`` fails on it.
 
 Open
 ----
 
-- Quarter-load power is 40.1% of full load on layout 2, over its 40% limit.
-- No whole sign-off run has been made on layout 2, so DRC and IR of its grid are not confirmed.
-- Three scan-enable pins of bank-port clock gates exceed 0.32 ns of slew at SS (0.3326 ns), and one
-  port (``bank_rsp_rdata[997]``) has no buffer, on layout 2.
+- Quarter-load power is 37.7% of full load on layout 4. It meets the 40% limit but misses the 37%
+  aim of the power review, and standard-cell power is higher than on the review's run of the same
+  RTL (idle 5.7 mW against 3.7 mW) for a reason not yet found.
+- ``views_check`` fails on layout 4 at the ``rf_sd_valid`` hold arc (see Hand-off views).
+- The whole sign-off run of layout 4 is not yet recorded, so its DRC, LVS, slack and IR drop are
+  not confirmed.
+- The worst scan-enable tree buffer of layout 4 reads 287 ps of slew in the flow's report (case
+  analysis lifted), against 227 ps on layout 3 and the 320 ps limit.
 - The power ratios were taken at TT only.
 - The hclk tree is not measured, although the AHB budgets count from its mean arrival.
 - The order of the 24 bits of ``BIST_FAIL`` has not been checked by simulating a fault in a single
