@@ -41,7 +41,6 @@ Repair at global route did not close setup. Sizing took it from -51.3 ps on 74 e
 +13.8 ps, the hold passes inside the repair put in 259 buffers and left it at -41.2 ps, and a last
 hold pass put in 1,302 more. The stage ended short::
 
-   [WARNING RSZ-0062] Unable to repair all setup violations.
    route: global route setup -9.5 ps, hold 4.6 ps
 
 Extraction after detailed routing gave +26.3 ps, so the miss lay in the global-route estimate and
