@@ -33,7 +33,7 @@ Setup / hold on extraction      +26.3 ps / +5.2 ps, ECO had nothing   +24.5 ps /
                                 to repair                             nothing to repair
 Setup / hold, final             met (WNS 0) / +5.23 ps                met / +6.8 ps
 scan_en worst slew (flow,       287.0 ps at scan_en_buffer_3_5/A,     227 ps at a level-3 buffer
-routed, case lifted)            144.7 ps at an SE pin                   input, 154 ps at an SE pin
+routed, case lifted)            144.7 ps at an SE pin                 input, 154 ps at an SE pin
 Cell area / utilization         19,325 um2, 75%                       19,532 um2, 76%
 ==============================  ====================================  ===============================
 
