@@ -89,14 +89,22 @@ Macro enables          pass in every window, 24 macros over 2,046, 1,511 and 3,9
 
 Against run 2 of the power review (same RTL, flow of c802005: 50.4, 17.9 and 3.72 mW, quarter
 35.5%, idle 7.4%), layout 4 draws 4.0 mW more at full load, 2.6 mW more at quarter load and 2.0 mW
-more idle. Idle combinational power rose from 2.39 to 3.65 mW. The breakdown
-(``make power_breakdown``) was not run on layout 4, so the cause is not known. The quarter ratio
-misses the review's aim of 37% but keeps 2.3 points of the limit.
+more idle. Two changes lie between them. The power review ran the power step from before 491be64,
+which costed the RVT buffers and inverters at SS (layout 2 read 39.9% that way and 40.1% at TT
+alone). And the flow of layout 3 buffers every port that meets a flop, 932 more input buffers,
+most of them on ``bank_rsp_rdata``, which the testbench's bank models drive with new random data
+in every cycle without a response. Idle combinational power rose from 2.39 to 3.65 mW, which
+points at the second, but the breakdown (``make power_breakdown``) was not run on layout 4, so the
+share of each is not measured. The quarter ratio misses the review's aim of 37% but keeps 2.3
+points of the limit.
 
-The view check stops at the first failing corner, so the TT and FF Liberty views and the three SDC
-files were not checked in this run. Checked at every corner on the same layout, the hold
-difference at ``rf_sd_valid`` is 5.10 ps at TT and 3.64 ps at FF. In every case the view asks for more hold than the block needs, which is on the
-safe side, but its cause is not found (``views.rst``, section Layout 4 at SS).
+The view check of the release run stopped at the first failing corner (SS), so it left the TT and
+FF Liberty views and the three SDC files unchecked. The check of commit e8fd618 runs every view
+before it judges them, and on a copy of the same layout (``final.def`` identical byte for byte) it
+gave the same SS failure, the hold difference at ``rf_sd_valid`` as 5.10 ps at TT and 3.64 ps at
+FF, a pass for the LEF and a pass for all three SDC files. In every case the view asks for more
+hold than the block needs, which is on the safe side, but its cause is not found (``views.rst``,
+section Layout 4 at SS).
 
 The scan-shift check reports that chain 7's ends in ``reports/scan_chains.txt`` differ from those
 traced in the netlist. The traced chain has the reported length and shifts without a mismatch.
