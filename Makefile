@@ -285,7 +285,7 @@ power: $(BUILD_DIR)/final.odb
 # Standard-cell power of the same windows by unit and by group, from the files that power left.
 .PHONY: power_breakdown
 power_breakdown:
-	ROUTER="$(ROUTER)" POWER_LIB_FILES="$(POWER_LIB_FILES)" POWER_DRIVER_LIB_FILES="$(POWER_DRIVER_LIB_FILES)" \
+	ROUTER="$(ROUTER)" POWER_LIB_FILES="$(POWER_LIB_FILES)" \
 	  scripts/power_breakdown.sh $(POWER_DIR) $(FUNC_SDC)
 
 layout_figures: $(BUILD_DIR)/final.odb

@@ -93,10 +93,23 @@ more idle. Two changes lie between them. The power review ran the power step fro
 which costed the RVT buffers and inverters at SS (layout 2 read 39.9% that way and 40.1% at TT
 alone). And the flow of layout 3 buffers every port that meets a flop, 932 more input buffers,
 most of them on ``bank_rsp_rdata``, which the testbench's bank models drive with new random data
-in every cycle without a response. Idle combinational power rose from 2.39 to 3.65 mW, which
-points at the second, but the breakdown (``make power_breakdown``) was not run on layout 4, so the
-share of each is not measured. The quarter ratio misses the review's aim of 37% but keeps 2.3
-points of the limit.
+in every cycle without a response. Idle combinational power rose from 2.39 to 3.65 mW. The breakdown of layout 4 (``make
+power_breakdown`` on the release run's power files) puts it in the bank ports:
+
+=========================  ===========  ===========  ===========
+Bank ports (16), mW        Quarter      Full load    Idle
+=========================  ===========  ===========  ===========
+Clock                      0.90         1.44         0.71
+Sequential                 0.88         2.37         0.36
+Combinational              3.67         5.16         3.10
+Total (share of cells)     5.44 (27%)   8.98 (17%)   4.16 (73%)
+=========================  ===========  ===========  ===========
+
+The D pins of ``response_data`` change in half of all cycles, in every window, idle included. The
+testbench's bank models drive new random data on every bank without a response, and it runs
+through the port buffers and the hold buffers in front of those registers. The RTL of the power
+review isolates nothing at these inputs, since isolation behind the buffers saved nothing in its
+run 1. The quarter ratio misses the review's aim of 37% but keeps 2.3 points of the limit.
 
 The view check of the release run stopped at the first failing corner (SS), so it left the TT and
 FF Liberty views and the three SDC files unchecked. The check of commit e8fd618 runs every view
