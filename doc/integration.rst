@@ -11,9 +11,8 @@ Figures below name their run. *Layout 4* is the release candidate, the RTL of e4
 the flow of commit 9ed39a6 by ``make signoff`` from a clean clone, and its own checks are recorded in
 ``runs/layout4.rst``. *Layout 3* is the frozen RTL with the same layout scripts, on which sign-off
 measured power and IR drop (``runs/layout3.rst``). *Grid run* is the sign-off ``power`` and ``ir``
-run of the earlier grid described in the run record "Power grid for the static IR limit". Figures
-that only the whole sign-off run of layout 4 can give read SIGNOFF-FIGURE until that run is
-recorded.
+run of the earlier grid described in the run record "Power grid for the static IR limit". Sign-off
+figures of layout 4 come from run *release 1.0* (``runs/signoff_release.rst``).
 
 Clocks
 ------
@@ -120,7 +119,8 @@ The input and output delays are the time taken outside the block, counted from t
 arrival at the block's registers, with a minimum of 0. Every input, the clocks included, is timed as
 driven by an RVT ``BUFx4_ASAP7_75t_R``, and every output as loaded by 4 fF (a flop input and about
 20 um of wire). Outputs are held to a transition of 150 ps. Sign-off uses the same driver and load.
-The worst port slack of layout 4 at sign-off is SIGNOFF-FIGURE.
+The worst port slack of layout 4 at sign-off (run *release 1.0*) is +70.5 ps of setup at SS, on
+``bank_req_wdata[328]``, and +7.9 ps of hold at FF, from ``bank_rsp_rdata[294]``.
 
 .. list-table::
    :header-rows: 1
@@ -277,13 +277,13 @@ Run                                VDD                VSS                Status
 grid run, at full load (266 mW)    1.45% (10.2 mV)    1.72% (12.0 mV)    sign-off ``power``, ``ir``
 grid run, scaled to 1.25 times     1.81%              2.15%              scaled from the row above
 layout 3, at full load (266 mW)    2.07% (14.5 mV)    1.98% (13.9 mV)    sign-off ``power``, ``ir``
-layout 4, at full load             SIGNOFF-FIGURE     SIGNOFF-FIGURE     whole sign-off run
+layout 4, at full load             2.05% (14.4 mV)    1.95% (13.7 mV)    run release 1.0
 =================================  =================  =================  ============================
 
 Layouts 3 and 4 have the M6 and M7 straps over the RAMs at 4.32 um where the grid run had 2.16 um.
-Scaled linearly to 1.25 times full-load power, layout 3's drop is about 2.59% on VDD and 2.48% on
-VSS, so the chip can take up to 0.41% of the supply (2.9 mV) above the bumps on VDD and 0.52%
-(3.7 mV) on VSS. These shares hold for layout 4 once its own sign-off IR figures confirm them.
+Scaled linearly to 1.25 times full-load power, layout 4's drop is about 2.56% on VDD and 2.44% on
+VSS, so the chip can take up to 0.44% of the supply (3.1 mV) above the bumps on VDD and 0.56%
+(3.9 mV) on VSS.
 
 RAM models
 ----------
