@@ -38,7 +38,11 @@ function and early steps as long as in runs ``func_ci`` and ``ci_early`` plus up
 for coverage, CI should take 28 to 31 minutes. That is an estimate, not a clean-clone run.
 
 A clean clone of commit acf532f then ran ``.ci/run`` with an empty ``HOME`` in 30:21, with the
-steps at every core: seven steps passed and ``floorplan_check`` failed (below).
+steps at every core: seven steps passed and ``floorplan_check`` failed (below). After the fix, a
+clean clone of commit a752f62 ran ``make ci CI_SIGNOFF_JOBS=4`` with an empty ``HOME`` beside the
+whole sign-off run of release 1.0: all eight steps passed in 49:23. The sign-off steps had four
+cores there instead of fifteen, and shared the machine, so ``.ci/run`` should again take about 30
+minutes.
 
 Floorplan check: the outline fixed at RTL freeze
 ------------------------------------------------
