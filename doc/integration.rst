@@ -364,11 +364,13 @@ Open
 ----
 
 - Quarter-load power is 37.7% of full load on layout 4. It meets the 40% limit but misses the 37%
-  aim of the power review, and standard-cell power is higher than on the review's run of the same
-  RTL (idle 5.7 mW against 3.7 mW) for a reason not yet found.
+  aim of the power review. The bank ports draw 4.2 of the 5.7 mW idle, because the testbench's bank
+  models drive new random data on banks without a response, which toggles the response inputs'
+  port and hold buffers (``runs/layout4.rst``).
 - ``views_check`` fails on layout 4 at the ``rf_sd_valid`` hold arc (see Hand-off views).
-- The whole sign-off run of layout 4 is not yet recorded, so its DRC, LVS, slack and IR drop are
-  not confirmed.
+- The whole sign-off run of layout 4 (run *release 1.0*) passed DRC, LVS, slack, electrical, IR drop,
+  gate-level simulation and every other check that had reported when the release was cut, but its
+  constraint audits and its verdict had not reported then (``runs/signoff_release.rst``).
 - The worst scan-enable tree buffer of layout 4 reads 287 ps of slew in the flow's report (case
   analysis lifted), against 227 ps on layout 3 and the 320 ps limit.
 - The power ratios were taken at TT only.

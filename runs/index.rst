@@ -178,3 +178,23 @@ over the core.
      - 0
      - 74.9%
      - ``layout4.rst`` (quarter 37.7%, ``views_check`` fails at ``rf_sd_valid``)
+   * - Layout 4 release run
+     - e41c87d RTL, flow of 9ed39a6, clean clone
+     - make signoff: layout, own checks, sign-off (no verdict)
+     - +33.6 (sign-off)
+     - 0
+     - +5.3 every mode (sign-off)
+     - 0
+     - 0
+     - 74.9%
+     - ``signoff_release.rst``, ``release_1.0.rst``
+   * - CI on a clean clone
+     - a752f62
+     - make ci, eight steps, 49:23
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``ci_checks.rst``

@@ -10,16 +10,16 @@ built. Figures after detailed routing come from the router's own extraction.
 Results
 -------
 
-=================  ============  ============  =========  ==========  ======  ==========  ========
-Stage              Setup WNS/TNS Hold (FF)     Overflow   Router DRC  Util.   Instances   Time
-=================  ============  ============  =========  ==========  ======  ==========  ========
-Placement (ideal)  0 / 0 ps      not judged    -          -           71.4%   103,920     0:59 [1]_
-Clock tree         0 / 0 ps      +10.0 ps      -          -           73.8%   109,992     2:21
-Global route       -26.5 / -71   +5.7 ps       0          -           74.5%   111,962     1:10 [2]_
-Detailed route     +27.0 ps met  +7.4 ps       -          0           74.5%   111,962     1:35 [2]_
-ECO                unchanged     unchanged     -          0           74.5%   111,962     0:48
-Fill, GDS          +27.0 ps met  +7.4 ps       -          -           74.5%   236,486     2:42
-=================  ============  ============  =========  ==========  ======  ==========  ========
+=================  ==============  ============  =========  ==========  ======  ==========  ========
+Stage              Setup WNS/TNS   Hold (FF)     Overflow   Router DRC  Util.   Instances   Time
+=================  ==============  ============  =========  ==========  ======  ==========  ========
+Placement (ideal)  0 / 0 ps        not judged    -          -           71.4%   103,920     0:59 [1]_
+Clock tree         0 / 0 ps        +10.0 ps      -          -           73.8%   109,992     2:21
+Global route       -26.5 / -71     +5.7 ps       0          -           74.5%   111,962     1:10 [2]_
+Detailed route     +27.0 ps met    +7.4 ps       -          0           74.5%   111,962     1:35 [2]_
+ECO                unchanged       unchanged     -          0           74.5%   111,962     0:48
+Fill, GDS          +27.0 ps met    +7.4 ps       -          -           74.5%   236,486     2:42
+=================  ==============  ============  =========  ==========  ======  ==========  ========
 
 .. [1] Synthesis, floorplan and placement together.
 .. [2] The route stage took 2:45 in all and peaked at 3.1 GB.
