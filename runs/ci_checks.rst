@@ -166,15 +166,15 @@ xcheck_netlist     pass       pass
 equiv              pass       proved
 =================  =========  ====================================================================
 
-For the sign-off row we pointed the table at the two whole-run logs that exist. Neither was
-written by this branch::
+For the sign-off row we pointed the table at the logs of two earlier sign-off runs, the whole run
+of ``signoff_first.rst`` and the run *layout 2*::
 
    python3 scripts/signoff_table.py build/balta_sau/signoff_checks \
-     --signoff-log /var/cache/balta_build/signoff_full1.log
+     --signoff-log signoff_first.log
    signoff   sign-off run, every check   FAIL   -  could not run: no verdict line after 26 checks, last mutants
 
    python3 scripts/signoff_table.py build/balta_sau/signoff_checks \
-     --signoff-log /var/cache/balta_build/signoff_layout2.log
+     --signoff-log signoff_layout2.log
    signoff   sign-off run, every check   FAIL   -  SIGNOFF FAIL balta_sau (not signed off): 0 passed; failed: slack; open: electrical; ...
 
 The first log stops after ``mutants``, without the closing verdict, and is marked as not run. Both
