@@ -2,8 +2,7 @@ Hand-off views on layout 2
 ==========================
 
 We built the hand-off views from layout 2 and checked the LEF, the three Liberty views and the
-three SDC files against the layout. Every figure below is from this run on layout 2, in the build folder of the ``views``
-branch.
+three SDC files against the layout. Every figure below is from this run on layout 2.
 
 Build
 -----
@@ -37,7 +36,7 @@ File                       Size         Contents
 ``balta_sau_bist.sdc``     5.1 MB       BIST constraints
 =========================  ===========  ==================================================
 
-A fresh clone of the branch at commit ccb29e4, with an empty build folder, ran ``make views`` from
+A fresh clone of commit ccb29e4, with an empty build folder, ran ``make views`` from
 synthesis to the views in 28 min. Its ``final.def`` was the same as layout 2's byte for byte, and
 ``make views_check`` of commit 20ddb4e passed on it with the figures below.
 
