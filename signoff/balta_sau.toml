@@ -1,6 +1,10 @@
 include = "signoff/balta_sau.limits.toml"
 design = "design.json"
-patience = 3
+# Every tool's time-out is multiplied by four. Each constraint audit of the routed layout walks all
+# 3,900 ports twice, one timing search a port: in run "release 1.0" the functional audit at SS had run
+# 98 minutes and was 2,094 ports into its second walk when the run stopped, against the 180 minutes
+# that a patience of 3 allows.
+patience = 4
 
 [files]
 synth = "build/balta_sau/synth.v"
