@@ -236,3 +236,46 @@ Open and unchecked on layout 4
 - The TT and FF views and the three SDC files were not checked on layout 4, since the check stops
   at the first failing corner.
 - The bad-input runs were not repeated, since the check is unchanged.
+
+Second look at rf_sd_valid
+==========================
+
+We returned to the ``rf_sd_valid`` difference on the layout of run *release 1.0*, with the views and
+extraction of that run, at SS. Each experiment below wrote the SS view again in a router session of
+its own, from the view constraints (``views_sdc/func.sdc``) and the final SPEF, and then timed the
+rising input in the same session with the input at the ``vclk`` edge and no uncertainty, as
+``scripts/port_timing.tcl`` does. "View" is the rising hold at zero clock and data slew.
+
+=====================================================  ==========  ==========
+Session                                                View        Timer
+=====================================================  ==========  ==========
+as ``make views`` writes it                            185.78 ps   177.26 ps
+clock uncertainty set to 0 before writing              185.78 ps   177.26 ps
+input delays set to 0 on ``vclk`` before writing       185.78 ps   177.26 ps
+SPEF read before the constraints                       185.78 ps   177.26 ps
+every ``set_false_path`` and ``set_max_delay`` removed 185.78 ps   177.26 ps
+``set_case_analysis 1`` on the store gate's enable     185.78 ps   177.26 ps
+hold buffer of the worst path disabled                 144.43 ps   139.23 ps
+AO33 of the worst path disabled                        144.43 ps   139.23 ps
+=====================================================  ==========  ==========
+
+- The writer ignores uncertainty, the SDC's input delays and the order in which the constraints and
+  parasitics are read, so none of them is the cause.
+- The path exceptions, which the writer leaves out when they have ``-to`` (it warns so), do not touch
+  this arc, and the store stage's clock gate enable does not either.
+- With the worst path cut, the next endpoint (``buffer_data[1][373]``) still reads 5.20 ps more in the
+  view. The offset is therefore not tied to one endpoint, and it differs from path to path.
+- Unsetting the case analysis on ``test_mode`` and ``scan_en`` left the timer's figure at
+  177.26 ps, so no mode-dependent path is the cause either.
+- The scan flop's three hold arcs on D (two with ``when`` conditions on SE and SI, one without) differ
+  by at most 2 ps at these slews, which cannot make 8.52 ps.
+
+Over all 1,653 inputs timed against ``vclk`` or ``hclk``, the hold arcs of the view agree with the
+timer within 0.01 ps for a falling input and within 0.27 ps for a rising one, except at
+``rf_sd_valid``. The setup arcs that differ by more than 1 ps are the known ones (``rf_op_valid``,
+``ahb_hwdata[0]`` and ``[1]``, 3.4 to 5.4 ps) and the asynchronous inputs, which are not compared.
+
+The cause is still not found. The differences sit only at a few inputs that reach many endpoints
+(``rf_sd_valid`` reaches 2,056 and ``rf_op_valid`` 496), and always on the safe side. The Liberty
+check keeps its 2 ps tolerance and lists no new known arc, so ``views_check`` continues to fail at
+SS on this layout. The experiment scripts were run outside the repository and are not kept.
