@@ -279,3 +279,31 @@ The cause is still not found. The differences sit only at a few inputs that reac
 (``rf_sd_valid`` reaches 2,056 and ``rf_op_valid`` 496), and always on the safe side. The Liberty
 check keeps its 2 ps tolerance and lists no new known arc, so ``views_check`` continues to fail at
 SS on this layout. The experiment scripts were run outside the repository and are not kept.
+
+Third look: the open timer
+==========================
+
+To learn whether the difference comes from the layout or from the way the view is written, we
+timed the same netlist (``balta_sau.v`` of the views), SPEF and view constraints at SS in OpenSTA
+3.1.0 and wrote its timing model there too. Reading the SPEF took about five minutes a session.
+
+==============================  ===========================  ==========================
+Figure at ``rf_sd_valid``       Router                       OpenSTA
+==============================  ===========================  ==========================
+timer, rising hold              177.26 ps                    177.08 ps
+timer, falling hold             165.24 ps                    165.22 ps
+written view, rising hold       185.78 ps (8 x 8 table)      158.09 ps (one value)
+written view, falling hold      165.24 ps (8 x 8 table)      145.47 ps (one value)
+==============================  ===========================  ==========================
+
+OpenSTA's timer gives the same paths as the router's within 0.2 ps: the clock arrives at
+``buffer_write_ptr`` at 277.45 ps in both, and the data path from the port differs by 0.17 ps. The
+layout and its extraction are therefore read alike by both timers, and the difference lies in the
+model writers. OpenSTA's writer gives one value for each arc, with no slew tables, and both of its
+hold figures lie about 19 ps below its own timer, on the unsafe side. It therefore cannot stand in
+for the router's writer, whose views are exact at every other input and on the safe side at this
+one.
+
+The view check keeps failing at ``rf_sd_valid``, and the miss stands in ``signoff/pending`` with the
+figures above. A top that reads the Liberty views is asked for at most 8.52 ps more hold at this
+one input than the block needs, and nowhere for more than 0.01 ps less.
