@@ -187,13 +187,15 @@ picture: $(BUILD_DIR)/final.odb
 
 # CLOCK TREE CHECK
 # Insertion delay and skew of vclk at the registers, at each corner, from the routed layout and its parasitics.
-# The router times it; CLOCK_TIMER="sta -no_init -exit" runs it in OpenSTA instead.
+# The router times it; CLOCK_TIMER="sta -no_init -exit" runs it in OpenSTA instead. CLOCK_NAME=hclk
+# reports the AHB clock, which the specification gives no insertion or skew limit.
 CLOCK_TIMER = $(ROUTER)
+CLOCK_NAME = vclk
 
 .PHONY: clock_check
 clock_check: $(BUILD_DIR)/final.odb
 	env CLOCK_NETLIST=$(BUILD_DIR)/final.v CLOCK_SPEF=$(BUILD_DIR)/final.spef SDC_FILE=$(FUNC_SDC) \
-	  CLOCK_TIMER="$(CLOCK_TIMER)" $(CLOCK_TIMER) scripts/clock_report.tcl
+	  CLOCK_NAME=$(CLOCK_NAME) CLOCK_TIMER="$(CLOCK_TIMER)" $(CLOCK_TIMER) scripts/clock_report.tcl
 
 # GATE-LEVEL CHECKS
 GATELEVEL_DIR := $(BUILD_DIR)/gatelevel

@@ -2,7 +2,7 @@
 # (sta -no_init -exit). CLOCK_NETLIST and CLOCK_SPEF name the routed netlist and its extracted parasitics.
 set script [file normalize [info script]]
 set script_dir [file dirname $script]
-set clock_name vclk
+set clock_name [expr {[info exists ::env(CLOCK_NAME)] ? $::env(CLOCK_NAME) : "vclk"}]
 set corners {SS TT FF}
 set insertion_limit [expr {[info exists ::env(CLOCK_INSERTION_LIMIT)] ? $::env(CLOCK_INSERTION_LIMIT) : 380.0}]
 set skew_limit [expr {[info exists ::env(CLOCK_SKEW_LIMIT)] ? $::env(CLOCK_SKEW_LIMIT) : 60.0}]
@@ -76,8 +76,8 @@ foreach side {early late} {
 }
 
 # REGISTER CLOCK PINS
-# Rising-edge registers of vclk, behind the clock gates. The register side behind the clock mux
-# carries hclk alone in functional mode and is left out. The RAMs hang on the tree through
+# Rising-edge registers of the clock, behind the clock gates. In functional mode the clock mux passes
+# hclk alone, so its registers count for hclk and not for vclk. The RAMs hang on the tree through
 # buffers of their own and are shown apart.
 set register_pins {}
 set macro_pins {}
