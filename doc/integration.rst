@@ -60,6 +60,11 @@ at SS is a bank-port flop of bank 14. The port budgets below count from the mean
 tree should reach the ``vclk`` pin earlier than the neighbouring registers by the mean insertion
 delay of the corner.
 
+The hclk tree is small. It reaches 90 register clock pins (AHB registers and the hclk-side
+synchroniser stages) through the clock mux, and on layout 4 (``make clock_check CLOCK_NAME=hclk``)
+its insertion delay is 92.3 to 94.4 ps at SS, 66.5 to 68.5 ps at TT and 52.6 to 54.7 ps at FF, with
+2.1 to 2.2 ps of skew. The AHB budgets count from its mean arrival in the same way.
+
 Resets
 ------
 
@@ -374,6 +379,5 @@ Open
 - The worst scan-enable tree buffer of layout 4 reads 287 ps of slew in the flow's report (case
   analysis lifted), against 227 ps on layout 3 and the 320 ps limit.
 - The power ratios were taken at TT only.
-- The hclk tree is not measured, although the AHB budgets count from its mean arrival.
 - The order of the 24 bits of ``BIST_FAIL`` has not been checked by simulating a fault in a single
   RAM.
