@@ -1345,6 +1345,9 @@ module balta_sau_tb;
     longint accept_edge;
     int reads;
     int fault_ns;
+    int fault_step_ns;
+    int fault_steps;
+    logic [31:0] fault_expected;
 
     plan_op(1'b1, addr_t'(200), 32'd1, 256);
     plan_op(1'b0, addr_t'(200), 32'd1, 256);
@@ -1437,20 +1440,41 @@ module balta_sau_tb;
 
     // FAULTY RAMS
     // With +ram_fault_ns=N the RAM models each read one bit wrong from N ns on, so a BIST after that time
-    // must flag all 24 RAMs. N must lie past every other check of this run.
+    // must flag all 24 RAMs. With +ram_fault_at as well, RAM i (bit i of BIST_FAIL) is faulty in step j of
+    // +ram_fault_step_ns if bit j of i + 1 is set, so that five BISTs give every bit its own pattern.
+    // N must lie past every other check of this run.
     if ($value$plusargs("ram_fault_ns=%d", fault_ns)) begin
+      fault_steps = 1;
+      fault_step_ns = 0;
+      if ($test$plusargs("ram_fault_at=")) begin
+        fault_steps = 5;
+        if (!$value$plusargs("ram_fault_step_ns=%d", fault_step_ns))
+          fail("+ram_fault_at given without +ram_fault_step_ns");
+      end
       if ($realtime >= fault_ns) begin
         fail($sformatf("run reached %0.3f ns, past the RAM fault time %0d ns", $realtime, fault_ns));
       end else begin
         $display("checks ended at %0.3f ns, RAM fault at %0d ns", $realtime, fault_ns);
-        while ($realtime <= fault_ns)
-          @(posedge vclk);
-        cycles(4);
-        ahb_write(REG_BIST_CTRL, 32'h1);
-        wait_bist_started();
-        ahb_wait_for(REG_STATUS, 32'h08, 32'h0e, 3000);
-        ahb_expect(REG_STATUS, 32'h09, 32'h1f);
-        ahb_expect(REG_BIST_FAIL, 32'h00ff_ffff);
+        for (int step = 0; step < fault_steps; step++) begin
+          fault_expected = 32'h00ff_ffff;
+          if (fault_steps > 1)
+            for (int ram = 0; ram < 24; ram++)
+              fault_expected[ram] = ((ram + 1) >> step) & 1;
+          while ($realtime <= fault_ns + step * fault_step_ns)
+            @(posedge vclk);
+          cycles(4);
+          ahb_write(REG_BIST_CTRL, 32'h1);
+          wait_bist_started();
+          ahb_wait_for(REG_STATUS, 32'h08, 32'h0e, 3000);
+          if (fault_steps > 1) begin
+            $display("RAM fault step %0d: BIST done seen at %0.3f ns, BIST_FAIL expected 0x%08h", step, $realtime,
+                     fault_expected);
+            if ($realtime >= fault_ns + (step + 1) * fault_step_ns)
+              fail($sformatf("BIST of fault step %0d done past the step's end", step));
+          end
+          ahb_expect(REG_STATUS, 32'h09, 32'h1f);
+          ahb_expect(REG_BIST_FAIL, fault_expected);
+        end
       end
     end else begin
       $display("no +ram_fault_ns, BIST with faulty RAMs left out");
