@@ -203,7 +203,9 @@ A BIST runs for 647 vclk cycles (588 ns) after it leaves pending: 640 cycles of 
 64 rows, 6 drain cycles and 1 flush cycle. On the routed netlist of layout 4 the pass run read back
 pass for all 24 RAMs, and the fault run, with every RAM model reading one bit wrong, read back
 ``BIST_FAIL`` = 0x00ff_ffff (``make netlist_sim``). The run record "Memory BIST on the routed
-netlist" describes both runs on layout 2.
+netlist" describes both runs on layout 2. The testbench's ``bist`` run faults a different subset of
+the RAMs in each of five BISTs and reads back exactly the bits of the table above, on the RTL and on
+the synthesized and routed netlists of layout 4 (``runs/bist_order.rst``).
 
 Test
 ----
@@ -379,5 +381,3 @@ Open
 - The worst scan-enable tree buffer of layout 4 reads 287 ps of slew in the flow's report (case
   analysis lifted), against 227 ps on layout 3 and the 320 ps limit.
 - The power ratios were taken at TT only.
-- The order of the 24 bits of ``BIST_FAIL`` has not been checked by simulating a fault in a single
-  RAM.
