@@ -198,3 +198,33 @@ over the core.
      - -
      - -
      - ``ci_checks.rst``
+   * - View difference, second and third search
+     - layout 4 (run release 1.0)
+     - views rewritten in eight router sessions, and in OpenSTA
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``views.rst`` (cause in the model writer, listed in ``signoff/pending``)
+   * - Power at SS and FF
+     - layout 4 (run release 1.0)
+     - power of the three windows at SS and FF
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``power_corners.rst`` (quarter 39.1% at SS, 37.6% at FF)
+   * - BIST_FAIL bit order
+     - b0ccda2, RTL e41c87d
+     - bench in both simulators, routed and synthesized netlists
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``bist_order.rst``
