@@ -1334,6 +1334,20 @@ module balta_sau_tb;
       plan_op($urandom_range(1, 0), addr_t'($urandom_range(255, 0)), stride_value(all_strides[$urandom_range(13, 0)]),
               ($urandom_range(1, 0) == 0) ? 256 : int'($urandom_range(255, 1)), $urandom_range(2, 0));
     wait_drained();
+
+    // ONE LANE AGAINST AN EMPTY CREDIT
+    // A one-bank load uses up the credits of bank b. A stride of 2 then puts lane l of every beat into bank b
+    // and the other lanes into the seven other banks of its parity, which have room, so only lane l's credit
+    // may hold the beats.
+    ld_mode = 0;
+    sd_late_max = -1;
+    sd_gap_max = 0;
+    for (int bank = 0; bank < 16; bank++) begin
+      plan_op(1'b0, addr_t'($urandom_range(511, 0) * 16 + bank), stride_value(16), 88);
+      for (int lane = 0; lane < 8; lane++)
+        plan_op(1'b0, addr_t'($urandom_range(511, 0) * 16 + ((bank - 2 * lane) & 15)), stride_value(2), 32);
+    end
+    wait_drained();
   endtask
 
   // The BIST is started while a load waits on rf_ld_ready, and an operation offered from then on must wait for its end
