@@ -956,6 +956,32 @@ module balta_sau_tb;
               $urandom_range(2, 0));
     end
     wait_drained();
+
+    ld_mode = 0;
+    sd_late_max = -1;
+    sd_gap_max = 0;
+    held_beats_not_idle();
+  endtask
+
+  // A load whose last beat waits on rf_ld has left the operation-order FIFO, but the unit is idle only once
+  // the output register and the skid entry are empty
+  task automatic held_beats_not_idle();
+    operation op;
+    ahb_expect(REG_STATUS, 32'h1, 32'h1f);
+    ld_hold_low = 1_000_000;
+
+    // the last beat in the output register, then a second load's in the skid entry
+    for (int k = 0; k < 2; k++) begin
+      plan_op(1'b0, addr_t'($urandom_range(4095, 0)), stride_value(1 + 2 * k), 8 - 3 * k);
+      op = plan[$];
+      while (op.open_total != 0)
+        @(posedge vclk);
+      cycles(BANK_LATENCY + 6);
+      ahb_expect(REG_STATUS, 32'h0, 32'h1);
+    end
+    ld_hold_low = 0;
+    wait_drained();
+    ahb_wait_for(REG_STATUS, 32'h1, 32'h1, 3);
   endtask
 
   task automatic run_vreset();
