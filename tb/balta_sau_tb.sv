@@ -260,6 +260,8 @@ module balta_sau_tb;
   int worst_first_request = 0;
   int worst_return_to_data = 0;
   int single_loads = 0;
+  bit log_beat_edges = 1'b0;
+  longint beat_edge_log[$];
 
   initial begin
     foreach (rsp_valid_slot[s]) begin
@@ -384,6 +386,8 @@ module balta_sau_tb;
     problem = scoreboard.load_beat(edge_count, rf_ld_data, rf_ld_mask, rf_ld_last);
     if (problem != "")
       fail(problem);
+    if (log_beat_edges)
+      beat_edge_log.push_back(edge_count);
     if (op == null)
       return;
 
@@ -809,6 +813,19 @@ module balta_sau_tb;
     end
   endtask
 
+  // Loads offered while rf_ld_ready is held low stop once the load ring, the output register and the skid
+  // entry are full, 50 rows in all
+  task automatic fill_load_ring(longint requests_before);
+    longint start;
+    start = edge_count;
+    while (total_requests - requests_before < 50 * LANES && edge_count - start < 1000)
+      @(posedge vclk);
+    wait_requests_stop(40);
+    if (rf_ld_valid !== 1'b1 || total_requests - requests_before < 50 * LANES)
+      fail($sformatf("%0d requests with rf_ld_ready low, too few to fill the load ring",
+                     total_requests - requests_before));
+  endtask
+
   task automatic pulse_vreset(int length);
     @(negedge vclk);
     vrst_n = 1'b0;
@@ -961,6 +978,7 @@ module balta_sau_tb;
     sd_late_max = -1;
     sd_gap_max = 0;
     held_beats_not_idle();
+    rows_leave_rob();
   endtask
 
   // A load whose last beat waits on rf_ld has left the operation-order FIFO, but the unit is idle only once
@@ -982,6 +1000,49 @@ module balta_sau_tb;
     ld_hold_low = 0;
     wait_drained();
     ahb_wait_for(REG_STATUS, 32'h1, 32'h1, 3);
+  endtask
+
+  // Rows held back by rf_ld_ready are written into the ROB. The drain reads the head row and the row after
+  // it, so with no store-data reads in the way the rows whose data has all returned leave one a cycle once
+  // rf_ld_ready rises.
+  task automatic rows_leave_rob();
+    int strides[4] = '{1, 3, -1, 2};
+    int complete;
+    bit counting;
+    ld_hold_low = 1_000_000;
+    for (int k = 0; k < 4; k++)
+      plan_op(1'b0, addr_t'($urandom_range(4095, 0)), stride_value(strides[k]), 256);
+    fill_load_ring(total_requests);
+
+    complete = 0;
+    counting = 1'b1;
+    foreach (scoreboard.open_ops[p]) begin
+      operation op;
+      op = scoreboard.open_ops[p];
+      for (int beat = op.beats_done; beat < op.beats() && counting; beat++) begin
+        for (int lane = 0; lane < LANES; lane++)
+          if (beat * LANES + lane < op.length && (op.request_edge[beat * LANES + lane] < 0 ||
+              op.request_edge[beat * LANES + lane] + BANK_LATENCY >= edge_count))
+            counting = 1'b0;
+        if (counting)
+          complete++;
+      end
+    end
+    if (complete < 40)
+      fail($sformatf("only %0d complete load beats held back before rf_ld_ready rises", complete));
+
+    beat_edge_log.delete();
+    log_beat_edges = 1'b1;
+    ld_hold_low = 0;
+    wait_drained();
+    log_beat_edges = 1'b0;
+    for (int k = 1; k < complete && k < beat_edge_log.size(); k++)
+      if (beat_edge_log[k] != beat_edge_log[k - 1] + 1) begin
+        fail($sformatf("held beat %0d of %0d leaves at edge %0d, %0d cycles after the one before", k, complete,
+                       beat_edge_log[k], beat_edge_log[k] - beat_edge_log[k - 1]));
+        break;
+      end
+    $display("%0d held beats, the first at edge %0d", complete, beat_edge_log.size() > 0 ? beat_edge_log[0] : -1);
   endtask
 
   task automatic run_vreset();
