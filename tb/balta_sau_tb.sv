@@ -1155,6 +1155,33 @@ module balta_sau_tb;
     ahb_wait_for(REG_ERROR, 32'h1, 32'h3, 20);
     ahb_write(REG_ERROR, 32'h1);
     ahb_wait_for(REG_ERROR, 32'h0, 32'h3, 10);
+    rob_rows_after_reset();
+  endtask
+
+  // Load rows held in the ROB at a vclk reset must not come back after it. The load ring is filled while
+  // rf_ld_ready is low and the reset comes. One-element loads then use every ring row again, spaced so that
+  // each row's response comes after the row before it has left, and a row still marked as held in the ROB
+  // completes before its bank has answered. Each round starts from a reset, and the second starts the ring
+  // two rows further on, which puts the rows that were in the assembly registers at the first reset into
+  // the ROB.
+  task automatic rob_rows_after_reset();
+    ld_mode = 0;
+    sd_late_max = -1;
+    sd_gap_max = 0;
+    for (int round = 0; round < 2; round++) begin
+      pulse_vreset(2);
+      if (round == 1)
+        plan_op(1'b0, addr_t'($urandom_range(4095, 0)), 32'd1, 2 * LANES);
+      wait_drained();
+      ld_hold_low = 1_000_000;
+      for (int k = 0; k < 2; k++)
+        plan_op(1'b0, addr_t'($urandom_range(4095, 0)), 32'd1, 256);
+      fill_load_ring(total_requests);
+      pulse_vreset(2);
+      for (int row = 0; row < 48; row++)
+        plan_op(1'b0, addr_t'($urandom_range(4095, 0) * 16 + row % 8), 32'd1, 1, 5);
+      wait_drained();
+    end
   endtask
 
   task automatic run_hreset();
