@@ -1562,6 +1562,7 @@ module balta_sau_tb;
     for (int k = 0; k < 400; k++)
       ahb_expect(REG_STATUS, 32'h18, 32'h1e);
     wait_drained();
+    bist_start_after_dropped();
 
     // FAULTY RAMS
     // With +ram_fault_ns=N the RAM models each read one bit wrong from N ns on, so a BIST after that time
@@ -1582,6 +1583,48 @@ module balta_sau_tb;
       end
     end else begin
       $display("no +ram_fault_ns, BIST with faulty RAMs left out");
+    end
+  endtask
+
+  // rf_op_ready of an idle unit is low from the cycle a BIST start becomes pending to the cycle of done
+  task automatic wait_op_ready(bit level, int limit, output longint at_edge);
+    at_edge = -1;
+    for (int k = 0; k < limit; k++) begin
+      @(negedge vclk);
+      if (rf_op_ready === level) begin
+        at_edge = edge_count;
+        return;
+      end
+    end
+  endtask
+
+  // A start written while the vclk side is in reset is dropped there. A second start written as soon as the
+  // reset has ended finds the first one's handshake still busy, and must wait for it rather than be lost.
+  // Whether the first was dropped or not, exactly one BIST follows.
+  task automatic bist_start_after_dropped();
+    longint pending_edge;
+    longint done_edge;
+    for (int round = 0; round < 3; round++) begin
+      @(negedge vclk);
+      vrst_n = 1'b0;
+      repeat (4 + round) @(negedge vclk);
+      ahb_write(REG_BIST_CTRL, 32'h1);
+      repeat (2) @(negedge vclk);
+      vrst_n = 1'b1;
+      repeat (2) @(posedge vclk);
+      ahb_write(REG_BIST_CTRL, 32'h1);
+      wait_op_ready(1'b0, 60, pending_edge);
+      if (pending_edge < 0) begin
+        fail($sformatf("no BIST after a start written at the end of a vclk reset, round %0d", round));
+        continue;
+      end
+      wait_op_ready(1'b1, 1000, done_edge);
+      if (done_edge < 0)
+        fail($sformatf("the BIST of round %0d never ended", round));
+      wait_op_ready(1'b0, 60, pending_edge);
+      if (pending_edge >= 0)
+        fail($sformatf("a second BIST after the two starts of round %0d", round));
+      ahb_wait_for(REG_STATUS, 32'h19, 32'h1f, 3);
     end
   endtask
 
