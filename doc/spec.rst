@@ -744,17 +744,20 @@ every beat and request against a reference model. It has twelve runs.
    * - ``irregular``
      - random strides and lengths, data and ordering checks
    * - ``backpressure``
-     - ``rf_ld_ready`` and ``rf_sd_valid`` stalls
+     - ``rf_ld_ready`` and ``rf_sd_valid`` stalls, ``STATUS.idle`` while the last beats of loads wait on
+       ``rf_ld``, and rows held in the ROB leaving one a cycle once ``rf_ld_ready`` rises
    * - ``vreset``, ``hreset``
-     - resets of one domain during traffic and around AHB transfers
+     - resets of one domain during traffic and around AHB transfers, and in ``vreset`` the reuse of every
+       load-ring row after a reset that met a full ring
    * - ``bank_error``
      - missing and unexpected bank responses, ``ERROR`` and its clear
    * - ``bist``
-     - a BIST started during loads, with an operation offered as the start becomes pending, and a
-       second start right after the first ends
+     - a BIST started during loads, with an operation offered as the start becomes pending, a second
+       start right after the first ends, and two starts written around the end of a vclk reset, which
+       give exactly one BIST
    * - ``single_bank``
      - operations whose elements all go to one bank or two, far past a queue's credits, with and
-       without ``rf_ld_ready`` stalls
+       without ``rf_ld_ready`` stalls, and beats with one lane in a bank that has no credit left
 
 .. list-table:: Testbench figures (testbench, commit 0984569)
    :header-rows: 1
