@@ -260,6 +260,8 @@ module balta_sau_tb;
   int worst_first_request = 0;
   int worst_return_to_data = 0;
   int single_loads = 0;
+  bit log_beat_edges = 1'b0;
+  longint beat_edge_log[$];
 
   initial begin
     foreach (rsp_valid_slot[s]) begin
@@ -384,6 +386,8 @@ module balta_sau_tb;
     problem = scoreboard.load_beat(edge_count, rf_ld_data, rf_ld_mask, rf_ld_last);
     if (problem != "")
       fail(problem);
+    if (log_beat_edges)
+      beat_edge_log.push_back(edge_count);
     if (op == null)
       return;
 
@@ -809,6 +813,19 @@ module balta_sau_tb;
     end
   endtask
 
+  // Loads offered while rf_ld_ready is held low stop once the load ring, the output register and the skid
+  // entry are full, 50 rows in all
+  task automatic fill_load_ring(longint requests_before);
+    longint start;
+    start = edge_count;
+    while (total_requests - requests_before < 50 * LANES && edge_count - start < 1000)
+      @(posedge vclk);
+    wait_requests_stop(40);
+    if (rf_ld_valid !== 1'b1 || total_requests - requests_before < 50 * LANES)
+      fail($sformatf("%0d requests with rf_ld_ready low, too few to fill the load ring",
+                     total_requests - requests_before));
+  endtask
+
   task automatic pulse_vreset(int length);
     @(negedge vclk);
     vrst_n = 1'b0;
@@ -956,6 +973,76 @@ module balta_sau_tb;
               $urandom_range(2, 0));
     end
     wait_drained();
+
+    ld_mode = 0;
+    sd_late_max = -1;
+    sd_gap_max = 0;
+    held_beats_not_idle();
+    rows_leave_rob();
+  endtask
+
+  // A load whose last beat waits on rf_ld has left the operation-order FIFO, but the unit is idle only once
+  // the output register and the skid entry are empty
+  task automatic held_beats_not_idle();
+    operation op;
+    ahb_expect(REG_STATUS, 32'h1, 32'h1f);
+    ld_hold_low = 1_000_000;
+
+    // the last beat in the output register, then a second load's in the skid entry
+    for (int k = 0; k < 2; k++) begin
+      plan_op(1'b0, addr_t'($urandom_range(4095, 0)), stride_value(1 + 2 * k), 8 - 3 * k);
+      op = plan[$];
+      while (op.open_total != 0)
+        @(posedge vclk);
+      cycles(BANK_LATENCY + 6);
+      ahb_expect(REG_STATUS, 32'h0, 32'h1);
+    end
+    ld_hold_low = 0;
+    wait_drained();
+    ahb_wait_for(REG_STATUS, 32'h1, 32'h1, 3);
+  endtask
+
+  // Rows held back by rf_ld_ready are written into the ROB. The drain reads the head row and the row after
+  // it, so with no store-data reads in the way the rows whose data has all returned leave one a cycle once
+  // rf_ld_ready rises.
+  task automatic rows_leave_rob();
+    int strides[4] = '{1, 3, -1, 2};
+    int complete;
+    bit counting;
+    ld_hold_low = 1_000_000;
+    for (int k = 0; k < 4; k++)
+      plan_op(1'b0, addr_t'($urandom_range(4095, 0)), stride_value(strides[k]), 256);
+    fill_load_ring(total_requests);
+
+    complete = 0;
+    counting = 1'b1;
+    foreach (scoreboard.open_ops[p]) begin
+      operation op;
+      op = scoreboard.open_ops[p];
+      for (int beat = op.beats_done; beat < op.beats() && counting; beat++) begin
+        for (int lane = 0; lane < LANES; lane++)
+          if (beat * LANES + lane < op.length && (op.request_edge[beat * LANES + lane] < 0 ||
+              op.request_edge[beat * LANES + lane] + BANK_LATENCY >= edge_count))
+            counting = 1'b0;
+        if (counting)
+          complete++;
+      end
+    end
+    if (complete < 40)
+      fail($sformatf("only %0d complete load beats held back before rf_ld_ready rises", complete));
+
+    beat_edge_log.delete();
+    log_beat_edges = 1'b1;
+    ld_hold_low = 0;
+    wait_drained();
+    log_beat_edges = 1'b0;
+    for (int k = 1; k < complete && k < beat_edge_log.size(); k++)
+      if (beat_edge_log[k] != beat_edge_log[k - 1] + 1) begin
+        fail($sformatf("held beat %0d of %0d leaves at edge %0d, %0d cycles after the one before", k, complete,
+                       beat_edge_log[k], beat_edge_log[k] - beat_edge_log[k - 1]));
+        break;
+      end
+    $display("%0d held beats, the first at edge %0d", complete, beat_edge_log.size() > 0 ? beat_edge_log[0] : -1);
   endtask
 
   task automatic run_vreset();
@@ -1068,6 +1155,33 @@ module balta_sau_tb;
     ahb_wait_for(REG_ERROR, 32'h1, 32'h3, 20);
     ahb_write(REG_ERROR, 32'h1);
     ahb_wait_for(REG_ERROR, 32'h0, 32'h3, 10);
+    rob_rows_after_reset();
+  endtask
+
+  // Load rows held in the ROB at a vclk reset must not come back after it. The load ring is filled while
+  // rf_ld_ready is low and the reset comes. One-element loads then use every ring row again, spaced so that
+  // each row's response comes after the row before it has left, and a row still marked as held in the ROB
+  // completes before its bank has answered. Each round starts from a reset, and the second starts the ring
+  // two rows further on, which puts the rows that were in the assembly registers at the first reset into
+  // the ROB.
+  task automatic rob_rows_after_reset();
+    ld_mode = 0;
+    sd_late_max = -1;
+    sd_gap_max = 0;
+    for (int round = 0; round < 2; round++) begin
+      pulse_vreset(2);
+      if (round == 1)
+        plan_op(1'b0, addr_t'($urandom_range(4095, 0)), 32'd1, 2 * LANES);
+      wait_drained();
+      ld_hold_low = 1_000_000;
+      for (int k = 0; k < 2; k++)
+        plan_op(1'b0, addr_t'($urandom_range(4095, 0)), 32'd1, 256);
+      fill_load_ring(total_requests);
+      pulse_vreset(2);
+      for (int row = 0; row < 48; row++)
+        plan_op(1'b0, addr_t'($urandom_range(4095, 0) * 16 + row % 8), 32'd1, 1, 5);
+      wait_drained();
+    end
   endtask
 
   task automatic run_hreset();
@@ -1334,6 +1448,20 @@ module balta_sau_tb;
       plan_op($urandom_range(1, 0), addr_t'($urandom_range(255, 0)), stride_value(all_strides[$urandom_range(13, 0)]),
               ($urandom_range(1, 0) == 0) ? 256 : int'($urandom_range(255, 1)), $urandom_range(2, 0));
     wait_drained();
+
+    // ONE LANE AGAINST AN EMPTY CREDIT
+    // A one-bank load uses up the credits of bank b. A stride of 2 then puts lane l of every beat into bank b
+    // and the other lanes into the seven other banks of its parity, which have room, so only lane l's credit
+    // may hold the beats.
+    ld_mode = 0;
+    sd_late_max = -1;
+    sd_gap_max = 0;
+    for (int bank = 0; bank < 16; bank++) begin
+      plan_op(1'b0, addr_t'($urandom_range(511, 0) * 16 + bank), stride_value(16), 88);
+      for (int lane = 0; lane < 8; lane++)
+        plan_op(1'b0, addr_t'($urandom_range(511, 0) * 16 + ((bank - 2 * lane) & 15)), stride_value(2), 32);
+    end
+    wait_drained();
   endtask
 
   // The BIST is started while a load waits on rf_ld_ready, and an operation offered from then on must wait for its end
@@ -1437,6 +1565,7 @@ module balta_sau_tb;
     for (int k = 0; k < 400; k++)
       ahb_expect(REG_STATUS, 32'h18, 32'h1e);
     wait_drained();
+    bist_start_after_dropped();
 
     // FAULTY RAMS
     // With +ram_fault_ns=N the RAM models each read one bit wrong from N ns on, so a BIST after that time
@@ -1478,6 +1607,48 @@ module balta_sau_tb;
       end
     end else begin
       $display("no +ram_fault_ns, BIST with faulty RAMs left out");
+    end
+  endtask
+
+  // rf_op_ready of an idle unit is low from the cycle a BIST start becomes pending to the cycle of done
+  task automatic wait_op_ready(bit level, int limit, output longint at_edge);
+    at_edge = -1;
+    for (int k = 0; k < limit; k++) begin
+      @(negedge vclk);
+      if (rf_op_ready === level) begin
+        at_edge = edge_count;
+        return;
+      end
+    end
+  endtask
+
+  // A start written while the vclk side is in reset is dropped there. A second start written as soon as the
+  // reset has ended finds the first one's handshake still busy, and must wait for it rather than be lost.
+  // Whether the first was dropped or not, exactly one BIST follows.
+  task automatic bist_start_after_dropped();
+    longint pending_edge;
+    longint done_edge;
+    for (int round = 0; round < 3; round++) begin
+      @(negedge vclk);
+      vrst_n = 1'b0;
+      repeat (4 + round) @(negedge vclk);
+      ahb_write(REG_BIST_CTRL, 32'h1);
+      repeat (2) @(negedge vclk);
+      vrst_n = 1'b1;
+      repeat (2) @(posedge vclk);
+      ahb_write(REG_BIST_CTRL, 32'h1);
+      wait_op_ready(1'b0, 60, pending_edge);
+      if (pending_edge < 0) begin
+        fail($sformatf("no BIST after a start written at the end of a vclk reset, round %0d", round));
+        continue;
+      end
+      wait_op_ready(1'b1, 1000, done_edge);
+      if (done_edge < 0)
+        fail($sformatf("the BIST of round %0d never ended", round));
+      wait_op_ready(1'b0, 60, pending_edge);
+      if (pending_edge >= 0)
+        fail($sformatf("a second BIST after the two starts of round %0d", round));
+      ahb_wait_for(REG_STATUS, 32'h19, 32'h1f, 3);
     end
   endtask
 
