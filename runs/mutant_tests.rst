@@ -135,8 +135,10 @@ clears (a drain read). The survivor's text fits each of them.
   only if the first use of row r after the reset expects position k and its response comes last. No
   run reaches that for any of the 384, and none of them failed.
 
-The survivor's text does not say which of the four kinds was drawn. Sign-off's ``mutants.csv`` names
-it, and only for a row clear of rows 2 to 47 does the new check settle it.
+The survivor's text does not say which of the four kinds was drawn. The mutated netlist of run
+*release 1.0* (sign-off's ``mutants/mutated.v``) shows it: mutant 103 takes the ``clear`` term out
+of the write enable that sets ``in_rob[33][1]``, so it is a bit set, for row 33 and position 1. The
+new check does not reach it, and it stays a survivor.
 
 Clock gates held open (12, 106)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
