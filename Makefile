@@ -321,12 +321,15 @@ early: $(EARLY_INPUT)
 
 # WHOLE SIGN-OFF
 # make signoff builds the layout and its views, runs the project's own checks two at a time, then the
-# sign-off run alone, since that needs about 36 GB. Each step keeps its log and exit status in
+# sign-off run alone, since that takes most of the machine. Each step keeps its log and exit status in
 # SIGNOFF_CHECK_DIR, and the table judges every row from those files.
+# The sign-off run gets eight jobs. Its three constraint audits, one for each mode and about two hours
+# each, only start side by side with seven jobs or more; with four, the third waits until one of the
+# others has ended. The sign-off command starts a timing session only when its memory estimate fits.
 SIGNOFF_CHECK_DIR := $(BUILD_DIR)/signoff_checks
 SIGNOFF_TOOL := signoff
 SIGNOFF_OUT := $(BUILD_DIR)/signoff_run
-SIGNOFF_JOBS := 4
+SIGNOFF_JOBS := 8
 SIGNOFF_LOCK ?= /tmp/$(DESIGN)_signoff.lock
 CHECK_JOBS := 2
 OWN_CHECKS := clock_check power layout_figures scan_shift netlist_sim xcheck xcheck_netlist equiv views_check
