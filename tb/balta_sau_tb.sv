@@ -234,6 +234,7 @@ module balta_sau_tb;
   bit in_vreset = 1'b0;
   longint vrst_fall_seen = -1;
   longint vrst_rise_seen = -1000;
+  longint sched_zero_edge = 0;
   longint first_accept_after_reset = -1;
   bit have_prev = 1'b0;
   bit was_quiet = 1'b0;
@@ -491,6 +492,7 @@ module balta_sau_tb;
     end else if (in_vreset) begin
       in_vreset = 1'b0;
       vrst_rise_seen = edge_count;
+      sched_zero_edge = edge_count + (test_mode ? 0 : 2);
       first_accept_after_reset = -1;
       flush_due = 1'b1;
     end
@@ -1156,6 +1158,7 @@ module balta_sau_tb;
     ahb_write(REG_ERROR, 32'h1);
     ahb_wait_for(REG_ERROR, 32'h0, 32'h3, 10);
     rob_rows_after_reset();
+    rob_mark_at_reset();
   endtask
 
   // Load rows held in the ROB at a vclk reset must not come back after it. The load ring is filled while
@@ -1182,6 +1185,91 @@ module balta_sau_tb;
         plan_op(1'b0, addr_t'($urandom_range(4095, 0) * 16 + row % 8), 32'd1, 1, 5);
       wait_drained();
     end
+  endtask
+
+  // Bank b picks in cycle t with ROB bank (b[2:0] + sched[3:1]) mod 8, and its request is on the port at t+3
+  function automatic int sched_at(longint cycle);
+    return int'(((cycle - sched_zero_edge) % 16 + 16) % 16);
+  endfunction
+
+  function automatic int rob_position(int bank, longint request_edge);
+    int sched;
+    sched = sched_at(request_edge - 3);
+    if (bank / 8 != sched % 2)
+      fail($sformatf("bank %0d request at edge %0d does not fit the schedule from the last vclk reset", bank,
+                     request_edge));
+    return (bank % 8 + sched / 2) % 8;
+  endfunction
+
+  // A load return written into the ROB in the cycle of a vclk reset must leave no in-ROB mark. Rows 0 to 33 are
+  // allocated with rf_ld_ready low, and a reset of one cycle is placed where the response of row 33, position
+  // 1 is written. After the reset, row 33 is used again by a one-element load at position 1, which a stale
+  // mark lets complete before its bank has answered.
+  task automatic rob_mark_at_reset();
+    operation op;
+    operation probe;
+    longint request;
+    longint target;
+    int offset;
+
+    // rows 0 to 33 from a reset, held in the ROB
+    pulse_vreset(2);
+    wait_drained();
+    hclk_run = 1'b0;
+    ld_hold_low = 1_000_000;
+    plan_op(1'b0, addr_t'($urandom_range(4095, 0)), 32'd1, 256);
+    plan_op(1'b0, addr_t'($urandom_range(4095, 0)), 32'd1, 2 * LANES);
+    op = plan[$];
+    request = -1;
+    for (int k = 0; k < 200 && request < 0; k++) begin
+      @(negedge vclk);
+      for (int lane = 0; lane < LANES; lane++)
+        if (op.request_edge[LANES + lane] == edge_count && rob_position(bank_of(op.address[LANES + lane]),
+                                                                       edge_count) == 1)
+          request = edge_count;
+    end
+    if (request < 0) begin
+      fail("no request of row 33, position 1 to time the vclk reset");
+      return;
+    end
+
+    // A synchronised reset lasts two cycles at least, and its second cycle clears the marks again with no
+    // return in flight. In test mode the pin is the reset, so vrst_n is sampled low at request+9 alone, the
+    // cycle that writes the response into the ROB. Test mode is held until the synchroniser has passed the
+    // pulse, and hclk is stopped low while the clock mux switches.
+    test_mode = 1'b1;
+    repeat (8) @(negedge vclk);
+    vrst_n = 1'b0;
+    @(negedge vclk);
+    vrst_n = 1'b1;
+    ld_hold_low = 0;
+    repeat (3) @(negedge vclk);
+    test_mode = 1'b0;
+    hclk_run = 1'b1;
+
+    // rows 0 to 32 again, the last a one-element load whose position sets the offer time of row 33
+    plan_op(1'b0, addr_t'($urandom_range(4095, 0)), 32'd1, 256);
+    wait_drained();
+    plan_op(1'b0, addr_t'($urandom_range(4095, 0) * 16 + 1), 32'd1, 1);
+    probe = plan[$];
+    wait_drained();
+
+    // on an idle unit, the same load accepted 2d cycles later takes position d further on
+    offset = 2 * ((1 - rob_position(1, probe.request_edge[0]) + 8) % 8);
+    target = probe.accept_edge + offset;
+    while (target <= edge_count + 1)
+      target += 16;
+    hold_ops = 1'b1;
+    plan_op(1'b0, addr_t'($urandom_range(4095, 0) * 16 + 1), 32'd1, 1);
+    op = plan[$];
+    wait (edge_count == target - 1);
+    hold_ops = 1'b0;
+    wait_drained();
+    if (op.accept_edge != target)
+      fail($sformatf("row 33 load accepted at edge %0d, offered for edge %0d", op.accept_edge, target));
+    else if (op.request_edge[0] >= 0 && rob_position(1, op.request_edge[0]) != 1)
+      fail($sformatf("row 33 load at position %0d, not 1", rob_position(1, op.request_edge[0])));
+    ahb_expect(REG_ERROR, 32'h0);
   endtask
 
   task automatic run_hreset();
