@@ -748,7 +748,8 @@ every beat and request against a reference model. It has twelve runs.
        ``rf_ld``, and rows held in the ROB leaving one a cycle once ``rf_ld_ready`` rises
    * - ``vreset``, ``hreset``
      - resets of one domain during traffic and around AHB transfers, and in ``vreset`` the reuse of every
-       load-ring row after a reset that met a full ring
+       load-ring row after a reset that met a full ring, and a one-cycle reset in test mode in the cycle that
+       writes a load return into the ROB
    * - ``bank_error``
      - missing and unexpected bank responses, ``ERROR`` and its clear
    * - ``bist``

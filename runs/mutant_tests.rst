@@ -138,7 +138,8 @@ clears (a drain read). The survivor's text fits each of them.
 The survivor's text does not say which of the four kinds was drawn. The mutated netlist of run
 *release 1.0* (sign-off's ``mutants/mutated.v``) shows it: mutant 103 takes the ``clear`` term out
 of the write enable that sets ``in_rob[33][1]``, so it is a bit set, for row 33 and position 1. The
-new check does not reach it, and it stays a survivor.
+new check does not reach it. A check added later in ``vreset`` reaches it with a reset in test mode,
+as described in the last section.
 
 Clock gates held open (12, 106)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -187,4 +188,79 @@ Not run
 
 - Sign-off's own mutant check. A whole sign-off run held the machine's sign-off lock throughout.
 - The new checks on the synthesized and routed netlists, which sign-off's ``gatesim`` runs.
-- The 384 bit sets of survivor 103, which no run reaches.
+- The 384 bit sets of survivor 103, which none of these runs reaches. The set of row 33, position 1
+  is reached by the check of the last section.
+
+The set of row 33, position 1 (103)
+-----------------------------------
+
+With the mutant, a return for row 33, position 1 that is written into the ROB while ``clear`` is high
+leaves its in-ROB mark set. A vclk reset carries a return only in its first cycle, because the tag
+pipeline's valid bits are cleared at that edge and stay 0 while the reset lasts. A synchronised reset
+lasts two cycles at least, and in the second one ``clear`` writes 0 to every mark again. We first
+timed a reset of two cycles onto the return, and the mutant passed. In ``test_mode`` the pin drives
+the reset directly, so there a reset of one cycle is defined, and it meets the return.
+
+The bench works out the ROB position of each request from the ports. The schedule counter restarts
+at 0 after each reset, and a request of bank b on the port at edge c was picked at c-3 with ROB bank
+``(b[2:0] + sched[3:1]) mod 8``. A request whose bank does not fit ``sched[0]`` fails the run.
+
+``vreset`` now ends with these steps:
+
+- A reset of two cycles starts the ring at row 0. With ``rf_ld_ready`` low, a 256-element load takes
+  rows 0 to 31 and a 16-element load rows 32 and 33, whose returns are written into the ROB.
+- When the request of row 33 paired with position 1 is on the port at edge c, hclk is stopped,
+  ``test_mode`` is set and ``vrst_n`` is low at edge c+9 alone, the cycle that writes its response
+  into the ROB. Test mode is held until the synchroniser has passed the pulse, so that no functional
+  reset cycle follows.
+- Back in functional mode, a 256-element load uses rows 0 to 31 again, and a one-element load in
+  bank 1 uses row 32. A second such load is accepted an even number of cycles later, chosen from the
+  first one's position so that it lands at position 1 of row 33.
+
+A stale mark is read by the drain once row 33 follows the head, and the last load then completes
+before its bank request. The run also fails when no request of row 33 has position 1, or when the
+last load is not at position 1, so a change of the schedule cannot leave the check idle. Each of these
+three guards failed once in a copy of the bench on the real RTL, in the simulator of ``make bench``,
+with the schedule phase one cycle off, a 9-element second load, and the last load offered two cycles
+late.
+
+The runs below use commit 7fd62a1 (run *bench row 33*) and the mutant of 7fd62a1 applied by hand as
+before (run *by hand 103*). Its copy of ``sau_drain.sv`` also sets ``in_rob[33][1]`` in the ``clear``
+branch of the ring control when ``ret_write[1]`` is high for row 33.
+
+=============================  ========  ===========================  =====================================
+Run                            RTL       Simulator                    Result
+=============================  ========  ===========================  =====================================
+*bench row 33*                 real      Verilator                    all twelve pass
+*bench row 33*                 real      simulator of ``make bench``  all twelve pass
+*by hand 103*                  mutant    Verilator, ``--no-assert``   ``vreset`` fails, eleven pass
+*by hand 103*                  mutant    simulator of ``make bench``  ``vreset`` fails, eleven pass
+=============================  ========  ===========================  =====================================
+
+The mutant fails in Verilator with::
+
+   ERROR at 6440.720 ns, vclk edge 7086: beat 0 lane 0 of op 179 ( load base 0x0000000931 stride 1 length 1) leaves before its bank response
+
+In the simulator of ``make bench`` the same check fails at edge 7138. There, ``vreset`` with seeds 2
+to 7 also passed on the real RTL and failed on the mutant.
+
+The twelve Verilator runs were timed three times, alternating between commit 73c519b (run *before
+row 33*) and 7fd62a1. The machine carried other jobs at a load of about 11.
+
+==================  ======================  ======================
+Verilator run       *before row 33*         *bench row 33*
+==================  ======================  ======================
+``vreset``          6,931 cycles            7,109 cycles
+all twelve runs     115,787 cycles          115,965 cycles
+all twelve runs     5.71 s, 6.33 s, 7.10 s  6.01 s, 6.39 s, 6.78 s
+==================  ======================  ======================
+
+``make bench_verilator``, with its build, took 105 s, and ``make bench`` took 13.7 s, in run *bench
+row 33*.
+
+Not run for this check:
+
+- Sign-off's own mutant check, for the same reason as above.
+- The new steps on the synthesized and routed netlists.
+- The other 383 bit sets. The reset also meets returns for the other positions of row 33, but only
+  position 1 is used again afterwards.
