@@ -261,6 +261,26 @@ row 33*.
 Not run for this check:
 
 - Sign-off's own mutant check, for the same reason as above.
-- The new steps on the synthesized and routed netlists.
 - The other 383 bit sets. The reset also meets returns for the other positions of row 33, but only
   position 1 is used again afterwards.
+
+Netlist runs
+------------
+
+At commit 5a82bd8, which holds all the checks above, we ran the four changed runs on the routed
+netlist of layout 4 (``final.v`` of run *release 1.0*) in the simulator of ``make bench``, with
+``scripts/netlist_sim.sh`` and the generated cell models, and ``vreset`` also on the synthesized
+netlist of the same run. All passed:
+
+==================================================  ===========  ======
+Run                                                 Netlist      Result
+==================================================  ===========  ======
+``vreset``                                          routed       pass
+``vreset``                                          synthesized  pass
+``backpressure``                                    routed       pass
+``single_bank``                                     routed       pass
+``bist`` with the coded fault steps                 routed       pass
+==================================================  ===========  ======
+
+Sign-off's gate-level check, which also starts the netlists from random register values, has not
+run these checks yet.
