@@ -187,7 +187,7 @@ Not run
 -------
 
 - Sign-off's own mutant check. A whole sign-off run held the machine's sign-off lock throughout.
-- The new checks on the synthesized and routed netlists, which sign-off's ``gatesim`` runs.
+- Sign-off's gate-level check of the new checks (see Netlist runs for our own runs on the netlists).
 - The 384 bit sets of survivor 103, which none of these runs reaches. The set of row 33, position 1
   is reached by the check of the last section.
 
