@@ -44,6 +44,13 @@ whole sign-off run of release 1.0: all eight steps passed in 49:23. The sign-off
 cores there instead of fifteen, and shared the machine, so ``.ci/run`` should again take about 30
 minutes.
 
+The last clean-clone run before this record's latest change is of commit 1d14292, which adds the
+testbench's new checks, the RAM models' fault selection and eight sign-off jobs. It ran ``make ci
+CI_SIGNOFF_JOBS=4`` with an empty ``HOME`` beside the constraint audits of run *closure*, and all
+eight steps passed in 44:01 (2,641 s). The function step took 9 minutes, with sign-off's mutant
+check at 546 s (29 of 30 caught, 19 of 20 in control logic), and the early step's constraint
+audits about 18 minutes (``sdc`` 30 of 30, ``constrained`` 26 of 26, ``exceptions`` 3 of 3).
+
 Floorplan check: the outline fixed at RTL freeze
 ------------------------------------------------
 
