@@ -44,7 +44,7 @@ whole sign-off run of release 1.0: all eight steps passed in 49:23. The sign-off
 cores there instead of fifteen, and shared the machine, so ``.ci/run`` should again take about 30
 minutes.
 
-The last clean-clone run before this record's latest change is of commit 1d14292, which adds the
+The latest clean-clone run is of commit 1d14292, which adds the
 testbench's new checks, the RAM models' fault selection and eight sign-off jobs. It ran ``make ci
 CI_SIGNOFF_JOBS=4`` with an empty ``HOME`` beside the constraint audits of run *closure*, and all
 eight steps passed in 44:01 (2,641 s). The function step took 9 minutes, with sign-off's mutant
