@@ -228,3 +228,23 @@ over the core.
      - -
      - -
      - ``bist_order.rst``
+   * - Run closure
+     - c3137f2 (RTL e41c87d), clean clone, sign-off stage again at eight jobs
+     - make signoff: layout, own checks, sign-off
+     - +33.6 (same layout as release 1.0)
+     - 0
+     - +5.3
+     - 0
+     - 0
+     - 74.9%
+     - ``signoff_closure.rst`` (23 checks pass, audits running when recorded, views miss pending)
+   * - CI on a clean clone
+     - 1d14292
+     - make ci, eight steps, 44:01
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``ci_checks.rst`` (mutants 29 of 30, 19 of 20)

@@ -1,0 +1,136 @@
+Closure sign-off run
+====================
+
+Run *closure* is ``make signoff`` from a clean clone of commit c3137f2, with an empty ``build/``,
+started at 04:24 UTC. It synthesized the RTL of e41c87d and built layout 4 again, to GDS with the
+ECO stage and the hand-off views, in 1,199 s. Its ``final.def`` is the same, byte for byte, as that
+of run *release 1.0*. The project's own checks followed, two at a time, and then the sign-off
+command with the four jobs that the commit gave it.
+
+With four jobs the sign-off command passed 23 checks in 103 minutes and then started the constraint
+audits of the functional and shift modes. The audit of the BIST mode did not start. The command
+audits each mode in one of its worker threads, and two of the four threads waited for the
+functional audit, so the BIST audit would have started only when the shift audit ended, about two
+hours later. We stopped that run 50 minutes into its audits and ran the sign-off stage again in the
+same clone with eight jobs, keeping the layout, the views and the project's checks of the clean
+build::
+
+   make signoff_run SIGNOFF_JOBS=8 SIGNOFF_LOCK=<lock file>
+   make signoff_table
+
+Commit c317b48 makes eight jobs the default of ``make signoff``.
+
+Sign-off with four jobs (stopped)
+---------------------------------
+
+::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   frozen       the configuration freezes nothing
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   antenna      the kit has no antenna rules
+   PASS  placement    4 of 4 items passed, 91 s
+   PASS  size         2 of 2 items passed, 112 s
+   PASS  design       14 of 14 items passed, 112 s
+   PASS  structure    7 of 7 items passed, 136 s
+   PASS  grid         7 of 7 items passed, 136 s
+   PASS  equiv        6 of 6 items passed, 402 s
+   PASS  lvs          7 of 7 items passed, 757 s
+   PASS  macros       11 of 11 items passed, 1398 s
+   PASS  crossings    8 of 8 items passed, 2252 s
+   PASS  coverage     3 of 3 items passed, 2648 s
+   PASS  power        4 of 4 items passed, 3590 s
+   PASS  bench        16 of 16 items passed, 3606 s
+   PASS  parasitics   3 of 3 items passed, 3924 s
+   PASS  electrical   19 of 19 items passed, 3925 s
+   PASS  slack        54 of 54 items passed, 3937 s
+   PASS  corners      14 of 14 items passed, 3940 s
+   PASS  routing      5 of 5 items passed, 4032 s
+   PASS  ir           2 of 2 items passed, 4038 s
+   PASS  rtl          7 of 7 items passed, 4978 s
+   PASS  gatesim      24 of 24 items passed, 5276 s
+   PASS  drc          3 of 3 items passed, 5347 s
+   PASS  mutants      2 of 2 items passed, 6189 s
+
+Sign-off with eight jobs
+------------------------
+
+The second run passed the same 23 checks in 48 minutes. Its three audits started together, 44
+minutes in, after the last of the nine timing sessions::
+
+   N/A   frozen       the configuration freezes nothing
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  placement    4 of 4 items passed, 88 s
+   PASS  size         2 of 2 items passed, 108 s
+   PASS  design       14 of 14 items passed, 118 s
+   PASS  structure    7 of 7 items passed, 135 s
+   PASS  grid         7 of 7 items passed, 146 s
+   PASS  bench        16 of 16 items passed, 240 s
+   PASS  crossings    8 of 8 items passed, 485 s
+   PASS  lvs          7 of 7 items passed, 976 s
+   PASS  coverage     3 of 3 items passed, 1112 s
+   PASS  equiv        6 of 6 items passed, 1516 s
+   PASS  macros       11 of 11 items passed, 1590 s
+   PASS  rtl          6 of 6 items passed, 1817 s
+   PASS  power        4 of 4 items passed, 2114 s
+   PASS  gatesim      24 of 24 items passed, 2312 s
+   PASS  drc          3 of 3 items passed, 2354 s
+   PASS  ir           2 of 2 items passed, 2489 s
+   PASS  parasitics   3 of 3 items passed, 2638 s
+   PASS  electrical   19 of 19 items passed, 2639 s
+   PASS  slack        54 of 54 items passed, 2650 s
+   PASS  corners      14 of 14 items passed, 2653 s
+   PASS  routing      5 of 5 items passed, 2736 s
+   PASS  mutants      2 of 2 items passed, 2878 s
+
+Constraint audits
+-----------------
+
+The three audits walk all 3,900 ports of the block twice in each mode, one timing search a port,
+first without and then with the path exceptions. When this record was written they had run for
+about 95 minutes, at about 26 ports a minute in the second walk (the functional and BIST modes),
+and had not ended, so the run has no verdict line yet. The shift audit is the quickest, since
+that mode has no path exceptions.
+
+Project checks
+--------------
+
+The table that ``scripts/signoff_table.py`` printed from the logs of the run while the audits
+were still running:
+
+=================  ==========  =====================================================================
+Row                Verdict     Result
+=================  ==========  =====================================================================
+layout             PASS        GDS and 10 hand-off views, 1,199 s
+signoff            not ended   no verdict line yet (above)
+clock_check        PASS        insertion/skew SS 304.3/47.1 ps, TT 230.4/38.5 ps, FF 190.0/37.5 ps
+power_ratios       PASS        idle 10.5%, quarter load 37.7% (TT)
+macro_enables      PASS        full load, quarter load and idle windows, 24 RAMs
+layout_figures     PASS        SLVT 7.7%, utilization 74.9%
+scan_shift         PASS        16 chains, 4,699 shifts
+netlist_sim        PASS        BIST pass run and fault run on ``final.v``
+xcheck             PASS        RTL
+xcheck_netlist     PASS        final netlist
+equiv              PASS        routed netlist equal to the RTL
+views_check        FAIL        ``rf_sd_valid`` hold rise, +8.52 ps at SS, +5.10 at TT, +3.64 at FF;
+                               LEF and the three SDC files pass
+=================  ==========  =====================================================================
+
+Every figure equals that of run *release 1.0*, as the layout is the same. The view check's miss
+stands in ``signoff/pending`` after three searches (``views.rst``).
+
+Mutants
+-------
+
+The run's mutant check used the testbench of c3137f2 and left the eight survivors of run *release
+1.0*. The testbench of commit 1d14292 answers them (``mutant_tests.rst``), and sign-off's mutant
+check in the CI run of that commit caught 29 of 30 and 19 of 20 in control logic. Its two
+survivors (12 and 106) only hold a clock gate open.
+
+Not run
+-------
+
+- ``signoff run --release``.
+- Sign-off's gate-level check of the testbench of 1d14292.
