@@ -59,8 +59,8 @@ under ``runs/``.
        three cycles after the pick. Accept to first request stays within 9 cycles.
      - testbench run ``latency``, ``first_request_cycles`` 9. Slow-corner timing at placement (met,
        ``runs/index.rst``), on the extracted layout 4 in the flow (setup +26.3 ps at SS,
-       ``runs/layout4.rst``) and at routed sign-off of layout 4 (setup +33.6 ps at SS, hold +5.3 ps at FF, run release 1.0,
-       ``runs/signoff_release.rst``).
+       ``runs/layout4.rst``) and at routed sign-off of layout 4 (setup +33.6 ps at SS, hold +5.3 ps at FF, run closure,
+       ``runs/signoff_closure.rst``).
    * - R5
      - Static IR drop on the ROB stack against the west edge. The 88 mW of macros gave 18.5 to
        20.5 mV with two bump columns per rail over the block, against 16.8 mV.
@@ -72,7 +72,7 @@ under ``runs/``.
        check: 8.46% with the first grid, 1.45% on VDD and 1.72% on VSS after the grid was rebuilt
        (``runs/ir_grid.rst``), 2.07% and 1.98% on the lighter macro grid of layouts 3 and 4
        (``runs/layout3.rst``). Layout 4 at sign-off: 2.05% on VDD and
-       1.95% on VSS (run release 1.0, ``runs/signoff_release.rst``).
+       1.95% on VSS (run closure, ``runs/signoff_closure.rst``).
    * - R6
      - The outline left the macros out of the utilization: 135 x 205 um holds the cells and macros at
        65.4%, not 62%.
@@ -112,7 +112,7 @@ under ``runs/``.
        BIST pass and fault runs on the routed netlist (pass, ``runs/layout4.rst``). Gate-level
        simulation from random and all-ones starts at sign-off passed on the first sign-off run
        (``runs/signoff_first.rst``), and on layout 4
-       (24 of 24 items, run release 1.0, ``runs/signoff_release.rst``).
+       (24 of 24 items, run closure, ``runs/signoff_closure.rst``).
    * - R10
      - A 3-cycle vclk reset during loads clears the expected-response schedule, and the response to
        the last read before the reset is flagged as unexpected.

@@ -55,7 +55,10 @@ Sign-off with four jobs (stopped)
 Sign-off with eight jobs
 ------------------------
 
-The second run passed the same 23 checks in 48 minutes. Its three audits started together, 44
+The second run passed the same 23 checks in 48 minutes. Its timing reports give a worst setup slack
+of +33.6 ps at SS (functional and BIST modes) and a worst hold slack of +5.3 ps at FF (every mode),
++10.2 ps at TT and +14.6 ps at SS, and its IR check 2.05% (14.4 mV) on VDD and 1.95% (13.7 mV) on VSS,
+all as in run *release 1.0*. Its three audits started together, 44
 minutes in, after the last of the nine timing sessions::
 
    N/A   frozen       the configuration freezes nothing
