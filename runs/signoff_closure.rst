@@ -58,8 +58,7 @@ Sign-off with eight jobs
 The second run passed the same 23 checks in 48 minutes. Its timing reports give a worst setup slack
 of +33.6 ps at SS (functional and BIST modes) and a worst hold slack of +5.3 ps at FF (every mode),
 +10.2 ps at TT and +14.6 ps at SS, and its IR check 2.05% (14.4 mV) on VDD and 1.95% (13.7 mV) on VSS,
-all as in run *release 1.0*. Its three audits started together, 44
-minutes in, after the last of the nine timing sessions::
+all as in run *release 1.0*::
 
    N/A   frozen       the configuration freezes nothing
    N/A   rebuilt      no [[rebuilt]] view is listed
@@ -91,7 +90,8 @@ minutes in, after the last of the nine timing sessions::
 Constraint audits
 -----------------
 
-The three audits walk all 3,900 ports of the block twice in each mode, one timing search a port,
+The three audits started together, 44 minutes into the second run, after the last of its nine timing
+sessions. They walk all 3,900 ports of the block twice in each mode, one timing search a port,
 first without and then with the path exceptions. When this record was written they had run for
 about 95 minutes, at about 26 ports a minute in the second walk (the functional and BIST modes),
 and had not ended, so the run has no verdict line yet. The shift audit is the quickest, since
