@@ -98,7 +98,7 @@ all five steps in both simulators, and ``netlist_sim.sh`` reports it::
 
    ERROR at 10615.731 ns, vclk edge 11678: register 0x014 reads 0x0055aaaa, expected 0x00555555 under mask 0xffffffff
    BENCH FAIL: 5 errors in run bist
-   NETLIST SIM FAIL: +test=bist +ram_fault_ns=10000 +ram_fault_step_ns=2000 +ram_fault_at=u_queue_ram:1,u_rob:16 +period_ns=0.909 on /var/cache/release/run2/build/balta_sau/final.v: exit status 0 after 6 s, last line 'BENCH FAIL: 5 errors in run bist' (log build/balta_sau/gatelevel/bist_order_final_bad/sim.log)
+   NETLIST SIM FAIL: +test=bist +ram_fault_ns=10000 +ram_fault_step_ns=2000 +ram_fault_at=u_queue_ram:1,u_rob:16 +period_ns=0.909 on build/balta_sau/final.v: exit status 0 after 6 s, last line 'BENCH FAIL: 5 errors in run bist' (log build/balta_sau/gatelevel/bist_order_final_bad/sim.log)
 
 On the RTL in the simulator, a fragment that matches nothing (``u_robx:16``) leaves the reorder bits
 clear and fails all five steps. An entry without a base (``u_queue_ram,u_rob:16``) and a missing
