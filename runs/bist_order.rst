@@ -100,6 +100,8 @@ all five steps in both simulators, and ``netlist_sim.sh`` reports it::
    BENCH FAIL: 5 errors in run bist
    NETLIST SIM FAIL: +test=bist +ram_fault_ns=10000 +ram_fault_step_ns=2000 +ram_fault_at=u_queue_ram:1,u_rob:16 +period_ns=0.909 on build/balta_sau/final.v: exit status 0 after 6 s, last line 'BENCH FAIL: 5 errors in run bist' (log build/balta_sau/gatelevel/bist_order_final_bad/sim.log)
 
+The netlist's path in the last line is shortened to the build folder of the run that made it.
+
 On the RTL in the simulator, a fragment that matches nothing (``u_robx:16``) leaves the reorder bits
 clear and fails all five steps. An entry without a base (``u_queue_ram,u_rob:16``) and a missing
 ``+ram_fault_step_ns`` each stop the run at time 0::
