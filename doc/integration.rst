@@ -375,9 +375,10 @@ Open
   models drive new random data on banks without a response, which toggles the response inputs'
   port and hold buffers (``runs/layout4.rst``).
 - ``views_check`` fails on layout 4 at the ``rf_sd_valid`` hold arc (see Hand-off views).
-- The whole sign-off run of layout 4 (run *release 1.0*) passed DRC, LVS, slack, electrical, IR drop,
-  gate-level simulation and every other check that had reported when the release was cut, but its
-  constraint audits and its verdict had not reported then (``runs/signoff_release.rst``).
+- The whole sign-off run of layout 4 (run *closure*) passed 27 checks, DRC, LVS, slack, electrical,
+  IR drop, gate-level simulation and the constraint audits among them, and failed ``clocks``: two
+  register clock pins of bank 14's port see 87.5 ps of clock slew at TT, against 60 ps
+  (``runs/signoff_closure.rst``).
 - The worst scan-enable tree buffer of layout 4 reads 287 ps of slew in the flow's report (case
   analysis lifted), against 227 ps on layout 3 and the 320 ps limit.
 - The power ratios were taken at TT only.

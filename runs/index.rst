@@ -237,7 +237,7 @@ over the core.
      - 0
      - 0
      - 74.9%
-     - ``signoff_closure.rst`` (23 checks pass, audits running when recorded, views miss pending)
+     - ``signoff_closure.rst`` (SIGNOFF FAIL: clock slew 87.5 ps at 2 pins at TT, no record row)
    * - CI on a clean clone
      - 1d14292
      - make ci, eight steps, 44:01

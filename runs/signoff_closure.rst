@@ -92,22 +92,46 @@ Constraint audits
 
 The three audits started together, 44 minutes into the second run, after the last of its nine timing
 sessions. They walk all 3,900 ports of the block twice in each mode, one timing search a port,
-first without and then with the path exceptions. When this record was written they had run for
-about 95 minutes, at about 26 ports a minute in the second walk (the functional and BIST modes),
-and had not ended, so the run has no verdict line yet. The shift audit is the quickest, since
-that mode has no path exceptions.
+first without and then with the path exceptions. They took 139 minutes, at about 26 ports a minute
+in the second walk of the functional and BIST modes (the shift mode has no path exceptions and was
+quicker). The run then closed with ``SIGNOFF FAIL``::
+
+   PASS  exceptions   3 of 3 items passed, 10764 s
+           note: not proved here, and so in need of the project's proof or assertion: the multicycle paths, or false paths inside one clock, at constraints/crossings.sdc:39
+   FAIL  clocks       18 of 21 items passed, 10766 s
+           fail slew/func/TT: 87.547 ps (at most 60), u_bank_array.g_bank[14].u_port.bank_req_wdata[63]$_DFF_P_/CLK; 2 of 18540 pins over
+           fail slew/shift/TT: 87.547 ps (at most 60), u_bank_array.g_bank[14].u_port.bank_req_wdata[63]$_DFF_P_/CLK; 2 of 18540 pins over
+           fail slew/bist/TT: 87.547 ps (at most 60), u_bank_array.g_bank[14].u_port.bank_req_wdata[63]$_DFF_P_/CLK; 2 of 18540 pins over
+   PASS  constrained  26 of 26 items passed, 10767 s
+   PASS  sdc          30 of 30 items passed, 10776 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        5 of 5 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   ERROR record       0 of 1 items passed, 0 s
+           error run: runs/signoff.csv has no row for balta_sau: run once with --record, and commit it
+   SIGNOFF FAIL balta_sau (not signed off): 27 passed; failed: clocks, record; not applicable: frozen, antenna, rebuilt, levels, faults
+
+- ``sdc``, ``constrained`` and ``exceptions`` pass, so the constraints hold in every mode.
+- ``clocks`` fails on clock slew at the typical corner: 87.5 ps at two of the 18,540 register clock
+  pins, against 60 ps, in every mode. The worst is ``bank_req_wdata[63]`` of bank 14's port, which is
+  also the latest register in our clock check (304.3 ps at SS). No earlier run of layout 4 had reached
+  this check. The cause is not yet traced; the next step is the
+  clock net that feeds these two flops and an ECO that drives it harder.
+- ``record`` fails because ``runs/signoff.csv`` has no row for the block. The sign-off command writes
+  it with ``--record``, which no run here used.
+- ``exceptions`` notes that the false hold path of ``constraints/crossings.sdc`` line 39 (from hclk
+  to the scan inputs of vclk flops) needs the project's proof or assertion.
 
 Project checks
 --------------
 
-The table that ``scripts/signoff_table.py`` printed from the logs of the run while the audits
-were still running:
+The table of ``scripts/signoff_table.py`` from the logs of the run:
 
 =================  ==========  =====================================================================
 Row                Verdict     Result
 =================  ==========  =====================================================================
 layout             PASS        GDS and 10 hand-off views, 1,199 s
-signoff            not ended   no verdict line yet (above)
+signoff            FAIL        ``SIGNOFF FAIL``: ``clocks`` and ``record`` (above)
 clock_check        PASS        insertion/skew SS 304.3/47.1 ps, TT 230.4/38.5 ps, FF 190.0/37.5 ps
 power_ratios       PASS        idle 10.5%, quarter load 37.7% (TT)
 macro_enables      PASS        full load, quarter load and idle windows, 24 RAMs
