@@ -115,8 +115,12 @@ quicker). The run then closed with ``SIGNOFF FAIL``::
 - ``clocks`` fails on clock slew at the typical corner: 87.5 ps at two of the 18,540 register clock
   pins, against 60 ps, in every mode. The worst is ``bank_req_wdata[63]`` of bank 14's port, which is
   also the latest register in our clock check (304.3 ps at SS). No earlier run of layout 4 had reached
-  this check. The cause is not yet traced; the next step is the
-  clock net that feeds these two flops and an ECO that drives it harder.
+  this check. In the router at TT with the run's SPEF, both pins hang on the leaf
+  net ``clknet_leaf_1__019971_``. Its ``BUFx12f`` sits at (115, 50) um, and twelve of its 14 flops lie
+  within 14 um of it with 33 to 41 ps of slew, but ``bank_req_wdata[47]`` sits at (101, 71) um and
+  reads 85.8 ps, and ``bank_req_wdata[63]`` reads 86.3 ps. Two flops placed far from their leaf
+  cluster after the tree was built are the likely cause, and an ECO that gives them a leaf buffer
+  of their own, or moves them back, is the next step. Neither was tried.
 - ``record`` fails because ``runs/signoff.csv`` has no row for the block. The sign-off command writes
   it with ``--record``, which no run here used.
 - ``exceptions`` notes that the false hold path of ``constraints/crossings.sdc`` line 39 (from hclk
