@@ -60,7 +60,27 @@ proc inst_state {inst} {
   return [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
 }
 
-set repair_needed [expr {$setup_slack < 0 || $hold_slack < 0 || $slew_violations > 0 || $capacitance_violations > 0}]
+# CLOCK PINS OVER THE SLEW TARGET
+# The tree builder fills a leaf cluster by count and not by span, so a leaf can reach registers far from
+# its buffer: on layout 4, two flops of bank 14's port sat 41 um from theirs and read 86 ps of clock slew
+# at TT against sign-off's 60. Repair leaves clock nets alone, so such pins get a leaf buffer of their own
+# here. The target is sign-off's TT limit applied at SS, where every clock pin's slew is the higher.
+set clock_slew_target 60.0
+set clock_leaf_buffer BUFx4_ASAP7_75t_L            ;# the smallest of the tree's buffers
+set far_sinks [dict create]
+foreach pin [all_registers -clock_pins] {
+  set slew [get_property $pin slew_max]
+  if {$slew ne "" && $slew > $clock_slew_target} {
+    set iterm [sta::sta_to_db_pin $pin]
+    dict lappend far_sinks [[$iterm getNet] getName] $pin
+    puts [format "eco: clock pin %s at %.1f ps" [get_full_name $pin] $slew]
+  }
+}
+set clock_pins_over [llength [concat {*}[dict values $far_sinks]]]
+puts $report "clock pins over $clock_slew_target ps at SS: $clock_pins_over"
+
+set repair_needed [expr {$setup_slack < 0 || $hold_slack < 0 || $slew_violations > 0 || $capacitance_violations > 0 \
+  || $clock_pins_over > 0}]
 if {$repair_needed} {
   # CONNECTIVITY BEFORE REPAIR
   set net_state [dict create]
@@ -77,9 +97,49 @@ if {$repair_needed} {
   # REPAIR
   # Unchanged cells are locked so that legalisation moves only the new and resized ones
   global_route -start_incremental
-  repair_design
-  repair_timing -setup -setup_margin 0
-  repair_timing -hold -hold_margin 0
+
+  # Each leaf's far pins move to a copy of its buffer, placed at their centre and driven from the same
+  # net, so that they keep the arrival of the leaf's other registers. A buffer behind the leaf's own
+  # would add its delay to theirs and widen the skew at SS.
+  set dbu [$block getDbUnitsPerMicron]
+  dict for {leaf pins} $far_sinks {
+    set leaf_buffer [[[$block findNet $leaf] getFirstOutput] getInst]
+    set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] [$leaf_buffer getName]_eco]
+    set net [odb::dbNet_create $block ${leaf}_eco]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect [[$leaf_buffer findITerm A] getNet]
+    [$buffer findITerm Y] connect $net
+    set xs {}
+    set ys {}
+    foreach pin $pins {
+      set iterm [sta::sta_to_db_pin $pin]
+      set box [$iterm getBBox]
+      lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+      lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+      $iterm disconnect
+      $iterm connect $net
+    }
+    set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+    set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    puts [format "eco: %s drives %d clock pins of %s from (%.2f, %.2f) um" \
+      [$buffer getName] [llength $pins] $leaf [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+  }
+
+  # Only what fails is repaired. Hold repair with no miss to mend still pads every narrow endpoint,
+  # which would spend area and power on a layout that meets hold.
+  if {$slew_violations > 0 || $capacitance_violations > 0} {
+    repair_design
+  }
+  if {[worst_slack -max] < 0} {
+    repair_timing -setup -setup_margin 0
+  }
+  set hold_after_clock [worst_slack -min]
+  puts [format "eco: hold %.1f ps with the clock edits in" $hold_after_clock]
+  if {$hold_after_clock < 0} {
+    repair_timing -hold -hold_margin 0
+  }
 
   set locked {}
   foreach inst [$block getInsts] {
@@ -141,9 +201,17 @@ if {$repair_needed} {
   foreach corner {ss ff shift_ss shift_ff} {
     read_spef -corner $corner $out_dir/eco.spef
   }
-  set after [format "setup %.1f ps, hold %.1f ps, slew %d, capacitance %d, %d nets routed again" \
+  set clock_pins_after 0
+  foreach pin [all_registers -clock_pins] {
+    set slew [get_property $pin slew_max]
+    if {$slew ne "" && $slew > $clock_slew_target} {
+      incr clock_pins_after
+      puts [format "eco: clock pin %s still at %.1f ps" [get_full_name $pin] $slew]
+    }
+  }
+  set after [format "setup %.1f ps, hold %.1f ps, slew %d, capacitance %d, clock pins over target %d, %d nets routed again" \
     [worst_slack -max] [worst_slack -min] [sta::max_slew_violation_count] \
-    [sta::max_capacitance_violation_count] [dict size $touched]]
+    [sta::max_capacitance_violation_count] $clock_pins_after [dict size $touched]]
 } else {
   set after "unchanged, nothing to repair"
 }
