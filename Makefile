@@ -331,6 +331,8 @@ SIGNOFF_TOOL := signoff
 SIGNOFF_OUT := $(BUILD_DIR)/signoff_run
 SIGNOFF_JOBS := 8
 SIGNOFF_LOCK ?= /tmp/$(DESIGN)_signoff.lock
+# SIGNOFF_RECORD=1 writes the run's figures to runs/signoff.csv, for a run whose figures are to be committed
+SIGNOFF_RECORD :=
 CHECK_JOBS := 2
 OWN_CHECKS := clock_check power layout_figures scan_shift netlist_sim xcheck xcheck_netlist equiv views_check
 VIEW_FILES := $(addprefix $(BUILD_DIR)/views/$(DESIGN),.gds .lef _ss.lib _tt.lib _ff.lib .v .spef _func.sdc _shift.sdc _bist.sdc)
@@ -359,7 +361,8 @@ signoff_checks:
 	@$(MAKE) --no-print-directory -j $(CHECK_JOBS) $(foreach check,$(OWN_CHECKS),$(SIGNOFF_CHECK_DIR)/$(check).status)
 
 signoff_run:
-	@$(call run_logged,flock $(SIGNOFF_LOCK) $(SIGNOFF_TOOL) run $(CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT),signoff)
+	@$(call run_logged,flock $(SIGNOFF_LOCK) $(SIGNOFF_TOOL) run $(CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) \
+	  $(if $(SIGNOFF_RECORD),--record),signoff)
 
 signoff_table:
 	@python3 scripts/signoff_table.py $(SIGNOFF_CHECK_DIR)
