@@ -220,6 +220,12 @@ netlist_sim: cell_models
 	$(GATELEVEL_ENV) scripts/netlist_sim.sh "$(NETLIST_FAULT_RUN)" $(FINAL_NETLIST) $(GATELEVEL_DIR)/bist_fault \
 	  '^checks ended at .*, RAM fault at 10000 ns$$'
 
+# The hold false path on the scan inputs in func and bist rests on this proof: every scan flop's SE pin follows
+# scan_en through buffers, and both modes hold scan_en at 0.
+.PHONY: scan_enable_proof
+scan_enable_proof: $(BUILD_DIR)/final.odb
+	python3 scripts/scan_enable_proof.py $(FINAL_NETLIST) --lef $(LEF_FILES) --constraints constraints
+
 xcheck_netlist: cell_models
 	printf '%s\n' $(FINAL_NETLIST) $(GATELEVEL_DIR)/cells/cells.v tb/models/fakeregfile_32x46.v \
 	  tb/models/fakeregfile_64x64.v > $(GATELEVEL_DIR)/xcheck_final.txt
@@ -332,7 +338,7 @@ SIGNOFF_OUT := $(BUILD_DIR)/signoff_run
 SIGNOFF_JOBS := 8
 SIGNOFF_LOCK ?= /tmp/$(DESIGN)_signoff.lock
 CHECK_JOBS := 2
-OWN_CHECKS := clock_check power layout_figures scan_shift netlist_sim xcheck xcheck_netlist equiv views_check
+OWN_CHECKS := clock_check power layout_figures scan_shift scan_enable_proof netlist_sim xcheck xcheck_netlist equiv views_check
 VIEW_FILES := $(addprefix $(BUILD_DIR)/views/$(DESIGN),.gds .lef _ss.lib _tt.lib _ff.lib .v .spef _func.sdc _shift.sdc _bist.sdc)
 
 # $(1) is the command, $(2) the name of its log and status files
@@ -377,7 +383,7 @@ signoff:
 # CONTINUOUS INTEGRATION
 # Every CI step runs even after a failure, and the closing line counts them. The sign-off steps use four
 # cores on a shared machine; .ci/run gives them every core, which keeps CI near half an hour.
-CI_STEPS := function layout early floorplan_check route_check supply_check timing_check equiv
+CI_STEPS := function layout early floorplan_check route_check supply_check scan_enable_proof timing_check equiv
 CI_SIGNOFF_JOBS := 4
 
 ci:
@@ -388,7 +394,8 @@ ci:
 	done; \
 	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
 
-.PHONY: ci-function ci-layout ci-early ci-floorplan_check ci-route_check ci-supply_check ci-timing_check ci-equiv
+.PHONY: ci-function ci-layout ci-early ci-floorplan_check ci-route_check ci-supply_check ci-scan_enable_proof \
+  ci-timing_check ci-equiv
 ci-function:
 	flock $(SIGNOFF_LOCK) signoff run $(CONFIG) --only lock,design,bench,mutants,coverage -j $(CI_SIGNOFF_JOBS) \
 	  --out $(BUILD_DIR)/signoff_ci_function
@@ -411,6 +418,8 @@ ci-supply_check: final
 	  || { tail -n 20 $(BUILD_DIR)/supply_check.log; exit 1; }
 	grep '^supply_check: ' $(BUILD_DIR)/supply_check.log
 	grep -q '^supply_check: PASS$$' $(BUILD_DIR)/supply_check.log
+
+ci-scan_enable_proof: scan_enable_proof
 
 # Negative slack in the flow's final reports fails unless signoff/pending lists it
 ci-timing_check: final

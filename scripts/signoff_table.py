@@ -22,6 +22,8 @@ ROWS = [
      [r"^LAYOUT PASS: SLVT share ", r"^LAYOUT PASS: utilization "], r"^LAYOUT FAIL"),
     ("scan_shift", "scan_shift", "scan shift through all 16 chains",
      [r"^SCAN PASS: 16 chains"], r"SCAN FAIL"),
+    ("scan_enable_proof", "scan_enable_proof", "SE of every scan flop from scan_en, func and bist",
+     [r"^SCAN ENABLE PROOF PASS: \d+ scan flops"], r"SCAN ENABLE PROOF FAIL"),
     ("netlist_sim", "netlist_sim", "BIST on the final netlist",
      [r"^NETLIST SIM PASS: .*\+test=bist .* on \S*final\.v"], r"NETLIST SIM FAIL"),
     ("xcheck", "xcheck", "four-state reset check, RTL",
@@ -124,9 +126,9 @@ def main():
             results.append((name, what, *judge(name, log, status, passes, failure), seconds))
 
     # TABLE
-    print(f"{'check':15} {'what':49} {'verdict':7} {'s':>5}  result")
+    print(f"{'check':17} {'what':49} {'verdict':7} {'s':>5}  result")
     for name, what, verdict, detail, seconds in results:
-        print(f"{name:15} {what:49} {verdict:7} {seconds if seconds is not None else '-':>5}  {detail}")
+        print(f"{name:17} {what:49} {verdict:7} {seconds if seconds is not None else '-':>5}  {detail}")
     failed = [name for name, _, verdict, _, _ in results if verdict != "PASS"]
     print(f"{len(results) - len(failed)} passed, {len(failed)} failed")
     return 1 if failed else 0
