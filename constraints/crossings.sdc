@@ -35,6 +35,7 @@ if {[llength $scan_inputs]} {
   }
   # The step is bounded to one vclk period, as a crossing.
   set_max_delay 909 -ignore_clock_latency -from [get_clocks hclk] -to $vclk_scan_inputs
-  # It carries no functional data while scan_en is 0, so it has no hold check.
+  # SI is taken only while SE is 1, and make scan_enable_proof shows that every SE pin follows scan_en through
+  # buffers alone. Func and bist hold scan_en at 0, so the step carries no data there and has no hold check.
   set_false_path -hold -from [get_clocks hclk] -to $vclk_scan_inputs
 }
