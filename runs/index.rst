@@ -248,3 +248,13 @@ over the core.
      - -
      - -
      - ``ci_checks.rst`` (mutants 29 of 30, 19 of 20)
+   * - Scan-enable proof
+     - cc91a14, layout 4 (run closure)
+     - SE of every scan flop traced to scan_en, six bad inputs
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``scan_enable_proof.rst`` (18,540 SE pins, five buffers below scan_en)
