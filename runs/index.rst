@@ -258,3 +258,13 @@ over the core.
      - -
      - -
      - ``scan_enable_proof.rst`` (18,540 SE pins, five buffers below scan_en)
+   * - Clock slew ECO trial
+     - dd6e240, on the routed database of run closure
+     - ECO and final stages
+     - +26.3
+     - 0
+     - +5.2
+     - 0
+     - 0
+     - 74.9%
+     - ``eco_clock_slew.rst`` (worst clock pin slew 86.3 to 42.4 ps at TT, skew 47.1 to 43.4 ps at SS)
