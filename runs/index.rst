@@ -268,3 +268,13 @@ over the core.
      - 0
      - 74.9%
      - ``eco_clock_slew.rst`` (worst clock pin slew 86.3 to 42.4 ps at TT, skew 47.1 to 43.4 ps at SS)
+   * - Bench in two simulators
+     - fe1187c, testbench traced, and a trial testbench on a copy
+     - bench, all 12 runs in both simulators
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``bench_simulators.rst`` (cause: the stimulus's random draws; trial gives the same lines in both)

@@ -1,0 +1,107 @@
+Testbench in two simulators
+===========================
+
+The twelve bench runs pass in the simulator and in Verilator, but four FIGURE lines are one vclk
+cycle apart and six runs make different numbers of bank requests. The cause is
+in the testbench. Its random stimulus is not the same in the two simulators, and the DUT's timing
+depends on the addresses it is given. Clocks, resets and the DUT behave alike in both.
+
+Trace
+-----
+
+We ran the workload run of commit fe1187c in both simulators from a copy of the testbench that
+printed the monitor's view of the ports at each rising vclk edge. Both traces agree on every clock
+and reset edge, on ``rf_op_valid`` and ``rf_op_ready``, and on the accept edges of the first four
+operations (33 to 36). The values first differ at edge 2, in the operation fields that the drivers
+fill with random data while ``rf_op_valid`` is low and in the bank read data of banks without a
+response. The DUT ignores both. The first qualified difference is the base of the first operation,
+accepted at edge 33:
+
+============  ==============  ==============
+Edge 33       Verilator       simulator
+============  ==============  ==============
+operation 0   load, base 520  load, base 909
+operation 1   store, 2483     store, 3436
+============  ==============  ==============
+
+The first control output to differ is ``bank_req_valid`` at edge 41::
+
+   Verilator  t=36.815 e=41 op_v=1 op_r=0 sd_v=1 ld_v=0 breq=ff00
+   simulator  t=36.815 e=41 op_v=1 op_r=0 sd_v=1 ld_v=0 breq=0000
+   Verilator  t=37.724 e=42 op_v=1 op_r=0 sd_v=1 ld_v=0 breq=00ff
+   simulator  t=37.724 e=42 op_v=1 op_r=0 sd_v=1 ld_v=0 breq=00ff
+
+The first request comes 8 edges after the accept for base 520 and 9 edges after it for base 909.
+The latency run allows both. The last request of the run falls on edge 2089 in both, so Verilator's
+span is one cycle longer (16,384 requests over 2,049 cycles, 7.996). In the quarter-load run the
+whole window was one edge later in Verilator, for the same reason.
+
+Cause
+-----
+
+Two things make the stimulus differ:
+
+- Every draw used ``$urandom`` or ``$urandom_range``. The language fixes the seeding and the thread
+  stability of these functions, but not the generator, so each simulator has its own sequence.
+  Only the main process was seeded from ``+seed``. The vclk drivers kept the seed that the simulator
+  gives each process at start.
+- Some calls drew several numbers in their arguments, for example
+  ``plan_op(1'b0, addr_t'($urandom_range(4095, 0)), stride_value($urandom_range(40, 0) - 20), ...)``
+  in the latency run. The language does not fix the order in which the arguments of one call are
+  evaluated. A small test showed that Verilator evaluates them from right to left and the simulator
+  from left to right. Both place the operands of a concatenation left to right.
+
+We found the second cause after removing the first. The latency run then still differed at edge
+3390, where the first of the last eight operations had base 0x739 in Verilator and 0xcbd in the
+simulator.
+
+Neither simulator breaks the standard here. In both cases the standard leaves the behaviour to the
+tool, and the testbench depended on it.
+
+Trial fix
+---------
+
+We tried a testbench that draws all stimulus from a generator of its own (a SplitMix64 step in the
+reference package), on a copy of commit fe1187c. The main sequence, which includes the AHB master,
+has one stream, and the vclk drivers have another. Both are seeded from ``+seed``, so the draws do
+not depend on the order in which the two processes run. Every draw that shared a call with another
+is a statement of its own, in the order in which the arguments are written.
+
+``make bench`` (``SIMULATOR_BENCH_OPTIONS="--threads 2"``) and ``make bench_verilator`` (on two
+processors) on that copy both passed all twelve runs. Apart from the simulator's own compile warning,
+every line that the testbench printed was the same in the two logs of every run. Before and after:
+
+=================================  =========  =========  ==========================
+Figure                             Verilator  simulator  both, trial testbench
+=================================  =========  =========  ==========================
+``elements_per_cycle``             7.996      8.000      8.000
+``workload_from_ns``               36.815     37.724     37.724
+``workload_to_ns``                 1898.447   1898.447   1898.447
+``quarter_from_ns``                65.903     64.994     64.994
+``quarter_to_ns``                  1440.311   1439.402   1440.311
+``odd_stride_elements_per_cycle``  8.000      8.000      8.000
+``first_request_cycles``           9          9          9
+``return_to_data_cycles``          2          2          2
+``idle_from_ns``                   57.722     57.722     57.722
+``idle_to_ns``                     3693.722   3693.722   3693.722
+bank requests, irregular           6,139      6,022      6,136
+bank requests, backpressure        4,425      5,335      5,891
+bank requests, hreset              6,504      5,501      6,378
+bank requests, single_bank         39,599     39,859     40,101
+=================================  =========  =========  ==========================
+
+The irregular, backpressure and hreset runs also agreed between the two simulators with ``+seed=7``.
+The trial gives every run new addresses and data, so it moves the figures that the project quotes
+from Verilator, the power windows and possibly the mutant and coverage results. It is therefore not
+in the testbench yet. It goes in with the next whole sign-off run, together with the power, mutant
+and coverage checks that depend on the stimulus.
+
+Open
+----
+
+- The trial testbench was not run through the power windows, the gate-level runs, or sign-off's
+  bench, mutant and coverage checks.
+- vclk and hclk edges can fall on the same instant (for example at 1785.731 ns), where the standard
+  lets the two clock processes run in either order. At that edge the monitor read the hclk edge
+  count as 892 in Verilator and 893 in the simulator. No line that the testbench prints depends on it
+  in the twelve runs.
