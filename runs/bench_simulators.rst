@@ -96,11 +96,38 @@ from Verilator, the power windows and possibly the mutant and coverage results. 
 in the testbench yet. It goes in with the next whole sign-off run, together with the power, mutant
 and coverage checks that depend on the stimulus.
 
+Trial on layout 5
+-----------------
+
+We then ran the trial testbench on a copy of commit b11ffd3, beside the testbench of that commit,
+through sign-off's ``bench``, ``mutants`` and ``coverage`` checks (``--only``, four jobs) and through
+``make power``, ``make netlist_sim`` and ``make scan_shift`` on layout 5, built again at four router
+threads:
+
+===================================  ======================  ======================
+Figure                               testbench of b11ffd3    trial testbench
+===================================  ======================  ======================
+sign-off ``bench``                   16 of 16                16 of 16
+sign-off ``mutants``, all, control   29 of 30, 19 of 20      29 of 30, 19 of 20
+coverage, lines and branches         791 of 792, 303 of 309  791 of 792, 303 of 309
+full-load standard-cell power        54.36 mW                54.10 mW
+quarter-load standard-cell power     20.47 mW                20.61 mW
+idle standard-cell power             5.70 mW                 5.70 mW
+idle and quarter-load ratios         10.5%, 37.7%            10.5%, 38.1%
+macro enables, three windows         pass                    pass
+===================================  ======================  ======================
+
+The same two mutants survive with both testbenches. The power breakdown puts nearly all of the
+change in the bank slices' request windows, which see other addresses. With the trial stimulus the
+quarter-load ratio is 1.9 points under the 40% limit and further from the 37% aim. The BIST pass and
+fault runs and the scan shift pass with it.
+
 Open
 ----
 
-- The trial testbench was not run through the power windows, the gate-level runs, or sign-off's
-  bench, mutant and coverage checks.
+- The trial testbench is not in, since it moves the figures of the whole sign-off run. It was not
+  run through sign-off's gate-level check, the four-state checks or the equivalence check.
+- The quarter-load ratio depends on the random bases drawn from one seed.
 - vclk and hclk edges can fall on the same instant (for example at 1785.731 ns), where the standard
   lets the two clock processes run in either order. At that edge the monitor read the hclk edge
   count as 892 in Verilator and 893 in the simulator. No line that the testbench prints depends on it
