@@ -44,12 +44,37 @@ whole sign-off run of release 1.0: all eight steps passed in 49:23. The sign-off
 cores there instead of fifteen, and shared the machine, so ``.ci/run`` should again take about 30
 minutes.
 
-The latest clean-clone run is of commit 1d14292, which adds the
-testbench's new checks, the RAM models' fault selection and eight sign-off jobs. It ran ``make ci
+Commit 1d14292 adds the testbench's new checks, the RAM models' fault selection and eight sign-off
+jobs. A clean clone of it ran ``make ci
 CI_SIGNOFF_JOBS=4`` with an empty ``HOME`` beside the constraint audits of run *closure*, and all
 eight steps passed in 44:01 (2,641 s). The function step took 9 minutes, with sign-off's mutant
 check at 546 s (29 of 30 caught, 19 of 20 in control logic), and the early step's constraint
 audits about 18 minutes (``sdc`` 30 of 30, ``constrained`` 26 of 26, ``exceptions`` 3 of 3).
+
+Commit b11ffd3 has nine steps, with ``scan_enable_proof`` added. A clean clone of it ran ``make ci
+CI_SIGNOFF_JOBS=4 ROUTER_THREADS=4`` with an empty ``HOME`` beside the first attempt of run *closure 2*,
+and all nine steps passed in 40:03 (2,403 s). Its ``final.def``
+is the same, byte for byte, as that of run *closure 2*, which the router built with eight threads.
+
+The test command itself, ``bash .ci/run``, then ran on another clean clone of b11ffd3 with an
+empty ``HOME``, while run *closure 2* was in its three constraint audits on three cores. All nine
+steps passed in 30:10 (1,810 s), with sign-off on 15 jobs. The function step's mutant check took
+284 s and the early step's audits 508 s. Its ``final.def`` is the same, byte for byte, as that of
+run *closure 2*. The commits after b11ffd3 change documents and run records only.
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 284 s
+   ci: pass function
+   ci: pass layout
+   PASS  sdc          30 of 30 items passed, 508 s
+   ci: pass early
+   route_check: pass unrouted: every net of 112400 with two or more pins is routed
+   supply_check: 0 of 481530 supply pins unconnected or on the wrong net
+   timing_check: pass balta_sau:slack:setup/func/SS: setup slack +26.27 ps in final_setup.rpt
+   timing_check: pass balta_sau:slack:hold/func/FF: hold slack +5.23 ps in final_hold.rpt
+   ci: pass equiv
+   9 passed, 0 failed
 
 Floorplan check: the outline fixed at RTL freeze
 ------------------------------------------------
@@ -206,8 +231,8 @@ The same folder with a ``SIGNOFF PASS`` log and exit 0 gives ``11 passed, 0 fail
 ``make signoff SIGNOFF_TOOL=true`` on layout 2 walked every step in 27:06 with ``true`` in place
 of the sign-off command. The layout row (views rebuilt) took 270 s, the ten own rows passed, and the
 sign-off step waited 851 s for the sign-off lock behind other runs. It left no verdict line, so that
-row failed as not run and make exited 2. The lead's whole run will add the sign-off run itself,
-about 75 minutes at four cores.
+row failed as not run and make exited 2. A whole run adds the sign-off run itself, which was
+estimated then at about 75 minutes at four cores.
 
 ``make signoff`` in an empty build folder with the kit's path made wrong stopped in synthesis. The
 layout row failed, nothing else ran, and every other row was marked ``could not run: no log``.
