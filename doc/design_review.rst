@@ -59,8 +59,8 @@ under ``runs/``.
        three cycles after the pick. Accept to first request stays within 9 cycles.
      - testbench run ``latency``, ``first_request_cycles`` 9. Slow-corner timing at placement (met,
        ``runs/index.rst``), on the extracted layout 4 in the flow (setup +26.3 ps at SS,
-       ``runs/layout4.rst``) and at routed sign-off of layout 4 (setup +33.6 ps at SS, hold +5.3 ps at FF, run closure,
-       ``runs/signoff_closure.rst``).
+       ``runs/layout4.rst``) and at routed sign-off of layout 5 (setup +33.6 ps at SS, hold +5.3 ps at
+       FF, run closure 2, ``runs/signoff_closure2.rst``).
    * - R5
      - Static IR drop on the ROB stack against the west edge. The 88 mW of macros gave 18.5 to
        20.5 mV with two bump columns per rail over the block, against 16.8 mV.
@@ -71,8 +71,8 @@ under ``runs/``.
      - the early static IR estimate on the floorplan (``runs/place_first.rst``), then the sign-off IR
        check: 8.46% with the first grid, 1.45% on VDD and 1.72% on VSS after the grid was rebuilt
        (``runs/ir_grid.rst``), 2.07% and 1.98% on the lighter macro grid of layouts 3 and 4
-       (``runs/layout3.rst``). Layout 4 at sign-off: 2.05% on VDD and
-       1.95% on VSS (run closure, ``runs/signoff_closure.rst``).
+       (``runs/layout3.rst``). Layout 5 at sign-off: 2.05% on VDD and
+       1.95% on VSS (run closure 2, ``runs/signoff_closure2.rst``).
    * - R6
      - The outline left the macros out of the utilization: 135 x 205 um holds the cells and macros at
        65.4%, not 62%.
@@ -82,8 +82,8 @@ under ``runs/``.
      - floorplan check in CI on the placed layout. The outline was fixed at RTL freeze at 62.0% from
        the frozen cell and macro area (``runs/rtl_freeze.rst``). After the power change the
        synthesized cells fill 61.2% of it, and the check holds the core to the frozen outline
-       (``runs/ci_checks.rst``). Layout 4 is placed at 74.9% with taps and the flow's buffers
-       (``runs/layout4.rst``).
+       (``runs/ci_checks.rst``). Layout 5 is placed at 74.9% with taps and the flow's buffers
+       (run closure 2, ``runs/signoff_closure2.rst``).
    * - R7
      - A stride-16 load fills bank 3's queue RAM and a BIST start overwrites it while the window
        refills from it. Returns in flight land on ROB ports that the march owns.
@@ -108,11 +108,11 @@ under ``runs/``.
      - The synchronised reset is ORed into the enable of every clock gate whose group holds reset
        state.
      - four-state reset check (``scripts/xcheck.sh``) on the RTL, and all eleven testbench runs in the
-       four-state simulator. On layout 4, the four-state reset check on the final netlist and the
-       BIST pass and fault runs on the routed netlist (pass, ``runs/layout4.rst``). Gate-level
+       four-state simulator. On layout 5, the four-state reset check on the final netlist and the
+       BIST pass and fault runs on the routed netlist (pass, run closure 2). Gate-level
        simulation from random and all-ones starts at sign-off passed on the first sign-off run
-       (``runs/signoff_first.rst``), and on layout 4
-       (24 of 24 items, run closure, ``runs/signoff_closure.rst``).
+       (``runs/signoff_first.rst``), and on layout 5
+       (24 of 24 items, run closure 2, ``runs/signoff_closure2.rst``).
    * - R10
      - A 3-cycle vclk reset during loads clears the expected-response schedule, and the response to
        the last read before the reset is flagged as unexpected.
@@ -194,7 +194,7 @@ under ``runs/``.
      - After one held cycle in reset the transfer-valid bit of the address-phase register is cleared.
        A load at ``ahb_hready`` still wins, so R8 stays fixed.
      - testbench run ``hreset`` in the four-state simulator, and the four-state reset check on the
-       final netlist of layout 4 (pass, ``runs/layout4.rst``).
+       final netlist of layout 5 (pass, run closure 2, ``runs/signoff_closure2.rst``).
    * - M8
      - Four-state reset check on a synthesized netlist. ``bank_req_write`` had no reset and stayed
        unknown after reset until the first request of its bank.
@@ -212,8 +212,9 @@ under ``runs/``.
        for those groups behind its unit gate; the store-data select and the staging crossbar's
        read are held at zero without a store (``runs/power_review.rst``).
      - ``make power`` ratios and ``make power_breakdown`` on the run of e41c87d, from testbench
-       runs ``quarter``, ``workload`` and ``idle``, and all twelve runs. On layout 4 the quarter ratio
-       is 37.7% and idle 10.5% at TT, and ``make equiv`` passes (``runs/layout4.rst``).
+       runs ``quarter``, ``workload`` and ``idle``, and all twelve runs. On layout 5 the quarter ratio
+       is 37.7% and idle 10.5% at TT, and ``make equiv`` passes (run closure 2,
+       ``runs/signoff_closure2.rst``).
 
 Two budgets were noted without a fault. An RVT clock tree comes to about 410 ps of insertion
 against the 380 ps limit and an LVT tree to about 335 ps, so the tree is built from LVT cells. The

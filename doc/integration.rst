@@ -7,8 +7,11 @@ contains 16 queue RAMs and 8 reorder RAMs, its own vclk tree and its own power g
 notes give what the chip needs to place, clock, feed and test it. The port protocols and the register
 map are defined in the Balta-SAU interface document.
 
-Figures below name their run. *Layout 4* is the release candidate, the RTL of e41c87d built with
-the flow of commit 9ed39a6 by ``make signoff`` from a clean clone, and its own checks are recorded in
+Figures below name their run. *Layout 5* is the signed-off layout, built by ``make signoff`` from a
+clean clone of commit b11ffd3 in run *closure 2* (``runs/signoff_closure2.rst``). It is layout 4
+with one more clock buffer from the ECO stage, which serves two bank-port flops of bank 14
+(``runs/eco_clock_slew.rst``), so pins, chains and power are those of layout 4. *Layout 4* is the
+RTL of e41c87d built with the flow of commit 9ed39a6, and its own checks are recorded in
 ``runs/layout4.rst``. *Layout 3* is the frozen RTL with the same layout scripts, on which sign-off
 measured power and IR drop (``runs/layout3.rst``). *Grid run* is the sign-off ``power`` and ``ir``
 run of the earlier grid described in the run record "Power grid for the static IR limit". Sign-off
@@ -43,20 +46,21 @@ synchronised, so chip timing must not relate the two clocks.
 
 The block contains its vclk tree, which has to balance with the register file and the bank
 controllers on the same chip tree. Its insertion delay must stay at or below 380 ps and its skew at
-or below 60 ps at every corner. Layout 4 measures as follows (``make clock_check``), from the
+or below 60 ps at every corner. Layout 5 measures as follows (``make clock_check`` in run *closure 2*), from the
 ``vclk`` pin to the 18,450 register clock pins, with the router's extracted parasitics and without
 the OCV derates:
 
 ====== ============== ============ ============ ========== =====================
 Corner Earliest (ps)  Mean (ps)    Latest (ps)  Skew (ps)  RAM clock pins (ps)
 ====== ============== ============ ============ ========== =====================
-SS     257.3          277.0        304.3        47.1       266 to 304
-TT     191.8          206.1        230.4        38.5       201 to 226
-FF     152.5          167.4        190.0        37.5       165 to 184
+SS     257.3          277.0        300.7        43.4       266 to 304
+TT     191.8          206.1        223.4        31.5       201 to 226
+FF     152.5          167.4        181.9        29.4       165 to 184
 ====== ============== ============ ============ ========== =====================
 
 The corners are the kit's SS (0.63 V, 100 C), TT (0.7 V, 25 C) and FF (0.77 V, 0 C). The latest pin
-at SS is a bank-port flop of bank 14. The port budgets below count from the mean arrival, so the chip
+at SS is a bank-port flop of bank 4. The clock slew at the register clock pins stays within sign-off's
+60 ps at TT. The port budgets below count from the mean arrival, so the chip
 tree should reach the ``vclk`` pin earlier than the neighbouring registers by the mean insertion
 delay of the corner.
 
@@ -124,8 +128,8 @@ The input and output delays are the time taken outside the block, counted from t
 arrival at the block's registers, with a minimum of 0. Every input, the clocks included, is timed as
 driven by an RVT ``BUFx4_ASAP7_75t_R``, and every output as loaded by 4 fF (a flop input and about
 20 um of wire). Outputs are held to a transition of 150 ps. Sign-off uses the same driver and load.
-The worst port slack of layout 4 at sign-off (run *release 1.0*) is +70.5 ps of setup at SS, on
-``bank_req_wdata[328]``, and +7.9 ps of hold at FF, from ``bank_rsp_rdata[294]``.
+The worst port slack of layout 5 at sign-off (run *closure 2*) is +71.0 ps of setup at SS, on
+``bank_req_wdata[328]``, and +7.6 ps of hold at FF, from ``bank_rsp_rdata[294]``.
 
 .. list-table::
    :header-rows: 1
@@ -285,10 +289,11 @@ grid run, at full load (266 mW)    1.45% (10.2 mV)    1.72% (12.0 mV)    sign-of
 grid run, scaled to 1.25 times     1.81%              2.15%              scaled from the row above
 layout 3, at full load (266 mW)    2.07% (14.5 mV)    1.98% (13.9 mV)    sign-off ``power``, ``ir``
 layout 4, at full load             2.05% (14.4 mV)    1.95% (13.7 mV)    run release 1.0
+layout 5, at full load             2.05% (14.4 mV)    1.95% (13.7 mV)    run closure 2
 =================================  =================  =================  ============================
 
 Layouts 3 and 4 have the M6 and M7 straps over the RAMs at 4.32 um where the grid run had 2.16 um.
-Scaled linearly to 1.25 times full-load power, layout 4's drop is about 2.56% on VDD and 2.44% on
+Scaled linearly to 1.25 times full-load power, layout 5's drop is about 2.56% on VDD and 2.44% on
 VSS, so the chip can take up to 0.44% of the supply (3.1 mV) above the bumps on VDD and 0.56%
 (3.9 mV) on VSS.
 
@@ -319,7 +324,7 @@ Hand-off views
 
 ``make views`` builds the hand-off views from the final routed layout into
 ``build/balta_sau/views/``, and ``make views_check`` checks the LEF, the Liberty views and the SDC
-files against that layout. The names stay the same from layout to layout, and layout 4 has the
+files against that layout. The names stay the same from layout to layout, and layout 5 has the
 ten files below. The views of layouts 2 and 4 and their checks are recorded in ``runs/views.rst``.
 
 .. list-table::
@@ -352,7 +357,7 @@ starts at the pin with the slew that the chip gives it. They contain no clock un
 chip's own applies. Their setup and hold arcs include the block's 5% derates, but the clock-to-output
 arcs are nominal, so the chip must derate the block's cell arcs as it derates its other cells.
 
-On layout 4 the views differ from the block's own timing in four places:
+On layouts 4 and 5 the views differ from the block's own timing in four places:
 
 * ``vrst_n``, ``hrst_n`` and ``scan_in`` are bounded inside the block by a maximum delay, not by a
   clock, and the views give them a setup against ``vclk`` or ``hclk`` instead. The chip can leave
@@ -364,21 +369,18 @@ On layout 4 the views differ from the block's own timing in four places:
 * The setup arcs of ``ahb_hwdata[0]``, ``ahb_hwdata[1]`` and ``rf_op_valid`` are up to 5.4 ps larger
   (SS), which is also on the safe side. The setup of ``ahb_hready`` now agrees with the block.
 * The hold arc of ``rf_sd_valid`` for a rising input against ``vclk`` is larger than the block's own
-  timing by 8.52 ps at SS, 5.10 ps at TT and 3.64 ps at FF. It is on the safe side, but its cause is
-  not found and it is not listed as known, so ``make views_check`` fails on it.
+  timing by 8.52 ps at SS, 5.10 ps at TT and 3.64 ps at FF. It is on the safe side. Three searches
+  place its cause in the router's model writer (``runs/views.rst``), and it is not listed as known,
+  so ``make views_check`` fails on it.
 
 Open
 ----
 
-- Quarter-load power is 37.7% of full load on layout 4. It meets the 40% limit but misses the 37%
+- Quarter-load power is 37.7% of full load on layouts 4 and 5. It meets the 40% limit but misses the 37%
   aim of the power review. The bank ports draw 4.2 of the 5.7 mW idle, because the testbench's bank
   models drive new random data on banks without a response, which toggles the response inputs'
   port and hold buffers (``runs/layout4.rst``).
-- ``views_check`` fails on layout 4 at the ``rf_sd_valid`` hold arc (see Hand-off views).
-- The whole sign-off run of layout 4 (run *closure*) passed 27 checks, DRC, LVS, slack, electrical,
-  IR drop, gate-level simulation and the constraint audits among them, and failed ``clocks``: two
-  register clock pins of bank 14's port see 87.5 ps of clock slew at TT, against 60 ps
-  (``runs/signoff_closure.rst``).
+- ``views_check`` fails on layout 5 at the ``rf_sd_valid`` hold arc (see Hand-off views).
 - The worst scan-enable tree buffer of layout 4 reads 287 ps of slew in the flow's report (case
   analysis lifted), against 227 ps on layout 3 and the 320 ps limit.
-- The power ratios were taken at TT only.
+- The power ratios at SS and FF were taken on layout 4 only (``runs/power_corners.rst``).

@@ -277,4 +277,24 @@ over the core.
      - -
      - -
      - -
-     - ``bench_simulators.rst`` (cause: the stimulus's random draws; trial gives the same lines in both)
+     - ``bench_simulators.rst`` (cause: the stimulus's random draws; trial gives the same lines in both, quarter ratio 38.1% on layout 5)
+   * - Run closure 2
+     - b11ffd3 (RTL e41c87d, layout 5 with the clock ECO), clean clone, one make signoff
+     - make signoff: layout, own checks, sign-off with ``--record``
+     - +33.6 (sign-off)
+     - 0
+     - +5.3 (sign-off)
+     - 0
+     - 0
+     - 74.9%
+     - ``signoff_closure2.rst`` (SIGNOFF PASS, own checks 12 of 13, views miss in pending)
+   * - CI on a clean clone
+     - b11ffd3
+     - ``bash .ci/run``, nine steps, 30:10 with an empty HOME; ``make ci`` at four jobs 40:03
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``ci_checks.rst``
