@@ -60,7 +60,9 @@ The test command itself, ``bash .ci/run``, then ran on another clean clone of b1
 empty ``HOME``, while run *closure 2* was in its three constraint audits on three cores. All nine
 steps passed in 30:10 (1,810 s), with sign-off on 15 jobs. The function step's mutant check took
 284 s and the early step's audits 508 s. Its ``final.def`` is the same, byte for byte, as that of
-run *closure 2*. The commits after b11ffd3 change documents and run records only.
+run *closure 2*. The commits after b11ffd3 change documents and run records only. A clean clone of
+a75101c, which records run *closure 2*, then passed all nine steps of ``bash .ci/run`` with an empty
+``HOME`` in 26:13 (1,573 s) on an otherwise idle machine, with the same ``final.def``.
 
 .. code-block:: text
 
