@@ -55,10 +55,48 @@ Attempts that were dropped
   still padded 1,362 narrow endpoints with 771 buffers and resized 105 cells (0.3% more area) and
   sent 1,748 nets back to the router. The stage now runs each repair only when its own figure fails.
 
+Trial: a bound on the leaf span
+-------------------------------
+
+We then bounded the span at its cause. A clean clone of commit 5f5ad39 with
+``-sink_clustering_max_diameter 30`` added to ``clock_tree_synthesis`` in ``flow/cts.tcl`` ran
+``make final`` at eight router threads and ``make clock_check`` on its layout. Layout 5 is the
+reference, from run *closure 2*:
+
+===========================================  ====================  ====================
+Figure                                       layout 5              span bound of 30 um
+===========================================  ====================  ====================
+clock buffers from the tree step (vclk)      1,566                 1,658
+tree step's report, latency and skew (ps)    256.0 to 281.5, 25.5  256.6 to 282.9, 26.3
+global route, setup and hold (flow, ps)      -9.5, +4.6            -13.0, -2.5
+clock pins over target at the ECO stage      2 (92.6, 93.0 ps)     33 (60.9 to 73.9 ps)
+clock pins over target after the ECO         0                     12
+setup and hold after the ECO (flow, ps)      +26.3, +5.2           +14.9, +4.2
+vclk insertion and skew, SS (clock check)    300.7 / 43.4 ps       323.2 / 60.5 ps
+vclk insertion and skew, TT                  223.4 / 31.5 ps       244.5 / 47.6 ps
+vclk insertion and skew, FF                  181.9 / 29.4 ps       202.5 / 45.5 ps
+===========================================  ====================  ====================
+
+.. code-block:: text
+
+   eco: before setup 14.9 ps, hold 4.2 ps, slew 0, capacitance 0
+   eco: clock pin u_bank_array.g_bank[11].u_port.bank_req_write$_DFFE_PP_/CLK at 73.9 ps
+   eco: after setup 14.9 ps, hold 4.2 ps, slew 0, capacitance 0, clock pins over target 12, 9 nets routed again
+   clock_report: SS skew 60.5 ps over 60.0 ps
+
+The bound gave 92 more leaf buffers, and the tree step's own figures hardly moved, but after routing
+33 register clock pins were over the ECO's target (60 ps at SS) instead of two: 25 in bank 3's port,
+4 in the ports of banks 10 and 11 and 4 in the drain. The ECO's copies of the leaf buffers left 12
+over it, the skew at SS came to 60.5 ps, over the 60 ps limit, and setup at the ECO lost 11.4 ps.
+We did not trace why the smaller leaves ended with more slow pins after routing.
+
+We did not put the bound in the flow, and layout 5 keeps the unbounded tree with the ECO. Only the
+clock check and the flow's own figures were run on the trial layout, not sign-off.
+
 Open
 ----
 
-- The cause sits in the tree step, which still builds leaves of any span. Bounding the cluster
-  diameter there would rebuild the tree and everything after it, so it was not tried on layout 4.
+- The tree step still builds leaves of any span. A bound of 30 um was worse at every figure above,
+  and no other bound was tried.
 - The copy of the leaf buffer carries no ``SOURCE TIMING`` mark in the DEF, unlike the buffers of the
   tree.

@@ -298,3 +298,13 @@ over the core.
      - -
      - -
      - ``ci_checks.rst``
+   * - Leaf span bound trial
+     - 5f5ad39 with a 30 um bound on the clock leaf span in the tree step
+     - final and clock check
+     - +14.9 (flow)
+     - 0
+     - +4.2 (flow)
+     - 0
+     - 0
+     - -
+     - ``eco_clock_slew.rst`` (worse: 12 clock pins over target after the ECO, skew 60.5 ps at SS; not taken)
