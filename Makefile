@@ -337,8 +337,13 @@ SIGNOFF_TOOL := signoff
 SIGNOFF_OUT := $(BUILD_DIR)/signoff_run
 SIGNOFF_JOBS := 8
 SIGNOFF_LOCK ?= /tmp/$(DESIGN)_signoff.lock
-# SIGNOFF_RECORD=1 writes the run's figures to runs/signoff.csv, for a run whose figures are to be committed
+# SIGNOFF_RECORD=1 writes the run's figures to runs/signoff.csv, for a run whose figures are to be committed.
+# SIGNOFF_RELEASE=1 applies the release bars instead, under which an open item fails.
 SIGNOFF_RECORD :=
+SIGNOFF_RELEASE :=
+ifneq ($(and $(SIGNOFF_RECORD),$(SIGNOFF_RELEASE)),)
+$(error SIGNOFF_RECORD and SIGNOFF_RELEASE can't be given together)
+endif
 CHECK_JOBS := 2
 OWN_CHECKS := clock_check power layout_figures scan_shift scan_enable_proof netlist_sim xcheck xcheck_netlist equiv views_check
 VIEW_FILES := $(addprefix $(BUILD_DIR)/views/$(DESIGN),.gds .lef _ss.lib _tt.lib _ff.lib .v .spef _func.sdc _shift.sdc _bist.sdc)
@@ -368,7 +373,7 @@ signoff_checks:
 
 signoff_run:
 	@$(call run_logged,flock $(SIGNOFF_LOCK) $(SIGNOFF_TOOL) run $(CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) \
-	  $(if $(SIGNOFF_RECORD),--record),signoff)
+	  $(if $(SIGNOFF_RECORD),--record)$(if $(SIGNOFF_RELEASE),--release),signoff)
 
 signoff_table:
 	@python3 scripts/signoff_table.py $(SIGNOFF_CHECK_DIR)
