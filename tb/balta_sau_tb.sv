@@ -145,6 +145,10 @@ module balta_sau_tb;
   longint hedge_count = 0;
   reference scoreboard;
   memory_model bank_memory;
+  // Draws that feed one call are made one statement at a time, in argument order, since simulators
+  // evaluate the arguments of a call in different orders
+  random_stream main_stream;               // main sequence and AHB master
+  random_stream driver_stream;             // vclk drivers
 
   function automatic void fail(string text);
     error_count++;
@@ -160,14 +164,18 @@ module balta_sau_tb;
     $finish;
   endtask
 
-  function automatic logic [63:0] random_word();
-    return {$urandom(), $urandom()};
+  function automatic logic [63:0] random_word(random_stream stream);
+    logic [31:0] high;
+    logic [31:0] low;
+    high = stream.word();
+    low = stream.word();
+    return {high, low};
   endfunction
 
-  function automatic beat_t random_beat();
+  function automatic beat_t random_beat(random_stream stream);
     beat_t value;
     for (int k = 0; k < 16; k++)
-      value[32*k +: 32] = $urandom();
+      value[32*k +: 32] = stream.word();
     return value;
   endfunction
 
@@ -206,13 +214,13 @@ module balta_sau_tb;
     next_number++;
     if (store) begin
       for (int i = 0; i < length; i++)
-        op.data[i] = random_word();
+        op.data[i] = random_word(main_stream);
       for (int k = 0; k < op.beats(); k++) begin
-        stream_data.push_back(op.store_beat(k, random_beat()));
+        stream_data.push_back(op.store_beat(k, random_beat(main_stream)));
         stream_owner.push_back(op.number);
         stream_beat.push_back(k);
       end
-      data_delay[op.number] = (sd_late_max > 0) ? int'($urandom_range(sd_late_max, 0)) : 0;
+      data_delay[op.number] = (sd_late_max > 0) ? int'(main_stream.range(sd_late_max)) : 0;
     end
     plan.push_back(op);
     plan_gap.push_back(gap);
@@ -619,10 +627,10 @@ module balta_sau_tb;
         end
       end
       if (!rf_op_valid) begin
-        rf_op_store = $urandom();
-        rf_op_base = {$urandom(), $urandom()};
-        rf_op_stride = $urandom();
-        rf_op_length_m1 = $urandom();
+        rf_op_store = driver_stream.word();
+        rf_op_base = 39'(random_word(driver_stream));
+        rf_op_stride = driver_stream.word();
+        rf_op_length_m1 = driver_stream.word();
       end
     end
 
@@ -633,7 +641,7 @@ module balta_sau_tb;
       void'(stream_beat.pop_front());
       rf_sd_valid = 1'b0;
       sd_taken = 1'b0;
-      sd_gap_count = (sd_gap_max > 0) ? int'($urandom_range(sd_gap_max, 0)) : 0;
+      sd_gap_count = (sd_gap_max > 0) ? int'(driver_stream.range(sd_gap_max)) : 0;
     end
     if (!rf_sd_valid) begin
       if (sd_gap_count > 0)
@@ -646,13 +654,13 @@ module balta_sau_tb;
 
     // load data ready
     case (ld_mode)
-      1: rf_ld_ready = ($urandom_range(99, 0) >= ld_low_percent);
+      1: rf_ld_ready = (driver_stream.range(99) >= ld_low_percent);
       2: begin
         if (ld_stretch > 0)
           ld_stretch--;
         else begin
           rf_ld_ready = !rf_ld_ready;
-          ld_stretch = rf_ld_ready ? int'($urandom_range(60, 4)) : int'($urandom_range(300, 20));
+          ld_stretch = rf_ld_ready ? int'(driver_stream.range(60, 4)) : int'(driver_stream.range(300, 20));
         end
       end
       default: rf_ld_ready = 1'b1;
@@ -668,7 +676,7 @@ module balta_sau_tb;
     data = rsp_data_slot[slot];
     for (int b = 0; b < 16; b++)
       if (!valid[b])
-        data[64*b +: 64] = random_word();
+        data[64*b +: 64] = random_word(driver_stream);
     if (inject_missing > 0 && valid != '0 && edge_count + 1 > vrst_rise_seen + 14) begin
       for (int b = 15; b >= 0; b--)
         if (valid[b] && inject_missing > 0) begin
@@ -739,8 +747,8 @@ module balta_sau_tb;
     @(negedge bus_clk);
     ahb_hsel = 1'b0;
     ahb_htrans = 2'b00;
-    ahb_haddr = 12'(random_word());
-    ahb_hwdata = write ? wdata : $urandom();
+    ahb_haddr = 12'(random_word(main_stream));
+    ahb_hwdata = write ? wdata : main_stream.word();
     do begin
       @(posedge bus_clk);
       waits++;
@@ -860,7 +868,7 @@ module balta_sau_tb;
 
   task automatic run_workload();
     for (int k = 0; k < 64; k++)
-      plan_op(k[0], addr_t'($urandom_range(4095, 0)), 32'd1, 256);
+      plan_op(k[0], addr_t'(main_stream.range(4095)), 32'd1, 256);
     wait_drained();
     print_throughput("elements_per_cycle");
     $display("FIGURE workload_from_ns %0.3f", first_request_ns);
@@ -870,7 +878,7 @@ module balta_sau_tb;
   task automatic run_odd_stride();
     int strides[7] = '{3, 5, 7, 9, 15, -1, -3};
     for (int k = 0; k < 70; k++)
-      plan_op(k[0], addr_t'($urandom_range(65535, 0)), stride_value(strides[k % 7]), 256);
+      plan_op(k[0], addr_t'(main_stream.range(65535)), stride_value(strides[k % 7]), 256);
     wait_drained();
     print_throughput("odd_stride_elements_per_cycle");
   endtask
@@ -879,14 +887,19 @@ module balta_sau_tb;
     int lengths[6] = '{1, 3, 8, 16, 64, 256};
     int strides[4] = '{1, 3, 2, 16};
     for (int base = 0; base < 16; base++) begin
-      plan_op(1'b0, addr_t'(base + 16 * $urandom_range(255, 0)), 32'd1, 8, 12, 1'b1);
-      plan_op(1'b1, addr_t'(base + 16 * $urandom_range(255, 0)), 32'd1, 8, 12, 1'b1);
-      plan_op(1'b0, addr_t'(base + 16 * $urandom_range(255, 0)), 32'd1, 1, 12, 1'b1);
+      plan_op(1'b0, addr_t'(base + 16 * main_stream.range(255)), 32'd1, 8, 12, 1'b1);
+      plan_op(1'b1, addr_t'(base + 16 * main_stream.range(255)), 32'd1, 8, 12, 1'b1);
+      plan_op(1'b0, addr_t'(base + 16 * main_stream.range(255)), 32'd1, 1, 12, 1'b1);
     end
     for (int k = 0; k < 24; k++)
-      plan_op(k[0], addr_t'($urandom_range(4095, 0)), stride_value(strides[k % 4]), lengths[k % 6], 12, 1'b1);
-    for (int k = 0; k < 8; k++)
-      plan_op(1'b0, addr_t'($urandom_range(4095, 0)), stride_value($urandom_range(40, 0) - 20), 1, 12, 1'b1);
+      plan_op(k[0], addr_t'(main_stream.range(4095)), stride_value(strides[k % 4]), lengths[k % 6], 12, 1'b1);
+    for (int k = 0; k < 8; k++) begin
+      addr_t base;
+      int stride;
+      base = addr_t'(main_stream.range(4095));
+      stride = int'(main_stream.range(40)) - 20;
+      plan_op(1'b0, base, stride_value(stride), 1, 12, 1'b1);
+    end
     wait_drained();
     $display("FIGURE first_request_cycles %0d", worst_first_request);
     $display("FIGURE return_to_data_cycles %0d", worst_return_to_data);
@@ -898,7 +911,7 @@ module balta_sau_tb;
 
   task automatic run_quarter();
     for (int k = 0; k < 48; k++)
-      plan_op(k[0], addr_t'($urandom_range(8191, 0)), 32'd1, 64, 31);
+      plan_op(k[0], addr_t'(main_stream.range(8191)), 32'd1, 64, 31);
     wait_drained();
     $display("FIGURE quarter_from_ns %0.3f", first_request_ns);
     $display("FIGURE quarter_to_ns %0.3f", last_request_ns);
@@ -947,14 +960,19 @@ module balta_sau_tb;
 
     // mixed stream in a small region so that operations meet on addresses
     for (int k = 0; k < 70; k++) begin
+      bit store;
+      addr_t base;
       int stride;
       int length;
-      stride = strides[$urandom_range(15, 0)];
-      length = lengths[$urandom_range(8, 0)];
+      int gap;
+      stride = strides[main_stream.range(15)];
+      length = lengths[main_stream.range(8)];
       if ((stride == 0 || stride == 16 || stride == -16) && length > 64)
         length = 64;
-      plan_op($urandom_range(1, 0), addr_t'($urandom_range(767, 0)), stride_value(stride), length,
-              $urandom_range(3, 0));
+      store = main_stream.range(1);
+      base = addr_t'(main_stream.range(767));
+      gap = main_stream.range(3);
+      plan_op(store, base, stride_value(stride), length, gap);
     end
     wait_drained();
   endtask
@@ -965,14 +983,21 @@ module balta_sau_tb;
     sd_late_max = 40;
     sd_gap_max = 6;
     for (int k = 0; k < 50; k++) begin
+      bit store;
+      addr_t base;
       int stride;
       int length;
-      stride = strides[$urandom_range(7, 0)];
-      length = ($urandom_range(3, 0) == 0) ? 256 : int'($urandom_range(64, 1));
+      int gap;
+      stride = strides[main_stream.range(7)];
+      length = 256;
+      if (main_stream.range(3) != 0)
+        length = main_stream.range(64, 1);
       if (stride == 0 || stride == 16)
         length = length / 4 + 1;
-      plan_op($urandom_range(1, 0), addr_t'($urandom_range(2047, 0)), stride_value(stride), length,
-              $urandom_range(2, 0));
+      store = main_stream.range(1);
+      base = addr_t'(main_stream.range(2047));
+      gap = main_stream.range(2);
+      plan_op(store, base, stride_value(stride), length, gap);
     end
     wait_drained();
 
@@ -992,7 +1017,7 @@ module balta_sau_tb;
 
     // the last beat in the output register, then a second load's in the skid entry
     for (int k = 0; k < 2; k++) begin
-      plan_op(1'b0, addr_t'($urandom_range(4095, 0)), stride_value(1 + 2 * k), 8 - 3 * k);
+      plan_op(1'b0, addr_t'(main_stream.range(4095)), stride_value(1 + 2 * k), 8 - 3 * k);
       op = plan[$];
       while (op.open_total != 0)
         @(posedge vclk);
@@ -1013,7 +1038,7 @@ module balta_sau_tb;
     bit counting;
     ld_hold_low = 1_000_000;
     for (int k = 0; k < 4; k++)
-      plan_op(1'b0, addr_t'($urandom_range(4095, 0)), stride_value(strides[k]), 256);
+      plan_op(1'b0, addr_t'(main_stream.range(4095)), stride_value(strides[k]), 256);
     fill_load_ring(total_requests);
 
     complete = 0;
@@ -1054,12 +1079,14 @@ module balta_sau_tb;
     addr_t bases[4];
     longint start;
     longint requests_before;
+    longint threshold;
     ld_mode = 1;
     ld_low_percent = 10;
     for (int k = 0; k < 16; k++)
-      plan_op(k[0], addr_t'($urandom_range(4095, 0)), stride_value(strides[k % 4]), 256);
+      plan_op(k[0], addr_t'(main_stream.range(4095)), stride_value(strides[k % 4]), 256);
     start = edge_count;
-    while (total_requests < 700 + $urandom_range(200, 0) && edge_count - start < 5000)
+    threshold = 700 + main_stream.range(200);
+    while (total_requests < threshold && edge_count - start < 5000)
       @(posedge vclk);
 
     // reset alone, the hclk side reads on
@@ -1092,14 +1119,14 @@ module balta_sau_tb;
     ld_hold_low = 1_000_000;
     requests_before = total_requests;
     for (int k = 0; k < 6; k++)
-      plan_op(1'b0, addr_t'($urandom_range(4095, 0)), stride_value(strides[k % 4]), 256);
+      plan_op(1'b0, addr_t'(main_stream.range(4095)), stride_value(strides[k % 4]), 256);
     wait_requests_stop(40);
     if (rf_ld_valid !== 1'b1 || total_requests - requests_before < 300)
       fail($sformatf("%0d requests and no beat waiting on rf_ld before the vclk reset",
                      total_requests - requests_before));
     pulse_vreset(4);
     foreach (after_strides[k])
-      plan_op(1'b0, addr_t'($urandom_range(4095, 0)), stride_value(after_strides[k]), after_lengths[k]);
+      plan_op(1'b0, addr_t'(main_stream.range(4095)), stride_value(after_strides[k]), after_lengths[k]);
     wait_drained();
 
     // stores cut by the reset, some with data still owed
@@ -1108,7 +1135,7 @@ module balta_sau_tb;
     sd_late_max = 20;
     sd_gap_max = 3;
     for (int k = 0; k < 4; k++)
-      bases[k] = addr_t'($urandom_range(4095, 0));
+      bases[k] = addr_t'(main_stream.range(4095));
     plan_op(1'b1, bases[0], stride_value(0), 256);
     plan_op(1'b1, bases[1], stride_value(1), 256);
     plan_op(1'b0, bases[1], stride_value(1), 256);
@@ -1117,7 +1144,8 @@ module balta_sau_tb;
     plan_op(1'b1, bases[1], stride_value(-1), 256);
     requests_before = total_requests;
     start = edge_count;
-    while (total_requests < requests_before + 250 + $urandom_range(100, 0) && edge_count - start < 5000)
+    threshold = requests_before + 250 + main_stream.range(100);
+    while (total_requests < threshold && edge_count - start < 5000)
       @(posedge vclk);
     pulse_vreset(3);
     ld_mode = 0;
@@ -1135,21 +1163,21 @@ module balta_sau_tb;
 
     // a stride of 2 fills eight queues at once, so every queue and window holds entries at the reset
     for (int round = 0; round < 3; round++) begin
-      plan_op(1'b0, addr_t'($urandom_range(2047, 0) * 2 + 1), stride_value(2), 256);
-      plan_op(1'b1, addr_t'($urandom_range(2047, 0) * 2), stride_value(-2), 256);
-      plan_op(1'b0, addr_t'($urandom_range(4095, 0)), stride_value(4), 256);
+      plan_op(1'b0, addr_t'(main_stream.range(2047) * 2 + 1), stride_value(2), 256);
+      plan_op(1'b1, addr_t'(main_stream.range(2047) * 2), stride_value(-2), 256);
+      plan_op(1'b0, addr_t'(main_stream.range(4095)), stride_value(4), 256);
       requests_before = total_requests;
       while (total_requests < requests_before + 40 + 30 * round)
         @(posedge vclk);
       pulse_vreset(2 + round);
       for (int k = 0; k < 4; k++)
-        plan_op(k[0], addr_t'($urandom_range(4095, 0)), stride_value(after_strides[k + 3 * round]), 256);
+        plan_op(k[0], addr_t'(main_stream.range(4095)), stride_value(after_strides[k + 3 * round]), 256);
       wait_drained();
     end
     ahb_expect(REG_ERROR, 32'h0);
 
     // a missing response sets rsp_missing
-    plan_op(1'b0, addr_t'($urandom_range(4095, 0)), 32'd1, 64);
+    plan_op(1'b0, addr_t'(main_stream.range(4095)), 32'd1, 64);
     inject_missing = 1;
     wait_drained();
     if (missing_edge < 0)
@@ -1174,15 +1202,15 @@ module balta_sau_tb;
     for (int round = 0; round < 2; round++) begin
       pulse_vreset(2);
       if (round == 1)
-        plan_op(1'b0, addr_t'($urandom_range(4095, 0)), 32'd1, 2 * LANES);
+        plan_op(1'b0, addr_t'(main_stream.range(4095)), 32'd1, 2 * LANES);
       wait_drained();
       ld_hold_low = 1_000_000;
       for (int k = 0; k < 2; k++)
-        plan_op(1'b0, addr_t'($urandom_range(4095, 0)), 32'd1, 256);
+        plan_op(1'b0, addr_t'(main_stream.range(4095)), 32'd1, 256);
       fill_load_ring(total_requests);
       pulse_vreset(2);
       for (int row = 0; row < 48; row++)
-        plan_op(1'b0, addr_t'($urandom_range(4095, 0) * 16 + row % 8), 32'd1, 1, 5);
+        plan_op(1'b0, addr_t'(main_stream.range(4095) * 16 + row % 8), 32'd1, 1, 5);
       wait_drained();
     end
   endtask
@@ -1217,8 +1245,8 @@ module balta_sau_tb;
     wait_drained();
     hclk_run = 1'b0;
     ld_hold_low = 1_000_000;
-    plan_op(1'b0, addr_t'($urandom_range(4095, 0)), 32'd1, 256);
-    plan_op(1'b0, addr_t'($urandom_range(4095, 0)), 32'd1, 2 * LANES);
+    plan_op(1'b0, addr_t'(main_stream.range(4095)), 32'd1, 256);
+    plan_op(1'b0, addr_t'(main_stream.range(4095)), 32'd1, 2 * LANES);
     op = plan[$];
     request = -1;
     for (int k = 0; k < 200 && request < 0; k++) begin
@@ -1248,9 +1276,9 @@ module balta_sau_tb;
     hclk_run = 1'b1;
 
     // rows 0 to 32 again, the last a one-element load whose position sets the offer time of row 33
-    plan_op(1'b0, addr_t'($urandom_range(4095, 0)), 32'd1, 256);
+    plan_op(1'b0, addr_t'(main_stream.range(4095)), 32'd1, 256);
     wait_drained();
-    plan_op(1'b0, addr_t'($urandom_range(4095, 0) * 16 + 1), 32'd1, 1);
+    plan_op(1'b0, addr_t'(main_stream.range(4095) * 16 + 1), 32'd1, 1);
     probe = plan[$];
     wait_drained();
 
@@ -1260,7 +1288,7 @@ module balta_sau_tb;
     while (target <= edge_count + 1)
       target += 16;
     hold_ops = 1'b1;
-    plan_op(1'b0, addr_t'($urandom_range(4095, 0) * 16 + 1), 32'd1, 1);
+    plan_op(1'b0, addr_t'(main_stream.range(4095) * 16 + 1), 32'd1, 1);
     op = plan[$];
     wait (edge_count == target - 1);
     hold_ops = 1'b0;
@@ -1278,9 +1306,19 @@ module balta_sau_tb;
     ld_mode = 1;
     ld_low_percent = 20;
     sd_gap_max = 3;
-    for (int k = 0; k < 40; k++)
-      plan_op($urandom_range(1, 0), addr_t'($urandom_range(4095, 0)), stride_value(1 + 2 * $urandom_range(3, 0)),
-              $urandom_range(256, 16), $urandom_range(4, 0));
+    for (int k = 0; k < 40; k++) begin
+      bit store;
+      addr_t base;
+      int stride;
+      int length;
+      int gap;
+      store = main_stream.range(1);
+      base = addr_t'(main_stream.range(4095));
+      stride = 1 + 2 * int'(main_stream.range(3));
+      length = main_stream.range(256, 16);
+      gap = main_stream.range(4);
+      plan_op(store, base, stride_value(stride), length, gap);
+    end
     ahb_expect(REG_ID, ID_VALUE);
     start = edge_count;
     while (total_requests < 600 && edge_count - start < 5000)
@@ -1478,7 +1516,7 @@ module balta_sau_tb;
 
     // bank rate of every bank on an idle unit
     for (int bank = 0; bank < 16; bank++) begin
-      base = addr_t'($urandom_range(511, 0) * 16 + bank);
+      base = addr_t'(main_stream.range(511) * 16 + bank);
       plan_op(bank[0], base, stride_value(one_bank[bank % 6]), 256, 4, 1'b1);
       op = plan[$];
       wait_drained();
@@ -1490,14 +1528,14 @@ module balta_sau_tb;
 
     // one bank and two banks, stores read back, rf_ld_ready high
     for (int bank = 0; bank < 16; bank++) begin
-      base = addr_t'($urandom_range(511, 0) * 16 + bank);
+      base = addr_t'(main_stream.range(511) * 16 + bank);
       plan_op(1'b1, base, stride_value(one_bank[bank % 6]), 256);
       plan_op(1'b0, base, stride_value(one_bank[bank % 6]), 256);
       plan_op(1'b0, base + 39'd16, stride_value(one_bank[(bank + 1) % 6]), 256);
       plan_op(1'b1, base + 39'd32, stride_value(one_bank[(bank + 2) % 6]), 200);
     end
     for (int bank = 0; bank < 8; bank++) begin
-      base = addr_t'($urandom_range(511, 0) * 16 + bank);
+      base = addr_t'(main_stream.range(511) * 16 + bank);
       plan_op(1'b1, base, stride_value(two_banks[bank % 4]), 256);
       plan_op(1'b0, base, stride_value(two_banks[bank % 4]), 256);
     end
@@ -1506,13 +1544,13 @@ module balta_sau_tb;
     // short operations back to back in one bank, so that the credit stall falls on operation boundaries
     for (int bank = 0; bank < 16; bank++) begin
       for (int k = 0; k < 14; k++)
-        plan_op(k % 5 == 4, addr_t'($urandom_range(511, 0) * 16 + bank), stride_value(one_bank[k % 6]),
+        plan_op(k % 5 == 4, addr_t'(main_stream.range(511) * 16 + bank), stride_value(one_bank[k % 6]),
                 short_lengths[k % 4]);
       wait_drained();
     end
 
     foreach (few_banks[k]) begin
-      base = addr_t'($urandom_range(8191, 0));
+      base = addr_t'(main_stream.range(8191));
       plan_op(1'b0, base, stride_value(few_banks[k]), 256);
       plan_op(1'b1, base, stride_value(few_banks[k]), 256);
     end
@@ -1521,7 +1559,7 @@ module balta_sau_tb;
     // rf_ld_ready held low behind a single-bank stream, then released
     ld_hold_low = 700;
     for (int k = 0; k < 4; k++)
-      plan_op(1'b0, addr_t'($urandom_range(1023, 0) * 16 + 5), stride_value(16), 256);
+      plan_op(1'b0, addr_t'(main_stream.range(1023) * 16 + 5), stride_value(16), 256);
     plan_op(1'b1, addr_t'(21), stride_value(16), 256);
     plan_op(1'b0, addr_t'(21), stride_value(16), 256);
     plan_op(1'b1, addr_t'(37), stride_value(0), 256);
@@ -1532,9 +1570,20 @@ module balta_sau_tb;
     ld_mode = 2;
     sd_late_max = 30;
     sd_gap_max = 4;
-    for (int k = 0; k < 24; k++)
-      plan_op($urandom_range(1, 0), addr_t'($urandom_range(255, 0)), stride_value(all_strides[$urandom_range(13, 0)]),
-              ($urandom_range(1, 0) == 0) ? 256 : int'($urandom_range(255, 1)), $urandom_range(2, 0));
+    for (int k = 0; k < 24; k++) begin
+      bit store;
+      int stride;
+      int length;
+      int gap;
+      store = main_stream.range(1);
+      base = addr_t'(main_stream.range(255));
+      stride = all_strides[main_stream.range(13)];
+      length = 256;
+      if (main_stream.range(1) != 0)
+        length = main_stream.range(255, 1);
+      gap = main_stream.range(2);
+      plan_op(store, base, stride_value(stride), length, gap);
+    end
     wait_drained();
 
     // ONE LANE AGAINST AN EMPTY CREDIT
@@ -1545,9 +1594,9 @@ module balta_sau_tb;
     sd_late_max = -1;
     sd_gap_max = 0;
     for (int bank = 0; bank < 16; bank++) begin
-      plan_op(1'b0, addr_t'($urandom_range(511, 0) * 16 + bank), stride_value(16), 88);
+      plan_op(1'b0, addr_t'(main_stream.range(511) * 16 + bank), stride_value(16), 88);
       for (int lane = 0; lane < 8; lane++)
-        plan_op(1'b0, addr_t'($urandom_range(511, 0) * 16 + ((bank - 2 * lane) & 15)), stride_value(2), 32);
+        plan_op(1'b0, addr_t'(main_stream.range(511) * 16 + ((bank - 2 * lane) & 15)), stride_value(2), 32);
     end
     wait_drained();
   endtask
@@ -1620,10 +1669,18 @@ module balta_sau_tb;
 
     // A start against a dense stream of short operations, each of which must be refused or completed
     for (int round = 0; round < 2; round++) begin
-      for (int k = 0; k < 300; k++)
-        plan_op($urandom_range(1, 0), addr_t'($urandom_range(1023, 0)), stride_value($urandom_range(3, 1)),
-                $urandom_range(8, 1));
-      cycles(30 + $urandom_range(40, 0));
+      for (int k = 0; k < 300; k++) begin
+        bit store;
+        addr_t base;
+        int stride;
+        int length;
+        store = main_stream.range(1);
+        base = addr_t'(main_stream.range(1023));
+        stride = main_stream.range(3, 1);
+        length = main_stream.range(8, 1);
+        plan_op(store, base, stride_value(stride), length);
+      end
+      cycles(30 + main_stream.range(40));
       ahb_write(REG_BIST_CTRL, 32'h1);
       wait_bist_started();
       ahb_wait_for(REG_STATUS, 32'h18, 32'h1e, 3000);
@@ -1747,7 +1804,8 @@ module balta_sau_tb;
       test_name = "workload";
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
-    void'($urandom(seed));
+    main_stream = new(seed, 1);
+    driver_stream = new(seed, 2);
     scoreboard = new(seed);
     bank_memory = new(seed);
 

@@ -38,15 +38,53 @@ package sau_ref_pkg;
     return 8'((1 << lanes) - 1);
   endfunction
 
+  // SplitMix64 output step
+  function automatic logic [63:0] mix(logic [63:0] value);
+    logic [63:0] z;
+    z = (value ^ (value >> 30)) * 64'hbf58_476d_1ce4_e5b9;
+    z = (z ^ (z >> 27)) * 64'h94d0_49bb_1331_11eb;
+    return z ^ (z >> 31);
+  endfunction
+
   // Memory contents before any store, a hash of the address and the run seed
   function automatic word_t initial_word(int unsigned seed, addr_t address);
     logic [63:0] z;
     z = {25'd0, address} ^ {seed, 32'h7f4a_7c15};
-    z = z + 64'h9e37_79b9_7f4a_7c15;
-    z = (z ^ (z >> 30)) * 64'hbf58_476d_1ce4_e5b9;
-    z = (z ^ (z >> 27)) * 64'h94d0_49bb_1331_11eb;
-    return z ^ (z >> 31);
+    return mix(z + 64'h9e37_79b9_7f4a_7c15);
   endfunction
+
+  // STIMULUS GENERATOR
+
+  // The stimulus comes from this SplitMix64 generator and not from $urandom, whose sequence differs between
+  // simulators. Each process that draws keeps a stream of its own.
+  class random_stream;
+    logic [63:0] state;
+
+    function new(int unsigned seed, int unsigned stream);
+      state = mix({seed, stream});
+    endfunction
+
+    function logic [63:0] next();
+      state = state + 64'h9e37_79b9_7f4a_7c15;
+      return mix(state);
+    endfunction
+
+    function int unsigned word();
+      logic [63:0] value;
+      value = next();
+      return value[63:32];
+    endfunction
+
+    // Bounds in either order, as in $urandom_range. The remainder of a 64-bit draw is taken, whose bias
+    // stays under 2^-32 for any range.
+    function int unsigned range(int unsigned high, int unsigned low = 0);
+      int unsigned bottom;
+      logic [63:0] span;
+      bottom = (low < high) ? low : high;
+      span = 64'((low < high) ? high - low : low - high) + 64'd1;
+      return bottom + 32'(next() % span);
+    endfunction
+  endclass
 
   // SEQUENTIAL MEMORY
 
