@@ -1,13 +1,13 @@
 name,figure,value
-balta_sau,bench_elements_per_cycle,7.996
+balta_sau,bench_elements_per_cycle,8
 balta_sau,bench_first_request_cycles,9
 balta_sau,bench_idle_from_ns,57.722
 balta_sau,bench_idle_to_ns,3693.72
 balta_sau,bench_odd_stride_elements_per_cycle,8
-balta_sau,bench_quarter_from_ns,65.903
+balta_sau,bench_quarter_from_ns,64.994
 balta_sau,bench_quarter_to_ns,1440.31
 balta_sau,bench_return_to_data_cycles,2
-balta_sau,bench_workload_from_ns,36.815
+balta_sau,bench_workload_from_ns,37.724
 balta_sau,bench_workload_to_ns,1898.45
 balta_sau,cell_area_um2,15623.4
 balta_sau,core_area_um2,25817.4
