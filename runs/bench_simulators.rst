@@ -92,9 +92,7 @@ bank requests, single_bank         39,599     39,859     40,101
 
 The irregular, backpressure and hreset runs also agreed between the two simulators with ``+seed=7``.
 The trial gives every run new addresses and data, so it moves the figures that the project quotes
-from Verilator, the power windows and possibly the mutant and coverage results. It is therefore not
-in the testbench yet. It goes in with the next whole sign-off run, together with the power, mutant
-and coverage checks that depend on the stimulus.
+from Verilator, the power windows and possibly the mutant and coverage results.
 
 Trial on layout 5
 -----------------
@@ -122,13 +120,62 @@ change in the bank slices' request windows, which see other addresses. With the 
 quarter-load ratio is 1.9 points under the 40% limit and further from the 37% aim. The BIST pass and
 fault runs and the scan shift pass with it.
 
+Testbench with its own generator
+--------------------------------
+
+Commit 3d611da brings the generator in. The package holds a SplitMix64 stream class, and the main
+sequence (with the AHB master) and the vclk drivers each have a stream seeded from ``+seed``. Every
+draw that shared a call with another is now a statement of its own. The two request thresholds of
+the vreset run are drawn once before their loop, where they were drawn again at each test.
+
+On that commit we ran ``make bench`` (``SIMULATOR_BENCH_OPTIONS="--threads 2"``) and
+``make bench_verilator``, and compared the FIGURE, ERROR and BENCH lines of the twelve logs of each,
+22 lines a simulator. The diff is empty::
+
+   $ for d in bench bench_verilator; do grep -H '^\(FIGURE\|ERROR\|BENCH\)' $d/test_*.log \
+       | sed "s|^$d/||" > lines_$d.txt; done
+   $ wc -l lines_bench.txt lines_bench_verilator.txt
+     22 lines_bench.txt
+     22 lines_bench_verilator.txt
+   $ diff lines_bench.txt lines_bench_verilator.txt && echo empty
+   empty
+
+All twelve runs pass in both. The runs also printed the same lines with ``+seed=7`` and
+``+seed=123456789``. The FIGURE lines now read:
+
+=================================  ==================  ============
+Figure                             Verilator, before   both, now
+=================================  ==================  ============
+``elements_per_cycle``             7.996               8.000
+``workload_from_ns``               36.815              37.724
+``workload_to_ns``                 1898.447            1898.447
+``quarter_from_ns``                65.903              64.994
+``quarter_to_ns``                  1440.311            1440.311
+``odd_stride_elements_per_cycle``  8.000               8.000
+``first_request_cycles``           9                   9
+``return_to_data_cycles``          2                   2
+``idle_from_ns``                   57.722              57.722
+``idle_to_ns``                     3693.722            3693.722
+=================================  ==================  ============
+
+The workload window starts one cycle later than in the sign-off record, which is more than the 2%
+that the record allows, so the bench figures of ``runs/signoff.csv`` were renewed with
+``signoff run ... --only bench --record`` (commit 7b419bc). Sign-off's ``bench``, ``mutants`` and
+``coverage`` (``--only``, four jobs) gave 16 of 16, 29 of 30 and 19 of 20 (survivors 12 and 106 as
+before), and 791 of 792 lines and 303 of 309 branches. On layout 5, rebuilt from 3d611da with the
+same ``final.def``, the project's checks gave an idle ratio of 10.6% and a quarter-load ratio of
+38.1% (limit 40%), and macro enables, BIST on the final netlist and the four-state checks passed.
+The quarter-load ratio of this workload is the figure of record from now on.
+
 Open
 ----
 
-- The trial testbench is not in, since it moves the figures of the whole sign-off run. It was not
-  run through sign-off's gate-level check, the four-state checks or the equivalence check.
 - The quarter-load ratio depends on the random bases drawn from one seed.
 - vclk and hclk edges can fall on the same instant (for example at 1785.731 ns), where the standard
   lets the two clock processes run in either order. At that edge the monitor read the hclk edge
   count as 892 in Verilator and 893 in the simulator. No line that the testbench prints depends on it
   in the twelve runs.
+- The main sequence and the vclk drivers can still act after the same falling vclk edge (for example
+  ``ld_hold_low`` in the vreset run), where the standard lets either run first. Both simulators take
+  the same order today, and nothing in the testbench enforces it.
+- Sign-off's gate-level check with this testbench is left to the release run.
