@@ -136,8 +136,13 @@ views: $(BUILD_DIR)/final.odb
 
 # VIEW CHECKS
 # The LEF is read back into the router and its pins are held to the netlist and the floorplan's sides.
+# In the routing trial the abstract stands alone in a die with a port across the margin from each of
+# its pins, and every net must be routed onto its pin with no violation and clear of the obstructions.
 # Each Liberty view is held to the timer's port figures on the routed layout at its own corner.
 VIEW_CHECK_DIR := $(BUILD_DIR)/views_check
+ABSTRACT_TRIAL_DIR := $(VIEW_CHECK_DIR)/abstract_route
+# The trial routes on four threads whatever ROUTER_THREADS says, so that its figures repeat
+ABSTRACT_TRIAL_THREADS := 4
 
 lower = $(shell echo $(1) | tr A-Z a-z)
 
@@ -172,9 +177,14 @@ views_check:
 	  VIEW_PINS=$(VIEW_CHECK_DIR)/lef_pins.tsv $(ROUTER) scripts/lef_pins.tcl > $(VIEW_CHECK_DIR)/lef_pins.log 2>&1 \
 	  || { tail -n 20 $(VIEW_CHECK_DIR)/lef_pins.log; exit 1; }
 	-python3 scripts/check_lef.py $(VIEW_CHECK_DIR)/lef_pins.tsv $(VIEW_DIR)/$(DESIGN).v | tee $(VIEW_CHECK_DIR)/result_lef.txt
+	-@status=0; rm -rf $(ABSTRACT_TRIAL_DIR); env LEF_FILES="$(firstword $(LEF_FILES)) $(VIEW_DIR)/$(DESIGN).lef" ABSTRACT_TOP=$(DESIGN) \
+	  ABSTRACT_DIR=$(ABSTRACT_TRIAL_DIR) THREADS=$(ABSTRACT_TRIAL_THREADS) $(ROUTER) scripts/abstract_route.tcl \
+	  > $(ABSTRACT_TRIAL_DIR).log 2>&1 || status=$$?; \
+	python3 scripts/check_abstract_route.py $(ABSTRACT_TRIAL_DIR) --log $(ABSTRACT_TRIAL_DIR).log --status $$status \
+	  --lef $(VIEW_DIR)/$(DESIGN).lef | tee $(VIEW_CHECK_DIR)/result_abstract.txt
 	$(foreach corner,$(VIEW_CORNERS),$(call view_check_corner,$(corner)))
 	$(foreach mode,$(VIEW_MODES),$(call view_check_mode,$(mode)))
-	@failed=0; for view in lef $(VIEW_CORNERS) $(VIEW_MODES); do \
+	@failed=0; for view in lef abstract $(VIEW_CORNERS) $(VIEW_MODES); do \
 	  tail -n 1 $(VIEW_CHECK_DIR)/result_$$view.txt 2>/dev/null | grep -q ': PASS$$' \
 	    || { echo "views_check: $$view did not pass"; failed=1; }; \
 	done; exit $$failed
