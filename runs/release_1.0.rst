@@ -31,3 +31,5 @@ Open items, each with its figure:
 - Testbench figures one vclk cycle apart between Verilator and the simulator, cause not traced.
 - Not measured: the hclk tree, power at SS and FF, the ``BIST_FAIL`` bit order for a single RAM.
 - About 115,500 placed cells and taps against the estimate of 80,000.
+
+Release 1.0.1 (``runs/release_1.0.1.rst``) supersedes this release.
