@@ -307,3 +307,69 @@ one.
 The view check keeps failing at ``rf_sd_valid``, and the miss stands in ``signoff/pending`` with the
 figures above. A top that reads the Liberty views is asked for at most 8.52 ps more hold at this
 one input than the block needs, and nowhere for more than 0.01 ps less.
+
+Routing trial of the abstract
+=============================
+
+Reading the LEF back shows its pins, but not that a router outside the block can reach them.
+``make views_check`` now routes the abstract in a fixture that ``scripts/abstract_route.tcl`` builds
+from the LEF alone:
+
+- The block is placed (FIRM) in an empty die 17.28 um larger on each side. That is two periods of
+  the track grid (8.64 um covers every pitch and the M2 row pattern), so the pins keep their tracks.
+- Every signal pin gets a top-level port of the same shape and layer on the die edge across from
+  the block edge it lies nearest (1,120 west, 2,656 east, 124 south), and a net to the pin.
+- Global and detailed routing use the kit's tracks and rules on M2 to M7 at four threads. M1 holds
+  cell pins only and M8 and M9 only the supply straps, and every block pin lies on M4 to M7.
+
+``scripts/check_abstract_route.py`` passes the trial only when every net is routed, the detailed
+router counts no violation in its log and its report, every net's metal joins its port to the block
+pin, and no wire or via comes within the layer's spacing of an obstruction. The last test is needed
+because the router ran wires into the obstruction over their own pin and counted nothing. A crash,
+a missing or short report or an unparsed line fails the trial.
+
+Results on layout 5 (the final layout of commit 4069e17, same ``final.def`` as run *closure 2*):
+
+=================================  ===================  ===================
+Figure                             LEF of c2317fb       LEF of 967fadd
+=================================  ===================  ===================
+nets routed                        3,900 of 3,900       3,900 of 3,900
+nets joined to their pin           3,900                3,900
+pins reached clear of obstruction  0                    3,900
+router violations                  0                    0
+obstruction faults                 3,900                0
+wire length                        67,446.3 um          67,447.4 um
+verdict                            FAIL                 PASS
+=================================  ===================  ===================
+
+The old LEF closed M1 to M7 over the whole die, and every wire ended about 12 nm inside the
+obstruction over its pin. The LEF writer now opens each pin's layer over the pin and its way out to
+the nearest die edge, widened on every side by the layer's spacing to wide metal (72 nm), because
+the kit's LEF measures spacing to an obstruction by its drawn width (``USEMINSPACING OBS OFF``). The
+rest of M1 to M7 is written as the die less those openings, 568 rectangles where there were 7. The
+pins and supply pins are unchanged, and ``check_lef`` still passes. An opening of the minimum
+spacing (24 nm) was tried first on the same layout and gave 2,045 router violations and 3,843
+obstruction faults.
+
+To see the check fail, we covered the M6 pin ``rf_op_valid`` of a copy of the new LEF with an
+obstruction again::
+
+   abstract_route: 3900 nets, 3900 routed, 3900 joined to their pin, 3899 clear of obstructions, 3899 pins reached
+   abstract_route: 0 router violations, 0 in the report, 1 obstruction faults, wire length 67447.4 um
+   abstract_route: FAIL net rf_op_valid (M6) has 1 wire shape within spacing of an obstruction
+
+In ``make views_check`` on commit 4069e17 the trial took 1.0 s of router time. The LEF, abstract and
+SDC results pass there, and the three Liberty views still fail at ``rf_sd_valid`` as above.
+
+Not covered by the trial:
+
+- Each port lies straight across from its pin, so crowding and a wire that comes in from another
+  layer are not tried.
+- Where two pins are four tracks apart, 24 nm of obstruction is left between their openings (113
+  places on M4, 9 on M5).
+- Block metal within 72 nm of a pin is no longer under the obstruction. A top that keeps the
+  spacing to the obstruction stays clear of it, and the trial does not place such metal.
+- The spacing test uses the layer's spacing table as a plain distance, without parallel-run or
+  end-of-line rules.
+- The fixture takes the kit's track values from the script itself, and only the first shape of a
+  pin gets a port (every pin has one shape). Timing and antennas are not part of the trial.
