@@ -328,7 +328,7 @@ pin, and no wire or via comes within the layer's spacing of an obstruction. The 
 because the router ran wires into the obstruction over their own pin and counted nothing. A crash,
 a missing or short report or an unparsed line fails the trial.
 
-Results on layout 5 (the final layout of commit 4069e17, same ``final.def`` as run *closure 2*):
+Results on layout 5 (the final layout built at commit 967fadd, same ``final.def`` as run *closure 2*):
 
 =================================  ===================  ===================
 Figure                             LEF of c2317fb       LEF of 967fadd
@@ -358,7 +358,7 @@ obstruction again::
    abstract_route: 0 router violations, 0 in the report, 1 obstruction faults, wire length 67447.4 um
    abstract_route: FAIL net rf_op_valid (M6) has 1 wire shape within spacing of an obstruction
 
-In ``make views_check`` on commit 4069e17 the trial took 1.0 s of router time. The LEF, abstract and
+In ``make views_check`` on commit 967fadd the trial took 1.0 s of router time. The LEF, abstract and
 SDC results pass there, and the three Liberty views still fail at ``rf_sd_valid`` as above.
 
 Not covered by the trial:
