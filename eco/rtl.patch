@@ -10,13 +10,14 @@ diff -ruN a/rtl/balta_sau.sv b/rtl/balta_sau.sv
    logic [23:0] bist_fail_sync;
    logic        bist_start_request;
    logic [1:0]  error_clear_request;
-@@ -187,11 +187,20 @@
+@@ -187,11 +187,21 @@
    // STATUS AND ERRORS TO HCLK
    // STATUS reads 0 while the vclk side is in reset. The error bits are sticky until a
    // vclk reset or a write-1-to-clear, and a new error wins over a clear in the same cycle.
 +  // The bank of a new record is taken while the shown bits are 0, and its bits wait one cycle
 +  // in error_new, so the bank crosses a vclk cycle ahead of them. After the bits fall, the bank
-+  // holds for at least one cycle. A read never pairs a set bit with another record's bank.
++  // holds for at least one cycle, the reset included, so that no read pairs a set bit with
++  // another record's bank. The crossing's tighter bound keeps that cycle of lead at hclk.
  
    logic       err_missing;
    logic       err_unexpected;
@@ -31,7 +32,7 @@ diff -ruN a/rtl/balta_sau.sv b/rtl/balta_sau.sv
  
    always_ff @(posedge vclk)
      if (vclk_rst)
-@@ -200,10 +209,19 @@
+@@ -200,10 +210,20 @@
        status_vclk <= {bist_pass, bist_done, bist_running, bist_pending, unit_idle};
  
    always_ff @(posedge vclk)
@@ -41,7 +42,8 @@ diff -ruN a/rtl/balta_sau.sv b/rtl/balta_sau.sv
 -    else
 -      error_sticky <= (error_sticky & ~error_clear) | {err_unexpected, err_missing};
 +      error_new <= '0;
-+      error_bank <= '0;
++      if (error_sticky == 2'b00)
++        error_bank <= '0;
 +    end else if (error_sticky != 2'b00) begin
 +      error_sticky <= (error_sticky & ~error_clear) | error_found;
 +    end else if (error_new != 2'b00) begin
@@ -54,7 +56,7 @@ diff -ruN a/rtl/balta_sau.sv b/rtl/balta_sau.sv
  
    sau_sync #(.WIDTH(5)) u_status_sync (
      .clk(register_clk),
-@@ -211,9 +229,9 @@
+@@ -211,9 +231,9 @@
      .q(status_sync)
    );
  
@@ -66,7 +68,7 @@ diff -ruN a/rtl/balta_sau.sv b/rtl/balta_sau.sv
      .q(error_sync)
    );
  
-@@ -312,6 +330,7 @@
+@@ -312,6 +332,7 @@
      .idle(bank_idle),
      .err_missing(err_missing),
      .err_unexpected(err_unexpected),

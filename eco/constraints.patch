@@ -1,0 +1,22 @@
+diff -ruN a/constraints/crossings.sdc b/constraints/crossings.sdc
+--- a/constraints/crossings.sdc
++++ b/constraints/crossings.sdc
+@@ -1,11 +1,16 @@
+ # VCLK TO HCLK
+-set vclk_to_hclk [get_cells {u_status_sync.stage1* u_error_sync.stage1* u_bist_fail_sync.stage1*
++set vclk_to_hclk [get_cells {u_status_sync.stage1* u_bist_fail_sync.stage1*
+   u_bist_start_sync.u_acknowledge_sync.stage1* u_error_clear_sync.u_acknowledge_sync.stage1*}]
+-# Status, error, BIST result and request acknowledges enter two-flop synchronisers on hclk. The bound is one vclk
++set error_to_hclk [get_cells u_error_sync.stage1*]
++# Status, BIST result and request acknowledges enter two-flop synchronisers on hclk. The bound is one vclk
+ # period, the shorter clock, so the bits of a word reach their synchroniser within one sampling edge.
+ set_max_delay 909 -ignore_clock_latency -from [get_clocks vclk] -to $vclk_to_hclk
++# ERROR.bank changes one vclk cycle before the error bits rise and at least one cycle after they fall. A bound
++# of 400 ps keeps 449 ps of that cycle at the synchroniser after 60 ps of vclk skew.
++set_max_delay 400 -ignore_clock_latency -from [get_clocks vclk] -to $error_to_hclk
+ # The synchronisers absorb any arrival time, so the crossing has no hold check.
+ set_false_path -hold -from [get_clocks vclk] -to $vclk_to_hclk
++set_false_path -hold -from [get_clocks vclk] -to $error_to_hclk
+ 
+ # HCLK TO VCLK
+ set hclk_to_vclk [get_cells {u_bist_start_sync.u_request_sync.stage1* u_error_clear_sync.u_request_sync.stage1*}]
