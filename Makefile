@@ -57,14 +57,19 @@ SYNTH_NETLIST := $(BUILD_DIR)/synth.v
 $(BUILD_DIR)/synth.hash: FORCE
 	@$(call refresh_hash,$@,$(RTL_FILES) $(sort $(FUNC_SDC) $(SDC_FILES)) $(SYNTH_SCRIPT),$(SYNTH_VERSION) $(SYNTH_TOP) $(SYNTH_PARAMETERS) $(LIB_FILES) $(LEF_FILES))
 
+# $(1) is the RTL, $(2) the folder of the netlist, log, stage files and word-level reference, $(3) the reports
+define run_synthesis
+	@mkdir -p $(3)
+	@env SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_TOP=$(SYNTH_TOP) SYNTH_PARAMETERS="$(SYNTH_PARAMETERS)" \
+	  SYNTH_RTL="$(1)" SYNTH_SDC=$(FUNC_SDC) SIGNOFF_SDC_DIR=/opt/signoff \
+	  SYNTH_NETLIST=$(2)/synth.v SYNTH_REPORTS=$(3) SYNTH_STAGES=$(2)/stages SYNTH_WORDS=$(2)/words.v \
+	  $(SYNTH) > $(2)/synth.log 2>&1 || { tail -n 40 $(2)/synth.log; exit 1; }
+	@cat $(3)/synth_cells.txt
+endef
+
 $(SYNTH_NETLIST): $(BUILD_DIR)/synth.hash
 	@echo "synthesis of $(SYNTH_TOP) $(SYNTH_PARAMETERS)"
-	@mkdir -p $(REPORTS_DIR)
-	@env SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_TOP=$(SYNTH_TOP) SYNTH_PARAMETERS="$(SYNTH_PARAMETERS)" \
-	  SYNTH_RTL="$(RTL_FILES)" SYNTH_SDC=$(FUNC_SDC) SIGNOFF_SDC_DIR=/opt/signoff \
-	  SYNTH_NETLIST=$@ SYNTH_REPORTS=$(REPORTS_DIR) SYNTH_STAGES=$(BUILD_DIR)/stages SYNTH_WORDS=$(BUILD_DIR)/words.v \
-	  $(SYNTH) > $(BUILD_DIR)/synth.log 2>&1 || { tail -n 40 $(BUILD_DIR)/synth.log; exit 1; }
-	@cat $(REPORTS_DIR)/synth_cells.txt
+	$(call run_synthesis,$(RTL_FILES),$(BUILD_DIR),$(REPORTS_DIR))
 
 .PHONY: synth
 synth: $(SYNTH_NETLIST)
@@ -72,7 +77,7 @@ synth: $(SYNTH_NETLIST)
 # LAYOUT
 # Each stage runs flow/STAGE.tcl in the router. It reads the previous checkpoint (STAGE_INPUT) and writes
 # OUT_DIR/STAGE.odb. The scripts that only read a finished layout stay out of the stage hashes.
-OFFLINE_SCRIPTS := flow/views.tcl flow/ir_early.tcl
+OFFLINE_SCRIPTS := flow/views.tcl flow/ir_early.tcl flow/eco_function.tcl
 define layout_stage
 $(BUILD_DIR)/$(1).hash: $(2) FORCE
 	@$$(call refresh_hash,$$@,$(sort flow/$(1).tcl $(filter-out $(OFFLINE_SCRIPTS),$(wildcard flow/*.tcl))) $(2) $(SDC_FILES),$(ROUTER_VERSION) $(LIB_FILES) $(LEF_FILES))
@@ -448,6 +453,43 @@ ci-equiv: final
 	@if $(MAKE) --no-print-directory equiv; then echo "ci: equiv_routed proved"; \
 	elif grep -q '^equiv_routed ' signoff/pending; then echo "ci: equiv_routed open, listed in signoff/pending"; \
 	else exit 1; fi
+
+# FUNCTIONAL ECO
+# The patches of eco/ are applied to a copy of the sources, and the patched RTL is synthesized as the
+# block is. The ECO stage then copies the changed logic of that netlist into the released routed layout
+# (eco.odb, before fill) and writes its own final layout and views into ECO_DIR. The released RTL and
+# layout stay as they are.
+ECO_DIR := $(BUILD_DIR)/eco
+ECO_SRC := $(ECO_DIR)/src
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_TREES := rtl $(foreach tree,tb doc,$(if $(wildcard eco/$(tree).patch),$(tree)))
+ECO_RTL_LIST := $(ECO_DIR)/rtl_files.txt
+
+$(ECO_DIR)/source.hash: FORCE
+	@$(call refresh_hash,$@,$(ECO_PATCHES) $(sort $(foreach tree,$(ECO_TREES),$(shell find $(tree) -type f))),$(ECO_TREES))
+
+# The package goes first, as in RTL_FILES; a patch may add files
+$(ECO_RTL_LIST): $(ECO_DIR)/source.hash
+	@rm -rf $(ECO_SRC)
+	@mkdir -p $(ECO_SRC)
+	@cp -r $(ECO_TREES) $(ECO_SRC)/
+	@for patch in $(ECO_PATCHES); do \
+	  echo "eco_source: $$patch"; \
+	  patch -p1 -s -N -F 0 --no-backup-if-mismatch -r - -d $(ECO_SRC) < $$patch || { echo "eco_source: $$patch does not apply"; exit 1; }; \
+	done
+	@{ echo $(ECO_SRC)/$(firstword $(RTL_FILES)); find $(ECO_SRC)/rtl -name '*.sv' | sort | grep -vx '$(ECO_SRC)/$(firstword $(RTL_FILES))'; } > $@
+
+.PHONY: eco_source eco_synth
+eco_source: $(ECO_RTL_LIST)
+
+$(ECO_DIR)/synth.hash: $(ECO_RTL_LIST) FORCE
+	@$(call refresh_hash,$@,$$(cat $(ECO_RTL_LIST)) $(sort $(FUNC_SDC) $(SDC_FILES)) $(SYNTH_SCRIPT),$(SYNTH_VERSION) $(SYNTH_TOP) $(SYNTH_PARAMETERS) $(LIB_FILES) $(LEF_FILES))
+
+$(ECO_DIR)/synth.v: $(ECO_DIR)/synth.hash
+	@echo "synthesis of the patched $(SYNTH_TOP)"
+	$(call run_synthesis,$$(cat $(ECO_RTL_LIST)),$(ECO_DIR),$(ECO_DIR)/reports)
+
+eco_synth: $(ECO_DIR)/synth.v
 
 .PHONY: clean
 clean:
