@@ -1,0 +1,480 @@
+#!/usr/bin/env python3
+import argparse
+import gzip
+import hashlib
+import re
+import sys
+from collections import defaultdict
+
+TOKEN = re.compile(r"\\\S+|[A-Za-z_][A-Za-z0-9_$]*|\d+'[bBhHdD][0-9a-fA-FxXzZ_]+|\d+|\S")
+SUFFIX = re.compile(r"\$_\w+_$")
+SEQUENTIAL = re.compile(r"^(DFF|SDF|DHL|DLL|ICG|ASYNC)")
+CELL = re.compile(r"^\s*cell\s*\(\s*\"?(\w+)\"?\s*\)")
+PIN_GROUP = re.compile(r"^\s*pin\s*\(\s*\"?(\w+)\"?\s*\)")
+PIN_FUNCTION = re.compile(r"^\s*function\s*:\s*\"([^\"]*)\"")
+# Groups of 512 patterns, each anchor bit at 1 with a probability of 1/2, 1/4, 3/4 ... 255/256, so that
+# wide decodes (a register word of 0, say) are hit too
+GROUP_BYTES = 64
+PATTERN_GROUPS = [("and", 1), ("and", 2), ("or", 2), ("and", 4), ("or", 4), ("and", 8), ("or", 8), ("and", 1)]
+PATTERN_MASK = (1 << (GROUP_BYTES * 8 * len(PATTERN_GROUPS))) - 1
+
+
+def fail(message):
+    print(f"eco_patch: {message}", file=sys.stderr)
+    sys.exit(1)
+
+
+# LIBRARY PINS
+def read_directions(lef_files):
+    directions = {}
+    for path in lef_files:
+        macro = pin = None
+        for line in open(path):
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "MACRO":
+                macro = words[1]
+                directions.setdefault(macro, {})
+            elif words[0] == "PIN" and macro:
+                pin = words[1]
+            elif words[0] == "DIRECTION" and macro and pin:
+                directions[macro][pin] = words[1].upper()
+            elif words[0] == "END" and len(words) > 1 and words[1] == macro:
+                macro = pin = None
+    return directions
+
+
+# NETLIST
+class Netlist:
+    def __init__(self, path, directions):
+        self.ports = {}                # port bit -> direction
+        self.cells = {}                # instance -> (master, {pin bit: net})
+        self.inputs = {}               # instance -> [(pin bit, net)], sorted
+        self.drivers = {}              # net -> (instance, pin) or ("", port)
+        self.loads = defaultdict(list)  # net -> [(instance, pin)]
+        self.aliases = {}
+        self.read(path, directions)
+
+    def alias(self, net):
+        while net in self.aliases:
+            net = self.aliases[net]
+        return net
+
+    def read(self, path, directions):
+        text = re.sub(r"/\*.*?\*/|\(\*.*?\*\)|//[^\n]*", " ", open(path).read(), flags=re.S)
+        tokens = TOKEN.findall(text)
+        position = 0
+        widths = {}
+
+        def take():
+            nonlocal position
+            position += 1
+            return tokens[position - 1]
+
+        def reference():
+            name = take()
+            if name.startswith("\\"):
+                return name[1:]
+            if position < len(tokens) and tokens[position] == "[":
+                take()
+                index = take()
+                if tokens[position] == ":":
+                    fail(f"part select {name}[{index}:...] in {path}")
+                take()
+                return f"{name}[{index}]"
+            return name
+
+        def expression():
+            if tokens[position] == "{":
+                take()
+                bits = []
+                while tokens[position] != "}":
+                    bits.extend(expression())
+                    if tokens[position] == ",":
+                        take()
+                take()
+                return bits
+            if tokens[position] == ")":
+                return []
+            if "'" in tokens[position]:
+                constant = take()
+                width, value = constant.split("'")
+                bits = bin(int(value[1:], 2 if value[0] in "bB" else 16))[2:].zfill(int(width))
+                return [f"1'b{bit}" for bit in bits]
+            name = reference()
+            if name in widths and "[" not in name:
+                high, low = widths[name]
+                step = -1 if high >= low else 1
+                return [f"{name}[{bit}]" for bit in range(high, low + step, step)]
+            return [name]
+
+        cells = []
+        while position < len(tokens):
+            word = take()
+            if word in ("module", "endmodule"):
+                while word == "module" and take() != ";":
+                    pass
+                continue
+            if word in ("input", "output", "inout", "wire"):
+                span = None
+                if tokens[position] == "[":
+                    take()
+                    high = int(take())
+                    take()
+                    low = int(take())
+                    take()
+                    span = (high, low)
+                while True:
+                    name = reference()
+                    if span:
+                        widths[name] = span
+                    if word != "wire":
+                        bits = [f"{name}[{bit}]" for bit in range(min(span), max(span) + 1)] if span else [name]
+                        for bit in bits:
+                            self.ports[bit] = word
+                    if take() == ";":
+                        break
+                continue
+            if word == "assign":
+                target = expression()
+                take()
+                source = expression()
+                take()
+                for left, right in zip(target, source):
+                    self.aliases[left] = right
+                continue
+            master = word
+            instance = reference()
+            take()
+            pins = {}
+            while tokens[position] != ")":
+                if take() == ".":
+                    pin = take()
+                    take()
+                    bits = expression()
+                    take()
+                    if len(bits) == 1:
+                        pins[pin] = bits[0]
+                    else:
+                        for offset, bit in enumerate(bits):
+                            pins[f"{pin}[{len(bits) - 1 - offset}]"] = bit
+            take()
+            take()
+            cells.append((instance, master, pins))
+
+        for instance, master, pins in cells:
+            if master not in directions:
+                fail(f"no LEF macro {master} for {instance}")
+            pins = {pin: self.alias(net) for pin, net in pins.items()}
+            self.cells[instance] = (master, pins)
+            self.inputs[instance] = []
+            for pin, net in sorted(pins.items()):
+                direction = directions[master].get(pin)
+                if direction is None:
+                    fail(f"{master} has no pin {pin}")
+                if direction == "OUTPUT":
+                    self.drivers[net] = (instance, pin)
+                else:
+                    self.loads[net].append((instance, pin))
+                    self.inputs[instance].append((pin, net))
+        for port, direction in self.ports.items():
+            if direction == "input":
+                self.drivers[port] = ("", port)
+
+    def is_anchor(self, instance):
+        master = self.cells[instance][0]
+        return bool(SEQUENTIAL.match(master)) or "_ASAP7_75t_" not in master
+
+
+def key(instance):
+    return SUFFIX.sub("", instance)
+
+
+def is_clock_pin(master, pin):
+    return pin in ("CLK", "clk", "wclk", "rclk") or (master.startswith("ICG") and pin == "CLK")
+
+
+# FUNCTIONS
+def read_functions(lib_files):
+    functions = {}
+    for path in lib_files:
+        text = (gzip.open if path.endswith(".gz") else open)(path, "rt").read()
+        cell = pin = None
+        for line in text.splitlines():
+            match = CELL.match(line)
+            if match:
+                cell, pin = match.group(1), None
+                continue
+            match = PIN_GROUP.match(line)
+            if match:
+                pin = match.group(1)
+                continue
+            match = PIN_FUNCTION.match(line)
+            if match and cell and pin:
+                python = re.sub(r"[A-Za-z_]\w*", lambda name: f"v[{name.group(0)!r}]", match.group(1))
+                python = python.replace("!", "~").replace("*", "&").replace("+", "|")
+                python = re.sub(r"(?<![\w'])1(?![\w'])", "-1", python)
+                functions.setdefault(cell, {})[pin] = eval(f"lambda v: {python}")
+    return functions
+
+
+# SIMULATION
+# Both netlists are simulated on the same random words, which every anchor (register by name without
+# its cell suffix, macro output, input port) draws from its own name. An endpoint whose word differs
+# has changed. Equal words are not a proof: the equivalence check of the ECO netlist is.
+class Simulation:
+    def __init__(self, netlist, functions):
+        self.netlist = netlist
+        self.functions = functions
+        self.values = {}
+
+    @staticmethod
+    def random_word(name):
+        stream = hashlib.shake_256(name.encode()).digest(GROUP_BYTES * sum(count for _, count in PATTERN_GROUPS))
+        word = 0
+        offset = 0
+        for index, (operation, count) in enumerate(PATTERN_GROUPS):
+            parts = [int.from_bytes(stream[offset + GROUP_BYTES * part:offset + GROUP_BYTES * (part + 1)], "little")
+                     for part in range(count)]
+            offset += GROUP_BYTES * count
+            group = parts[0]
+            for part in parts[1:]:
+                group = group & part if operation == "and" else group | part
+            word |= group << (index * GROUP_BYTES * 8)
+        return word
+
+    def of(self, net):
+        pending = [net]
+        while pending:
+            current = pending[-1]
+            if current in self.values:
+                pending.pop()
+                continue
+            value, missing = self.compute(current)
+            if missing:
+                pending.extend(missing)
+            else:
+                self.values[current] = value
+                pending.pop()
+        return self.values[net]
+
+    def compute(self, net):
+        netlist = self.netlist
+        if net.startswith("1'b"):
+            return (PATTERN_MASK if net.endswith("1") else 0), []
+        driver = netlist.drivers.get(net)
+        if driver is None:
+            return self.random_word("open " + net), []
+        instance, pin = driver
+        if instance == "":
+            return self.random_word("port " + pin), []
+        master, pins = netlist.cells[instance]
+        if netlist.is_anchor(instance):
+            return self.random_word(f"anchor {key(instance)} {pin}"), []
+        inputs = netlist.inputs[instance]
+        missing = [bit for _, bit in inputs if bit not in self.values]
+        if missing:
+            return None, missing
+        function = self.functions.get(master, {}).get(pin)
+        if function is None:
+            fail(f"no function for {master}/{pin}")
+        return function({name: self.values[bit] for name, bit in inputs}) & PATTERN_MASK, []
+
+
+def endpoints(netlist):
+    # Input pins of anchors, by anchor key, and output ports
+    found = {}
+    for instance, (master, pins) in netlist.cells.items():
+        if not netlist.is_anchor(instance):
+            continue
+        for pin, net in netlist.inputs[instance]:
+            found[(key(instance), pin)] = net
+    for port, direction in netlist.ports.items():
+        if direction == "output":
+            found[("", port)] = port
+    return found
+
+
+def db_name(name):
+    return name.replace("[", "\\[").replace("]", "\\]")
+
+
+def tcl(*words):
+    return " ".join("{" + str(word) + "}" for word in words)
+
+
+def common_prefix(first, second):
+    length = 0
+    for a, b in zip(first, second):
+        if a != b:
+            break
+        length += 1
+    return length
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("released", help="synthesized netlist of the released layout")
+    parser.add_argument("patched", help="synthesized netlist of the patched RTL")
+    parser.add_argument("patch", help="patch for the router, one Tcl list a line")
+    parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--lib", nargs="+", required=True)
+    parser.add_argument("--endpoint", action="append", default=[],
+                        help="register or port to patch even if its logic looks unchanged")
+    args = parser.parse_args()
+
+    directions = read_directions(args.lef)
+    old = Netlist(args.released, directions)
+    new = Netlist(args.patched, directions)
+    functions = read_functions(args.lib)
+    old_signatures = Simulation(old, functions)
+    new_signatures = Simulation(new, functions)
+
+    old_anchors = {key(name): name for name in old.cells if old.is_anchor(name)}
+    new_anchors = {key(name): name for name in new.cells if new.is_anchor(name)}
+    removed = sorted(set(old_anchors) - set(new_anchors))
+    if removed:
+        fail(f"{len(removed)} registers or macros of the released netlist are gone, such as {removed[0]}")
+    added = set(new_anchors) - set(old_anchors)
+    for name in sorted(added):
+        if not new.cells[new_anchors[name]][0].startswith("DFF"):
+            fail(f"new anchor {new_anchors[name]} is not a flop")
+    renamed = {old_anchors[name]: new_anchors[name] for name in new_anchors
+               if name in old_anchors and old_anchors[name] != new_anchors[name]}
+
+    # CHANGED ENDPOINTS
+    # An endpoint has changed where the simulation differs or where its logic reads a new register
+    reaches = {}
+
+    def reaches_new(net):
+        pending = [net]
+        order = []
+        while pending:
+            current = pending.pop()
+            if current in reaches:
+                continue
+            driver = new.drivers.get(current)
+            if driver is None or driver[0] == "":
+                reaches[current] = False
+            elif new.is_anchor(driver[0]):
+                reaches[current] = key(driver[0]) in added
+            else:
+                inputs = [bit for _, bit in new.inputs[driver[0]] if bit not in reaches]
+                if inputs:
+                    pending.append(current)
+                    pending.extend(inputs)
+                    continue
+                reaches[current] = any(reaches[bit] for _, bit in new.inputs[driver[0]])
+        return reaches[net]
+
+    old_endpoints = endpoints(old)
+    new_endpoints = endpoints(new)
+    changed = []
+    forced = set(args.endpoint)
+    for endpoint, net in sorted(new_endpoints.items()):
+        anchor, pin = endpoint
+        master = new.cells[new_anchors[anchor]][0] if anchor else ""
+        if anchor in added:
+            if not is_clock_pin(master, pin):
+                changed.append(endpoint)
+            continue
+        if endpoint not in old_endpoints:
+            fail(f"endpoint {anchor}/{pin} has no counterpart in the released netlist")
+        same = old_signatures.of(old_endpoints[endpoint]) == new_signatures.of(net) and not reaches_new(net)
+        if is_clock_pin(master, pin):
+            if not same:
+                fail(f"the clock of {anchor} changes, which the ECO can't follow")
+            continue
+        if not same or (anchor or pin) in forced:
+            changed.append(endpoint)
+
+    # CONES
+    # Each changed endpoint's fan-in is copied up to the anchors, which the router finds by name
+    cells = {}
+
+    def net_reference(net):
+        if net.startswith("1'b"):
+            tie = f"eco_tie_{net[-1]}"
+            reference = ("new", f"eco_net_tie_{net[-1]}")
+            cells[tie] = ("TIEHIx1_ASAP7_75t_R" if net[-1] == "1" else "TIELOx1_ASAP7_75t_R",
+                          {"H" if net[-1] == "1" else "L": reference})
+            return reference
+        driver = new.drivers.get(net)
+        if driver is None:
+            fail(f"net {net} has no driver in the patched netlist")
+        instance, pin = driver
+        if instance == "":
+            return ("port", pin)
+        if new.is_anchor(instance):
+            return ("pin", db_name(instance), pin)
+        return ("new", "eco_net_" + net.strip("_").replace("[", "_").replace("]", "").replace(".", "_"))
+
+    pending = [new_endpoints[endpoint] for endpoint in changed]
+    for name in sorted(added):
+        pending.extend(net for pin, net in new.inputs[new_anchors[name]] if not is_clock_pin("DFF", pin))
+    seen = set()
+    while pending:
+        net = pending.pop()
+        if net in seen or net.startswith("1'b"):
+            continue
+        seen.add(net)
+        driver = new.drivers.get(net)
+        if driver is None or driver[0] == "" or new.is_anchor(driver[0]):
+            continue
+        instance = driver[0]
+        name = "eco_" + instance.strip("_").replace("[", "_").replace("]", "").replace(".", "_")
+        if name in cells:
+            continue
+        master, pins = new.cells[instance]
+        cells[name] = (master, {pin: net_reference(bit) for pin, bit in pins.items()})
+        pending.extend(pins.values())
+
+    # NEW FLOPS
+    # A new flop takes the clock net of the released flop that shares its clock in the patched netlist
+    # and has the longest common name with it.
+    clocks = defaultdict(list)
+    for name in new_anchors.values():
+        master, pins = new.cells[name]
+        if master.startswith("DFF") and key(name) not in added and "CLK" in pins:
+            clocks[pins["CLK"]].append(name)
+    flops = []
+    for anchor in sorted(added):
+        name = new_anchors[anchor]
+        master, pins = new.cells[name]
+        neighbours = clocks.get(pins["CLK"], [])
+        if not neighbours:
+            fail(f"no released flop shares the clock of {name}")
+        neighbour = max(sorted(neighbours), key=lambda other: common_prefix(other, name))
+        connections = {pin: net_reference(bit) for pin, bit in pins.items() if pin != "CLK"}
+        flops.append((name, master, neighbour, connections))
+
+    # PATCH
+    with open(args.patch, "w") as out:
+        for old_name, new_name in sorted(renamed.items()):
+            out.write(tcl("rename", db_name(old_name), db_name(new_name)) + "\n")
+        for name, master, neighbour, connections in flops:
+            pins = " ".join(tcl(pin, *reference) for pin, reference in sorted(connections.items()))
+            out.write(tcl("flop", db_name(name), master, db_name(neighbour)) + " " + pins + "\n")
+        for name, (master, connections) in sorted(cells.items()):
+            pins = " ".join(tcl(pin, *reference) for pin, reference in sorted(connections.items()))
+            out.write(tcl("cell", name, master) + " " + pins + "\n")
+        for anchor, pin in changed:
+            reference = net_reference(new_endpoints[(anchor, pin)])
+            if anchor in added:
+                continue
+            if anchor:
+                out.write(tcl("endpoint", "pin", db_name(new_anchors[anchor]), pin, *reference) + "\n")
+            else:
+                out.write(tcl("endpoint", "port", pin, *reference) + "\n")
+
+    print(f"eco_patch: {len(changed)} changed endpoints, {len(added)} new flops, {len(cells)} cells, "
+          f"{len(renamed)} registers renamed")
+    for anchor, pin in changed:
+        print(f"eco_patch: endpoint {new_anchors.get(anchor, anchor) + '/' if anchor else ''}{pin}")
+    for name, master, neighbour, _ in flops:
+        print(f"eco_patch: new flop {name} ({master}) on the clock of {neighbour}")
+
+
+if __name__ == "__main__":
+    main()
