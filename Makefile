@@ -103,11 +103,12 @@ $(eval $(call layout_stage,final,$(BUILD_DIR)/eco.odb))
 # HAND-OFF VIEWS
 # The views keep their names from run to run, so that the integration notes can cite them. Each corner's
 # Liberty and each mode's SDC is written in a router session of its own.
+VIEW_SOURCE_DIR := $(BUILD_DIR)
 VIEW_DIR := $(BUILD_DIR)/views
 VIEW_CORNERS := SS TT FF
 VIEW_MODES := func shift bist
 VIEW_LOG_DIR := $(BUILD_DIR)/views_logs
-VIEW_ENV = STAGE_INPUT=$(BUILD_DIR)/final.odb VIEW_DIR=$(VIEW_DIR) THREADS=$(ROUTER_THREADS) \
+VIEW_ENV = STAGE_INPUT=$(VIEW_SOURCE_DIR)/final.odb VIEW_DIR=$(VIEW_DIR) THREADS=$(ROUTER_THREADS) \
   VIEW_SPEF=$(VIEW_DIR)/$(DESIGN).spef
 
 # The timing views are written from copies of the constraints without set_driving_cell, since the
@@ -125,13 +126,14 @@ endef
 views views_check: ROUTER_THREADS := 4
 
 views: $(BUILD_DIR)/final.odb
+views eco_views:
 	@rm -rf $(VIEW_DIR) $(VIEW_SDC_DIR) $(VIEW_LOG_DIR)
 	@mkdir -p $(VIEW_DIR) $(VIEW_SDC_DIR) $(VIEW_LOG_DIR)
 	@for sdc in $(SDC_FILES); do sed '/^[[:space:]]*set_driving_cell/d' $$sdc > $(VIEW_SDC_DIR)/$$(basename $$sdc); done
 	@if grep -n set_driving_cell $(VIEW_SDC_DIR)/*.sdc; then echo "views: set_driving_cell left in $(VIEW_SDC_DIR)"; exit 1; fi
-	@ln -f $(BUILD_DIR)/final.gds $(VIEW_DIR)/$(DESIGN).gds
-	@ln -f $(BUILD_DIR)/final.v $(VIEW_DIR)/$(DESIGN).v
-	@ln -f $(BUILD_DIR)/final.spef $(VIEW_DIR)/$(DESIGN).spef
+	@ln -f $(VIEW_SOURCE_DIR)/final.gds $(VIEW_DIR)/$(DESIGN).gds
+	@ln -f $(VIEW_SOURCE_DIR)/final.v $(VIEW_DIR)/$(DESIGN).v
+	@ln -f $(VIEW_SOURCE_DIR)/final.spef $(VIEW_DIR)/$(DESIGN).spef
 	$(call view_session,lef,VIEW_LIB_FILES="$(LIB_FILES)" SDC_FILE=$(FUNC_SDC))
 	$(foreach corner,$(VIEW_CORNERS),$(call view_session,liberty_$(corner),VIEW_CORNER=$(corner) \
 	  VIEW_LIB_FILES="$(call cell_libs,$(corner)) $(MACRO_LIBS)" SDC_FILE=$(VIEW_SDC_DIR)/func.sdc))
@@ -490,6 +492,67 @@ $(ECO_DIR)/synth.v: $(ECO_DIR)/synth.hash
 	$(call run_synthesis,$$(cat $(ECO_RTL_LIST)),$(ECO_DIR),$(ECO_DIR)/reports)
 
 eco_synth: $(ECO_DIR)/synth.v
+
+# The patch lists the cells to copy, the endpoints to reconnect and the new flops, from the netlists of
+# the released and the patched RTL. The router session applies it to eco.odb, places the new cells among
+# the locked released ones, stitches the new flops into the scan chains and routes the touched nets.
+ECO_PATCH := $(ECO_DIR)/patch.tcl
+ECO_SCRIPTS := flow/eco_function.tcl flow/settings.tcl flow/scan_swap.tcl
+ECO_ENDPOINTS ?=
+
+$(ECO_PATCH): $(SYNTH_NETLIST) $(ECO_DIR)/synth.v scripts/eco_patch.py
+	@mkdir -p $(ECO_DIR)/reports
+	@python3 scripts/eco_patch.py $(SYNTH_NETLIST) $(ECO_DIR)/synth.v $@ --lef $(LEF_FILES) --lib $(LIB_FILES) \
+	  $(foreach endpoint,$(ECO_ENDPOINTS),--endpoint '$(endpoint)') > $(ECO_DIR)/reports/eco_patch.txt \
+	  || { rm -f $@; cat $(ECO_DIR)/reports/eco_patch.txt; exit 1; }
+	@head -n 1 $(ECO_DIR)/reports/eco_patch.txt
+
+$(ECO_DIR)/eco_function.hash: $(ECO_PATCH) $(BUILD_DIR)/eco.odb FORCE
+	@$(call refresh_hash,$@,$(ECO_SCRIPTS) $(ECO_PATCH) $(BUILD_DIR)/eco.odb $(SDC_FILES),$(ROUTER_VERSION) $(LIB_FILES) $(LEF_FILES))
+
+$(ECO_DIR)/eco_function.odb: $(ECO_DIR)/eco_function.hash
+	@echo "functional ECO of $(DESIGN)"
+	@env STAGE_INPUT=$(BUILD_DIR)/eco.odb ECO_PATCH=$(ECO_PATCH) OUT_DIR=$(ECO_DIR) SDC_FILE=$(FUNC_SDC) \
+	  REPORTS_DIR=$(ECO_DIR)/reports THREADS=$(ROUTER_THREADS) $(ROUTER) flow/eco_function.tcl > $(ECO_DIR)/eco_function.log 2>&1 \
+	  || { tail -n 40 $(ECO_DIR)/eco_function.log; exit 1; }
+	@grep '^eco_function: setup' $(ECO_DIR)/eco_function.log
+
+# Fill and GDS as in the flow's final stage
+$(ECO_DIR)/final.hash: $(ECO_DIR)/eco_function.odb FORCE
+	@$(call refresh_hash,$@,flow/final.tcl flow/settings.tcl flow/scan_enable.tcl flow/gds_merge.py $(ECO_DIR)/eco_function.odb $(SDC_FILES),$(ROUTER_VERSION) $(LIB_FILES) $(LEF_FILES))
+
+$(ECO_DIR)/final.odb: $(ECO_DIR)/final.hash
+	@echo "final of the ECO of $(DESIGN)"
+	@env STAGE_INPUT=$(ECO_DIR)/eco_function.odb OUT_DIR=$(ECO_DIR) SDC_FILE=$(FUNC_SDC) \
+	  REPORTS_DIR=$(ECO_DIR)/reports THREADS=$(ROUTER_THREADS) $(ROUTER) flow/final.tcl > $(ECO_DIR)/final.log 2>&1 \
+	  || { tail -n 40 $(ECO_DIR)/final.log; exit 1; }
+
+.PHONY: eco eco_layout
+eco_layout: $(ECO_DIR)/final.odb
+eco: eco_layout eco_views
+	@cat $(ECO_DIR)/reports/eco_summary.txt
+
+$(ECO_DIR)/eco_function.odb $(ECO_DIR)/final.odb eco eco_layout eco_views: ROUTER_THREADS := 4
+
+# The views of the ECO layout, written as make views writes the release's
+.PHONY: eco_views
+eco_views: $(ECO_DIR)/final.odb
+eco_views: VIEW_SOURCE_DIR := $(ECO_DIR)
+eco_views: VIEW_DIR := $(ECO_DIR)/views
+eco_views: VIEW_SDC_DIR := $(ECO_DIR)/views_sdc
+eco_views: VIEW_LOG_DIR := $(ECO_DIR)/views_logs
+
+# CHECKS OF THE ECO
+# The ECO netlist against the patched RTL, as make equiv holds the release to its own, and its scan chains
+# shifted as make scan_shift shifts the release's, in the chain order that the ECO reports.
+.PHONY: eco_equiv eco_scan_shift
+eco_equiv: $(ECO_DIR)/final.odb
+	EQUIV="$(EQUIV)" EQUIV_WORDS=$(ECO_DIR)/words.v EQUIV_REMOVE_PORTS=scan_out \
+	  $(EQUIV_SCRIPT) $(ECO_DIR)/final.v "$$(cat $(ECO_RTL_LIST))" $(ECO_DIR)/equiv
+
+eco_scan_shift: $(ECO_DIR)/final.odb
+	$(GATELEVEL_ENV) scripts/scan_shift.sh $(ECO_DIR)/final.v $(ECO_DIR)/reports/scan_chains.txt $(ECO_DIR)/gatelevel/scan_shift
+
 
 .PHONY: clean
 clean:

@@ -1,0 +1,887 @@
+source [file dirname [info script]]/settings.tcl
+set_thread_count $threads
+
+# LIBRARIES
+define_corners ss ff
+foreach lef $::env(LEF_FILES) {
+  read_lef $lef
+}
+foreach lib $::env(LIB_FILES) {
+  read_liberty -corner ss $lib
+}
+foreach lib $::env(FAST_LIB_FILES) {
+  read_liberty -corner ff $lib
+}
+read_db $::env(STAGE_INPUT)
+set ::clock_tree_built 1
+set_mode func
+read_sdc $::env(SDC_FILE)
+
+# SCAN SHIFT HOLD
+set_mode shift
+define_scene shift_ss -mode shift -liberty $::env(LIB_FILES)
+define_scene shift_ff -mode shift -liberty $::env(FAST_LIB_FILES)
+read_sdc -mode shift [file join [file dirname $::env(SDC_FILE)] shift.sdc]
+set_mode func
+set_flow_rc
+set_dont_use $dont_use_cells
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+set out_dir $::env(OUT_DIR)
+set report_dir $::env(REPORTS_DIR)
+file mkdir $report_dir
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set scenes {ss ff shift_ss shift_ff}
+
+proc net_pins {net} {
+  return [lsort [concat \
+    [lmap iterm [$net getITerms] {format %s/%s [[$iterm getInst] getName] [[$iterm getMTerm] getName]}] \
+    [lmap bterm [$net getBTerms] {$bterm getName}]]]
+}
+
+proc inst_state {inst} {
+  return [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+
+proc center {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc distance {a b} {
+  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+
+# Worst slack at a pin or port in the given scenes, or "" where nothing is timed
+proc endpoint_slack {name delay scenes} {
+  set object [get_pins -quiet $name]
+  if {$object eq ""} {
+    set object [get_ports -quiet $name]
+  }
+  if {$object eq ""} {
+    return ""
+  }
+  sta::redirect_string_begin
+  catch {report_checks -to $object -path_delay $delay -scenes $scenes -format end}
+  set text [sta::redirect_string_end]
+  set slack ""
+  foreach line [split $text \n] {
+    if {[regexp {(-?[\d.]+)\s+\((MET|VIOLATED)\)} $line -> value]} {
+      if {$slack eq "" || $value < $slack} {
+        set slack $value
+      }
+    }
+  }
+  return $slack
+}
+
+# RELEASED STATE
+set released [dict create]
+foreach inst [$block getInsts] {
+  dict set released [$inst getName] [inst_state $inst]
+}
+set net_state [dict create]
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set net_state [$net getName] [net_pins $net]
+  }
+}
+
+# Repair and routing shift neighbouring cells to make room unless they are fixed, so every released cell
+# is locked until the layout is written
+set locked [dict create]
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    dict set locked [$inst getName] 1
+  }
+}
+
+# PATCH
+set patch {}
+set patch_file [open $::env(ECO_PATCH)]
+foreach line [split [read $patch_file] \n] {
+  if {[string trim $line] ne ""} {
+    lappend patch $line
+  }
+}
+close $patch_file
+set renames [dict create]
+foreach line $patch {
+  if {[lindex $line 0] eq "rename"} {
+    dict set renames [lindex $line 2] [lindex $line 1]
+  }
+}
+
+# TIMING BEFORE
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $out_dir/eco_function_input.spef
+foreach corner $scenes {
+  read_spef -corner $corner $out_dir/eco_function_input.spef
+}
+set timed_endpoints {}
+foreach line $patch {
+  switch [lindex $line 0] {
+    endpoint {
+      if {[lindex $line 1] eq "pin"} {
+        set name [lindex $line 2]
+        set released_name [expr {[dict exists $renames $name] ? [dict get $renames $name] : $name}]
+        lappend timed_endpoints [list [string map {\\ {}} $name/[lindex $line 3]] [string map {\\ {}} $released_name/[lindex $line 3]]]
+      } else {
+        lappend timed_endpoints [list [lindex $line 2] [lindex $line 2]]
+      }
+    }
+    flop {
+      lappend timed_endpoints [list [string map {\\ {}} [lindex $line 1]/D] ""]
+    }
+  }
+}
+set slack_before [dict create]
+foreach endpoint $timed_endpoints {
+  lassign $endpoint name released_name
+  if {$released_name ne ""} {
+    dict set slack_before $name [list [endpoint_slack $released_name max ss] [endpoint_slack $released_name min ff]]
+  }
+}
+set worst_before [format "setup %.1f ps, hold %.1f ps" [worst_slack -max] [worst_slack -min]]
+puts "eco_function: released layout $worst_before"
+
+# EDITS
+# The incremental router follows every edit from here on
+global_route -start_incremental
+foreach {old_name new_name} [concat {*}[lmap line $patch {
+    if {[lindex $line 0] ne "rename"} continue
+    lrange $line 1 2
+  }]] {
+  [$block findInst $old_name] rename $new_name
+}
+
+# The flow keeps some cells and nets don't-touch (scan enable tree, port buffers), which the database
+# then refuses to connect or disconnect. The flags are lifted for the edit alone.
+proc with_flags_lifted {objects script} {
+  set kept [lmap object $objects {$object isDoNotTouch}]
+  foreach object $objects {
+    $object setDoNotTouch 0
+  }
+  uplevel 1 $script
+  foreach object $objects flag $kept {
+    $object setDoNotTouch $flag
+  }
+}
+
+proc attach {iterm net} {
+  with_flags_lifted [list $net [$iterm getInst]] {$iterm connect $net}
+}
+
+proc detach {iterm} {
+  set net [$iterm getNet]
+  if {$net ne "NULL"} {
+    with_flags_lifted [list $net [$iterm getInst]] {$iterm disconnect}
+  }
+}
+
+proc patch_net {reference} {
+  set block [ord::get_db_block]
+  switch [lindex $reference 0] {
+    new {
+      set net [$block findNet [lindex $reference 1]]
+      if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block [lindex $reference 1]]
+      }
+    }
+    pin {
+      set inst [$block findInst [lindex $reference 1]]
+      if {$inst eq "NULL"} {
+        error "eco_function: no instance [lindex $reference 1]"
+      }
+      set iterm [$inst findITerm [lindex $reference 2]]
+      set net [$iterm getNet]
+      if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block "[lindex $reference 1]_[lindex $reference 2]"]
+        attach $iterm $net
+      }
+    }
+    port {
+      set net [[$block findBTerm [lindex $reference 1]] getNet]
+    }
+  }
+  return $net
+}
+
+# Pins of a patch line: a pin name, then "new NET", "port PORT" or "pin INSTANCE PIN"
+proc connect_pins {inst words} {
+  for {set index 0} {$index < [llength $words]} {} {
+    set pin [lindex $words $index]
+    set count [expr {[lindex $words $index+1] eq "pin" ? 3 : 2}]
+    set reference [lrange $words $index+1 $index+$count]
+    incr index [expr {$count + 1}]
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL"} {
+      error "eco_function: [[$inst getMaster] getName] has no pin $pin"
+    }
+    set net [patch_net $reference]
+    if {[$iterm getNet] ne $net} {
+      attach $iterm $net
+    }
+  }
+}
+
+# New flops go in as the synthesized cell and take their scan twin as the flow's swap gives it
+set db [ord::get_db]
+set new_insts {}
+set new_flops {}
+set clock_neighbours [dict create]
+foreach line $patch {
+  set kind [lindex $line 0]
+  if {$kind ni {flop cell}} {
+    continue
+  }
+  set name [lindex $line 1]
+  set master [$db findMaster [lindex $line 2]]
+  if {$master eq "NULL"} {
+    error "eco_function: no cell [lindex $line 2]"
+  }
+  odb::dbInst_create $block $master $name
+  lappend new_insts $name
+  if {$kind eq "flop"} {
+    lappend new_flops $name
+    dict set clock_neighbours $name [lindex $line 3]
+  }
+}
+foreach line $patch {
+  switch [lindex $line 0] {
+    flop {
+      connect_pins [$block findInst [lindex $line 1]] [lrange $line 4 end]
+    }
+    cell {
+      connect_pins [$block findInst [lindex $line 1]] [lrange $line 3 end]
+    }
+  }
+}
+source [file dirname [info script]]/scan_swap.tcl
+foreach name $new_flops {
+  set flop [$block findInst $name]
+  set neighbour [$block findInst [dict get $clock_neighbours $name]]
+  attach [$flop findITerm CLK] [[$neighbour findITerm CLK] getNet]
+  attach [$flop findITerm SE] [[$neighbour findITerm SE] getNet]
+}
+
+# ENDPOINTS
+# A port is fed through its own port buffer, which keeps its place; one is added where the port has none
+set port_buffer_master [$db findMaster BUFx4_ASAP7_75t_R]
+set dead_nets {}
+foreach line $patch {
+  if {[lindex $line 0] ne "endpoint"} {
+    continue
+  }
+  if {[lindex $line 1] eq "pin"} {
+    set iterm [[$block findInst [lindex $line 2]] findITerm [lindex $line 3]]
+    set reference [lrange $line 4 end]
+  } else {
+    set port_net [[$block findBTerm [lindex $line 2]] getNet]
+    set reference [lrange $line 3 end]
+    set driver NULL
+    foreach candidate [$port_net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+      }
+    }
+    set driver_inst [expr {$driver eq "NULL" ? "NULL" : [$driver getInst]}]
+    if {$driver_inst ne "NULL" && [regexp {^(BUF|HB)} [[$driver_inst getMaster] getName]] \
+        && [llength [$port_net getITerms]] == 1} {
+      set iterm [$driver_inst findITerm A]
+    } else {
+      set name "port_buffer_[string map {[ _ ] {}} [lindex $line 2]]_eco"
+      set buffer [odb::dbInst_create $block $port_buffer_master $name]
+      lappend new_insts $name
+      if {$driver ne "NULL"} {
+        detach $driver
+        lappend dead_nets [odb::dbNet_create $block ${name}_dead]
+        attach $driver [lindex $dead_nets end]
+      }
+      attach [$buffer findITerm Y] $port_net
+      $buffer setDoNotTouch 1
+      set iterm [$buffer findITerm A]
+    }
+  }
+  set old_net [$iterm getNet]
+  detach $iterm
+  attach $iterm [patch_net $reference]
+  if {$old_net ne "NULL"} {
+    lappend dead_nets $old_net
+  }
+}
+
+# SWEEP
+# Gates whose every output lost its last load go, and then their drivers in turn. Don't-touch cells,
+# flops and macros stay.
+set removed {}
+set dead_nets [lmap net $dead_nets {$net getName}]
+while {[llength $dead_nets] > 0} {
+  set net_name [lindex $dead_nets end]
+  set net [$block findNet $net_name]
+  set dead_nets [lrange $dead_nets 0 end-1]
+  if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
+    continue
+  }
+  set drivers {}
+  set loaded 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lappend drivers [$iterm getInst]
+    } else {
+      set loaded 1
+    }
+  }
+  if {$loaded} {
+    continue
+  }
+  foreach inst $drivers {
+    set master [$inst getMaster]
+    if {[$inst isDoNotTouch] || [$master isBlock] || [regexp {^(SDF|DFF|DHL|DLL|ICG)} [$master getName]]} {
+      continue
+    }
+    set inputs {}
+    set busy 0
+    foreach iterm [$inst getITerms] {
+      set pin_net [$iterm getNet]
+      if {$pin_net eq "NULL" || [$pin_net getSigType] in {POWER GROUND}} {
+        continue
+      }
+      if {[$iterm isOutputSignal]} {
+        foreach other [$pin_net getITerms] {
+          if {![$other isOutputSignal]} {
+            set busy 1
+          }
+        }
+        if {[llength [$pin_net getBTerms]] > 0} {
+          set busy 1
+        }
+      } else {
+        lappend inputs [$pin_net getName]
+      }
+    }
+    if {$busy} {
+      continue
+    }
+    set outputs [lmap iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+      $iterm getNet
+    }]
+    lappend removed [$inst getName]
+    odb::dbInst_destroy $inst
+    foreach output $outputs {
+      if {[llength [$output getITerms]] == 0 && [llength [$output getBTerms]] == 0} {
+        odb::dbNet_destroy $output
+      }
+    }
+    lappend dead_nets {*}$inputs
+  }
+  set net [$block findNet $net_name]
+  if {$net ne "NULL" && [llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+    odb::dbNet_destroy $net
+  }
+}
+puts "eco_function: [llength $new_insts] cells added, [llength $removed] removed"
+
+# PLACEMENT
+# Each new cell starts at the mean of the placed pins it meets, repeated so that cells between new ones
+# settle too. Clock, scan and wide nets are left out of the mean.
+global_connect
+set core [$block getCoreArea]
+set positions [dict create]
+for {set pass 0} {$pass < 20} {incr pass} {
+  foreach name $new_insts {
+    set inst [$block findInst $name]
+    set xs {}
+    set ys {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [[$iterm getMTerm] getName] in {CLK SE SI}} {
+        continue
+      }
+      if {[llength [$net getITerms]] > $max_fanout} {
+        continue
+      }
+      foreach other [$net getITerms] {
+        set other_inst [$other getInst]
+        set other_name [$other_inst getName]
+        if {$other_inst eq $inst} {
+          continue
+        }
+        if {[dict exists $positions $other_name]} {
+          lassign [dict get $positions $other_name] x y
+        } elseif {[dict exists $released $other_name]} {
+          lassign [center $other_inst] x y
+        } else {
+          continue
+        }
+        lappend xs $x
+        lappend ys $y
+      }
+      foreach bterm [$net getBTerms] {
+        set box [$bterm getBBox]
+        lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+        lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+      }
+    }
+    if {[llength $xs] > 0} {
+      dict set positions $name [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] \
+        [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+    }
+  }
+}
+foreach name $new_insts {
+  set inst [$block findInst $name]
+  if {![dict exists $positions $name]} {
+    error "eco_function: $name meets no placed cell"
+  }
+  lassign [dict get $positions $name] x y
+  set box [$inst getBBox]
+  set x [expr {min(max($x - [$box getDX] / 2, [$core xMin]), [$core xMax] - [$box getDX])}]
+  set y [expr {min(max($y - [$box getDY] / 2, [$core yMin]), [$core yMax] - [$box getDY])}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+}
+
+# SCAN CHAINS
+# Each chain is traced from scan_in through buffers and inverters. A new flop goes between the two
+# chain neighbours nearest to it, with the chains kept within one flop of each other: the short chains
+# are filled first. Flops of the register clock stay ahead of the vclk ones, and no
+# flop is added after a chain's last, so that no chain can end on a synchroniser's first stage.
+proc scan_targets {net} {
+  set targets {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "SI"} {
+      lappend targets $inst
+    } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+      set out [[$inst findITerm Y] getNet]
+      if {$out ne "NULL"} {
+        lappend targets {*}[scan_targets $out]
+      }
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    if {[string match scan_out* [$bterm getName]]} {
+      lappend targets $bterm
+    }
+  }
+  return $targets
+}
+
+proc clock_source {net} {
+  global clock_sources
+  if {[info exists clock_sources($net)]} {
+    return $clock_sources($net)
+  }
+  set source [$net getName]
+  foreach bterm [$net getBTerms] {
+    set source [$bterm getName]
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    set source [$inst getName]
+    foreach {pattern pin} {ICG* CLK BUF* A INV* A HB* A} {
+      if {[string match $pattern $master]} {
+        set source [clock_source [[$inst findITerm $pin] getNet]]
+        break
+      }
+    }
+  }
+  set clock_sources($net) $source
+  return $source
+}
+
+proc is_vclk {inst} {
+  return [expr {[clock_source [[$inst findITerm CLK] getNet]] eq "vclk"}]
+}
+
+proc is_sync_first_stage {inst} {
+  return [regexp {stage1|first_stage} [$inst getName]]
+}
+
+set chains {}
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  set members {}
+  set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  while 1 {
+    set targets [scan_targets $net]
+    if {[llength $targets] != 1} {
+      error "eco_function: chain $chain reaches [llength $targets] scan inputs after [llength $members] flops"
+    }
+    set target [lindex $targets 0]
+    if {[string match *dbBTerm $target]} {
+      break
+    }
+    lappend members $target
+    set net [[$target findITerm QN] getNet]
+  }
+  lappend chains $members
+}
+set lengths [lmap members $chains {llength $members}]
+set total [expr {[tcl::mathop::+ {*}$lengths] + [llength $new_flops]}]
+set longest [expr {($total + $scan_chains - 1) / $scan_chains}]
+set shortest [expr {$total / $scan_chains}]
+puts "eco_function: chains of [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths] flops before the ECO"
+
+set scan_in_points {}
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  set box [[$block findBTerm "scan_in\[$chain\]"] getBBox]
+  lappend scan_in_points [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+set chain_points [lmap members $chains {lmap member $members {center $member}}]
+set register_counts {}
+foreach members $chains {
+  set count 0
+  foreach member $members {
+    if {[is_vclk $member]} {
+      break
+    }
+    incr count
+  }
+  lappend register_counts $count
+}
+
+set unplaced $new_flops
+set joined [dict create]
+while {[llength $unplaced] > 0} {
+  set needed 0
+  foreach length $lengths {
+    incr needed [expr {max(0, $shortest - $length)}]
+  }
+  # Each flop's best place in every chain that may grow. The flop that would lose most by going to its
+  # second choice is placed first.
+  set best {}
+  set best_regret -1
+  foreach name $unplaced {
+    set flop [$block findInst $name]
+    set point [center $flop]
+    set vclk [is_vclk $flop]
+    set options {}
+    for {set chain 0} {$chain < $scan_chains} {incr chain} {
+      set length [lindex $lengths $chain]
+      if {$length >= $longest || ($needed > 0 && $length >= $shortest)} {
+        continue
+      }
+      set points [lindex $chain_points $chain]
+      set register_count [lindex $register_counts $chain]
+      set first [expr {$vclk ? $register_count : 0}]
+      set last [expr {$vclk ? $length - 1 : min($register_count, $length - 1)}]
+      set previous [expr {$first == 0 ? [lindex $scan_in_points $chain] : [lindex $points $first-1]}]
+      set option {}
+      for {set index $first} {$index <= $last} {incr index} {
+        set next [lindex $points $index]
+        set cost [expr {[distance $previous $point] + [distance $point $next]}]
+        if {$option eq "" || $cost < [lindex $option 0]} {
+          set option [list $cost $name $chain $index $vclk]
+        }
+        set previous $next
+      }
+      if {$option ne ""} {
+        lappend options $option
+      }
+    }
+    if {[llength $options] == 0} {
+      continue
+    }
+    set options [lsort -integer -index 0 $options]
+    set regret [expr {[llength $options] > 1 ? [lindex $options 1 0] - [lindex $options 0 0] : 1 << 40}]
+    if {$regret > $best_regret} {
+      set best [lindex $options 0]
+      set best_regret $regret
+    }
+  }
+  if {$best eq ""} {
+    error "eco_function: no chain can take [lindex $unplaced 0]"
+  }
+  lassign $best cost name chain index vclk
+  set flop [$block findInst $name]
+  set next [lindex $chains $chain $index]
+  set next_si [$next findITerm SI]
+  set si_net [$next_si getNet]
+  attach [$flop findITerm SI] $si_net
+  detach $next_si
+  attach $next_si [patch_net [list pin $name QN]]
+  lset chains $chain [linsert [lindex $chains $chain] $index $flop]
+  lset chain_points $chain [linsert [lindex $chain_points $chain] $index [center $flop]]
+  if {!$vclk} {
+    lset register_counts $chain [expr {[lindex $register_counts $chain] + 1}]
+  }
+  lset lengths $chain [expr {[lindex $lengths $chain] + 1}]
+  dict set joined $name [list $chain $index [expr {double($cost) / $dbu}]]
+  set unplaced [lsearch -all -inline -not -exact $unplaced $name]
+  puts [format "eco_function: %s joins chain %d at %d, %.1f um to its neighbours" $name $chain $index [expr {double($cost) / $dbu}]]
+}
+foreach members $chains {
+  if {[is_sync_first_stage [lindex $members end]]} {
+    error "eco_function: a chain ends on [[lindex $members end] getName]"
+  }
+}
+
+set scan_report [open $report_dir/scan_chains.txt w]
+puts $scan_report "flops [tcl::mathop::+ {*}$lengths]"
+puts $scan_report "chains $scan_chains"
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  set members [lindex $chains $chain]
+  puts $scan_report "chain $chain length [llength $members] first [[lindex $members 0] getName] last [[lindex $members end] getName]"
+}
+close $scan_report
+
+# CONSTRAINTS AGAIN
+# The constraints find their cells when they are read, so the crossings to the new synchroniser flops
+# are bound only once they are read again. The port delays are removed first, as in the clock tree stage.
+foreach mode {func shift} sdc [list $::env(SDC_FILE) [file join [file dirname $::env(SDC_FILE)] shift.sdc]] {
+  set_mode $mode
+  foreach clock {vclk hclk} {
+    unset_input_delay -clock $clock [all_inputs]
+    unset_output_delay -clock $clock [all_outputs]
+  }
+  read_sdc -mode $mode $sdc
+}
+set_mode func
+set_flow_rc
+
+# TOUCHED NETS
+proc touched_nets {} {
+  global net_state released
+  set block [ord::get_db_block]
+  set touched [dict create]
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set name [$net getName]
+    if {![dict exists $net_state $name] || [dict get $net_state $name] ne [net_pins $net]} {
+      dict set touched $name $net
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set inst_name [$inst getName]
+      if {![dict exists $released $inst_name] || [dict get $released $inst_name] ne [inst_state $inst]} {
+        dict set touched $name $net
+        break
+      }
+    }
+  }
+  return $touched
+}
+
+# REPAIR AND LEGALIZATION
+# Repair may change new cells and touched nets only: every released cell and every other net is made
+# don't-touch for it, and the flags are put back after.
+proc fenced_repair {script} {
+  global released
+  set block [ord::get_db_block]
+  set fenced {}
+  set touched [touched_nets]
+  foreach inst [$block getInsts] {
+    if {[dict exists $released [$inst getName]] && ![$inst isDoNotTouch]} {
+      $inst setDoNotTouch 1
+      lappend fenced $inst
+    }
+  }
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && ![dict exists $touched [$net getName]] && ![$net isDoNotTouch]} {
+      $net setDoNotTouch 1
+      lappend fenced $net
+    }
+  }
+  uplevel #0 $script
+  foreach object $fenced {
+    $object setDoNotTouch 0
+  }
+}
+
+estimate_parasitics -placement
+fenced_repair {repair_design}
+detailed_placement
+check_placement -verbose
+global_connect
+
+# ROUTING
+# Detailed routing can stop on a pin without an access point (DRT-1231) on a net that the ECO did not
+# touch, when a new cell sits beside it; such nets are unrouted and routed again with the touched ones.
+proc route_touched {report_dir} {
+  global signal_layers
+  set touched [touched_nets]
+  dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -end_incremental -congestion_report_file $report_dir/eco_function_congestion.rpt
+  set layers [split $signal_layers -]
+  for {set attempt 0} {$attempt < 3} {incr attempt} {
+    set failed [catch {detailed_route -output_drc $report_dir/eco_function_drc.rpt \
+      -bottom_routing_layer [lindex $layers 0] -top_routing_layer [lindex $layers 1] -verbose 1} message]
+    if {!$failed} {
+      return [dict size $touched]
+    }
+    set blocked [regexp -all -inline {net (\S+)} $message]
+    if {![string match *DRT-1231* $message] || [llength $blocked] == 0} {
+      error $message
+    }
+    global_route -start_incremental
+    foreach {match name} $blocked {
+      set net [[ord::get_db_block] findNet $name]
+      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        dict set touched $name $net
+      }
+    }
+    puts "eco_function: DRT-1231, [expr {[llength $blocked] / 2}] more nets routed again"
+    global_route -end_incremental
+  }
+  error "eco_function: detailed routing failed three times"
+}
+
+set rerouted [route_touched $report_dir]
+global_connect
+
+# TIMING AFTER ROUTING
+# Touched paths that miss are repaired once on the extracted routes, and routed again.
+proc touched_slacks {} {
+  global timed_endpoints
+  set slacks [dict create]
+  foreach endpoint $timed_endpoints {
+    set name [lindex $endpoint 0]
+    dict set slacks $name [list [endpoint_slack $name max ss] [endpoint_slack $name min ff]]
+  }
+  return $slacks
+}
+
+proc read_extraction {name} {
+  global platform_dir out_dir scenes
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $out_dir/$name.spef
+  foreach corner $scenes {
+    read_spef -corner $corner $out_dir/$name.spef
+  }
+}
+
+read_extraction eco_function
+set slack_after [touched_slacks]
+set missed 0
+dict for {name slacks} $slack_after {
+  foreach slack $slacks {
+    if {$slack ne "" && $slack < 0} {
+      incr missed
+    }
+  }
+}
+if {$missed > 0 || [worst_slack -max] < 0 || [worst_slack -min] < 0} {
+  puts "eco_function: $missed touched endpoints miss, repaired on the extracted routes"
+  global_route -start_incremental
+  fenced_repair {
+    repair_timing -setup -setup_margin 0
+    repair_timing -hold -hold_margin 0
+  }
+  detailed_placement
+  incr rerouted [route_touched $report_dir]
+  global_connect
+  read_extraction eco_function
+  set slack_after [touched_slacks]
+}
+
+# CHECKS
+set moved 0
+set kept 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $released $name]} {
+    if {[dict get $released $name] eq [inst_state $inst]} {
+      incr kept
+    } else {
+      incr moved
+      puts "eco_function: released cell $name moved or changed"
+    }
+  }
+}
+set renamed_kept 0
+dict for {new_name old_name} $renames {
+  set inst [$block findInst $new_name]
+  if {$inst ne "NULL" && [dict get $released $old_name] eq [inst_state $inst]} {
+    incr renamed_kept
+  }
+}
+set added [lmap inst [$block getInsts] {
+  if {[dict exists $released [$inst getName]] || [dict exists $renames [$inst getName]]} continue
+  $inst getName
+}]
+set drc_count 0
+if {[file exists $report_dir/eco_function_drc.rpt]} {
+  set drc_report [open $report_dir/eco_function_drc.rpt]
+  set drc_count [regexp -all -line {^\s*violation type:} [read $drc_report]]
+  close $drc_report
+}
+set worst_after [format "setup %.1f ps, hold %.1f ps" [worst_slack -max] [worst_slack -min]]
+
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $renames $name]} {
+    set name [dict get $renames $name]
+  }
+  if {[dict exists $locked $name]} {
+    $inst setPlacementStatus PLACED
+  }
+}
+write_db $out_dir/eco_function.odb
+
+# SUMMARY
+set summary [open $report_dir/eco_summary.txt w]
+puts $summary "released layout      $::env(STAGE_INPUT)"
+puts $summary "patch                $::env(ECO_PATCH)"
+puts $summary "endpoints patched    [llength [lsearch -all -index 0 $patch endpoint]]"
+puts $summary "cells added          [llength $added] (flops [llength $new_flops])"
+puts $summary "cells removed        [llength $removed]"
+puts $summary "flops renamed        [dict size $renames] (same cell and place: $renamed_kept)"
+puts $summary "released cells       [dict size $released]"
+puts $summary "released cells kept  [expr {$kept + $renamed_kept}] (removed [llength $removed])"
+puts $summary "released cells moved $moved"
+puts $summary "nets routed again    $rerouted"
+puts $summary "router violations    $drc_count"
+puts $summary "whole layout before  $worst_before"
+puts $summary "whole layout after   $worst_after"
+puts $summary ""
+puts $summary "NEW FLOPS"
+foreach name $new_flops {
+  lassign [dict get $joined $name] chain index wire
+  set inst [$block findInst $name]
+  puts $summary [format "%-52s %-22s chain %2d place %4d, %.1f um, clock %s" $name [[$inst getMaster] getName] \
+    $chain $index $wire [[[$inst findITerm CLK] getNet] getName]]
+}
+puts $summary ""
+puts $summary "CHAIN LENGTHS"
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  puts $summary [format "chain %2d %5d" $chain [lindex $lengths $chain]]
+}
+puts $summary ""
+puts $summary "TOUCHED PATHS (ps, setup at SS, hold at FF)"
+puts $summary [format "%-56s %9s %9s %9s %9s" endpoint "setup" "setup" "hold" "hold"]
+puts $summary [format "%-56s %9s %9s %9s %9s" "" before after before after]
+foreach endpoint $timed_endpoints {
+  set name [lindex $endpoint 0]
+  lassign [expr {[dict exists $slack_before $name] ? [dict get $slack_before $name] : {- -}}] setup_before hold_before
+  lassign [dict get $slack_after $name] setup_after hold_after
+  puts $summary [format "%-56s %9s %9s %9s %9s" $name $setup_before $setup_after $hold_before $hold_after]
+}
+puts $summary ""
+puts $summary "CELLS REMOVED"
+foreach name [lsort $removed] {
+  puts $summary $name
+}
+close $summary
+puts "eco_function: $worst_after, $moved released cells moved, $rerouted nets routed again, $drc_count router violations"
