@@ -548,7 +548,7 @@ eco_views: VIEW_LOG_DIR := $(ECO_DIR)/views_logs
 .PHONY: eco_equiv eco_scan_shift
 eco_equiv: $(ECO_DIR)/final.odb
 	EQUIV="$(EQUIV)" EQUIV_WORDS=$(ECO_DIR)/words.v EQUIV_REMOVE_PORTS=scan_out \
-	  $(EQUIV_SCRIPT) $(ECO_DIR)/final.v "$$(cat $(ECO_RTL_LIST))" $(ECO_DIR)/equiv
+	  $(EQUIV_SCRIPT) $(ECO_DIR)/final.v $(ECO_RTL_LIST) $(ECO_DIR)/equiv
 
 eco_scan_shift: $(ECO_DIR)/final.odb
 	$(GATELEVEL_ENV) scripts/scan_shift.sh $(ECO_DIR)/final.v $(ECO_DIR)/reports/scan_chains.txt $(ECO_DIR)/gatelevel/scan_shift

@@ -88,8 +88,8 @@ foreach net [$block getNets] {
   }
 }
 
-# Repair and routing shift neighbouring cells to make room unless they are fixed, so every released cell
-# is locked until the layout is written
+# Left only placed, 38 released cells moved by a few sites in repair and routing in a trial, so every
+# released cell is locked until the layout is written.
 set locked [dict create]
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED"} {
@@ -141,19 +141,18 @@ set slack_before [dict create]
 foreach endpoint $timed_endpoints {
   lassign $endpoint name released_name
   if {$released_name ne ""} {
-    dict set slack_before $name [list [endpoint_slack $released_name max ss] [endpoint_slack $released_name min ff]]
+    dict set slack_before $name [list [endpoint_slack $released_name max {ss shift_ss}] \
+      [endpoint_slack $released_name min {ff shift_ff}]]
   }
 }
-set worst_before [format "setup %.1f ps, hold %.1f ps" [worst_slack -max] [worst_slack -min]]
+set worst_before [format "setup %.1f ps, hold %.1f ps, slew %d, load %d" [worst_slack -max] [worst_slack -min] \
+  [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
 puts "eco_function: released layout $worst_before"
 
 # EDITS
 # The incremental router follows every edit from here on
 global_route -start_incremental
-foreach {old_name new_name} [concat {*}[lmap line $patch {
-    if {[lindex $line 0] ne "rename"} continue
-    lrange $line 1 2
-  }]] {
+dict for {new_name old_name} $renames {
   [$block findInst $old_name] rename $new_name
 }
 
@@ -620,6 +619,7 @@ while {[llength $unplaced] > 0} {
   }
   lset lengths $chain [expr {[lindex $lengths $chain] + 1}]
   dict set joined $name [list $chain $index [expr {double($cost) / $dbu}]]
+  lappend timed_endpoints [list [string map {\\ {}} $name/SI] ""] [list [string map {\\ {}} [$next getName]/SI] ""]
   set unplaced [lsearch -all -inline -not -exact $unplaced $name]
   puts [format "eco_function: %s joins chain %d at %d, %.1f um to its neighbours" $name $chain $index [expr {double($cost) / $dbu}]]
 }
@@ -752,13 +752,14 @@ set rerouted [route_touched $report_dir]
 global_connect
 
 # TIMING AFTER ROUTING
-# Touched paths that miss are repaired once on the extracted routes, and routed again.
+# Touched paths that miss, and slew or load over the limits, are repaired once on the extracted routes,
+# and routed again.
 proc touched_slacks {} {
   global timed_endpoints
   set slacks [dict create]
   foreach endpoint $timed_endpoints {
     set name [lindex $endpoint 0]
-    dict set slacks $name [list [endpoint_slack $name max ss] [endpoint_slack $name min ff]]
+    dict set slacks $name [list [endpoint_slack $name max {ss shift_ss}] [endpoint_slack $name min {ff shift_ff}]]
   }
   return $slacks
 }
@@ -782,10 +783,13 @@ dict for {name slacks} $slack_after {
     }
   }
 }
-if {$missed > 0 || [worst_slack -max] < 0 || [worst_slack -min] < 0} {
-  puts "eco_function: $missed touched endpoints miss, repaired on the extracted routes"
+set slew_violations [sta::max_slew_violation_count]
+set capacitance_violations [sta::max_capacitance_violation_count]
+if {$missed > 0 || [worst_slack -max] < 0 || [worst_slack -min] < 0 || $slew_violations > 0 || $capacitance_violations > 0} {
+  puts "eco_function: $missed touched endpoints miss, $slew_violations slew and $capacitance_violations load limits, repaired on the extracted routes"
   global_route -start_incremental
   fenced_repair {
+    repair_design
     repair_timing -setup -setup_margin 0
     repair_timing -hold -hold_margin 0
   }
@@ -827,7 +831,8 @@ if {[file exists $report_dir/eco_function_drc.rpt]} {
   set drc_count [regexp -all -line {^\s*violation type:} [read $drc_report]]
   close $drc_report
 }
-set worst_after [format "setup %.1f ps, hold %.1f ps" [worst_slack -max] [worst_slack -min]]
+set worst_after [format "setup %.1f ps, hold %.1f ps, slew %d, load %d" [worst_slack -max] [worst_slack -min] \
+  [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
 
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -869,7 +874,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   puts $summary [format "chain %2d %5d" $chain [lindex $lengths $chain]]
 }
 puts $summary ""
-puts $summary "TOUCHED PATHS (ps, setup at SS, hold at FF)"
+puts $summary "TOUCHED PATHS (ps, setup at SS, hold at FF, func and shift modes)"
 puts $summary [format "%-56s %9s %9s %9s %9s" endpoint "setup" "setup" "hold" "hold"]
 puts $summary [format "%-56s %9s %9s %9s %9s" "" before after before after]
 foreach endpoint $timed_endpoints {
