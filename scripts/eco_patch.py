@@ -321,15 +321,15 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--lib", nargs="+", required=True)
     parser.add_argument("--endpoint", action="append", default=[],
-                        help="register or port to patch even if its logic looks unchanged")
+                        help="register (without its cell suffix) or port to patch even if its logic looks unchanged")
     args = parser.parse_args()
 
     directions = read_directions(args.lef)
     old = Netlist(args.released, directions)
     new = Netlist(args.patched, directions)
     functions = read_functions(args.lib)
-    old_signatures = Simulation(old, functions)
-    new_signatures = Simulation(new, functions)
+    old_words = Simulation(old, functions)
+    new_words = Simulation(new, functions)
 
     old_anchors = {key(name): name for name in old.cells if old.is_anchor(name)}
     new_anchors = {key(name): name for name in new.cells if new.is_anchor(name)}
@@ -349,7 +349,6 @@ def main():
 
     def reaches_new(net):
         pending = [net]
-        order = []
         while pending:
             current = pending.pop()
             if current in reaches:
@@ -381,7 +380,7 @@ def main():
             continue
         if endpoint not in old_endpoints:
             fail(f"endpoint {anchor}/{pin} has no counterpart in the released netlist")
-        same = old_signatures.of(old_endpoints[endpoint]) == new_signatures.of(net) and not reaches_new(net)
+        same = old_words.of(old_endpoints[endpoint]) == new_words.of(net) and not reaches_new(net)
         if is_clock_pin(master, pin):
             if not same:
                 fail(f"the clock of {anchor} changes, which the ECO can't follow")
