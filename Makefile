@@ -496,6 +496,8 @@ eco_synth: $(ECO_DIR)/synth.v
 # The patch lists the cells to copy, the endpoints to reconnect and the new flops, from the netlists of
 # the released and the patched RTL. The router session applies it to eco.odb, places the new cells among
 # the locked released ones, stitches the new flops into the scan chains and routes the touched nets.
+# ECO_ENDPOINTS names registers (without their cell suffix) or ports to patch even where the netlists
+# simulate alike.
 ECO_PATCH := $(ECO_DIR)/patch.tcl
 ECO_SCRIPTS := flow/eco_function.tcl flow/settings.tcl flow/scan_swap.tcl
 ECO_ENDPOINTS ?=
@@ -552,7 +554,6 @@ eco_equiv: $(ECO_DIR)/final.odb
 
 eco_scan_shift: $(ECO_DIR)/final.odb
 	$(GATELEVEL_ENV) scripts/scan_shift.sh $(ECO_DIR)/final.v $(ECO_DIR)/reports/scan_chains.txt $(ECO_DIR)/gatelevel/scan_shift
-
 
 .PHONY: clean
 clean:
