@@ -61,7 +61,7 @@ $(BUILD_DIR)/synth.hash: FORCE
 define run_synthesis
 	@mkdir -p $(3)
 	@env SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_TOP=$(SYNTH_TOP) SYNTH_PARAMETERS="$(SYNTH_PARAMETERS)" \
-	  SYNTH_RTL="$(1)" SYNTH_SDC=$(FUNC_SDC) SIGNOFF_SDC_DIR=/opt/signoff \
+	  SYNTH_RTL="$(1)" SYNTH_SDC=$(4) SIGNOFF_SDC_DIR=/opt/signoff \
 	  SYNTH_NETLIST=$(2)/synth.v SYNTH_REPORTS=$(3) SYNTH_STAGES=$(2)/stages SYNTH_WORDS=$(2)/words.v \
 	  $(SYNTH) > $(2)/synth.log 2>&1 || { tail -n 40 $(2)/synth.log; exit 1; }
 	@cat $(3)/synth_cells.txt
@@ -69,7 +69,7 @@ endef
 
 $(SYNTH_NETLIST): $(BUILD_DIR)/synth.hash
 	@echo "synthesis of $(SYNTH_TOP) $(SYNTH_PARAMETERS)"
-	$(call run_synthesis,$(RTL_FILES),$(BUILD_DIR),$(REPORTS_DIR))
+	$(call run_synthesis,$(RTL_FILES),$(BUILD_DIR),$(REPORTS_DIR),$(FUNC_SDC))
 
 .PHONY: synth
 synth: $(SYNTH_NETLIST)
@@ -103,6 +103,7 @@ $(eval $(call layout_stage,final,$(BUILD_DIR)/eco.odb))
 # HAND-OFF VIEWS
 # The views keep their names from run to run, so that the integration notes can cite them. Each corner's
 # Liberty and each mode's SDC is written in a router session of its own.
+VIEW_CONSTRAINTS := constraints
 VIEW_SOURCE_DIR := $(BUILD_DIR)
 VIEW_DIR := $(BUILD_DIR)/views
 VIEW_CORNERS := SS TT FF
@@ -129,16 +130,16 @@ views: $(BUILD_DIR)/final.odb
 views eco_views:
 	@rm -rf $(VIEW_DIR) $(VIEW_SDC_DIR) $(VIEW_LOG_DIR)
 	@mkdir -p $(VIEW_DIR) $(VIEW_SDC_DIR) $(VIEW_LOG_DIR)
-	@for sdc in $(SDC_FILES); do sed '/^[[:space:]]*set_driving_cell/d' $$sdc > $(VIEW_SDC_DIR)/$$(basename $$sdc); done
+	@for sdc in $(wildcard $(VIEW_CONSTRAINTS)/*.sdc); do sed '/^[[:space:]]*set_driving_cell/d' $$sdc > $(VIEW_SDC_DIR)/$$(basename $$sdc); done
 	@if grep -n set_driving_cell $(VIEW_SDC_DIR)/*.sdc; then echo "views: set_driving_cell left in $(VIEW_SDC_DIR)"; exit 1; fi
 	@ln -f $(VIEW_SOURCE_DIR)/final.gds $(VIEW_DIR)/$(DESIGN).gds
 	@ln -f $(VIEW_SOURCE_DIR)/final.v $(VIEW_DIR)/$(DESIGN).v
 	@ln -f $(VIEW_SOURCE_DIR)/final.spef $(VIEW_DIR)/$(DESIGN).spef
-	$(call view_session,lef,VIEW_LIB_FILES="$(LIB_FILES)" SDC_FILE=$(FUNC_SDC))
+	$(call view_session,lef,VIEW_LIB_FILES="$(LIB_FILES)" SDC_FILE=$(VIEW_CONSTRAINTS)/func.sdc)
 	$(foreach corner,$(VIEW_CORNERS),$(call view_session,liberty_$(corner),VIEW_CORNER=$(corner) \
 	  VIEW_LIB_FILES="$(call cell_libs,$(corner)) $(MACRO_LIBS)" SDC_FILE=$(VIEW_SDC_DIR)/func.sdc))
 	$(foreach mode,$(VIEW_MODES),$(call view_session,sdc_$(mode),VIEW_MODE=$(mode) \
-	  VIEW_LIB_FILES="$(LIB_FILES)" SDC_FILE=constraints/$(mode).sdc))
+	  VIEW_LIB_FILES="$(LIB_FILES)" SDC_FILE=$(VIEW_CONSTRAINTS)/$(mode).sdc))
 	@ls $(VIEW_DIR)
 
 # VIEW CHECKS
@@ -164,7 +165,7 @@ endef
 
 # Each mode's SDC as written must give the same slacks on the layout as the constraints it came from.
 define view_check_mode
-	@for source in constraints/$(1).sdc $(VIEW_DIR)/$(DESIGN)_$(1).sdc; do \
+	@for source in $(VIEW_CONSTRAINTS)/$(1).sdc $(VIEW_DIR)/$(DESIGN)_$(1).sdc; do \
 	  env $(VIEW_ENV) VIEW_LIB_FILES="$(LIB_FILES)" SDC_FILE=$$source \
 	    VIEW_SLACKS=$(VIEW_CHECK_DIR)/slacks_$(1)_$$(basename $$(dirname $$source)).txt $(ROUTER) scripts/sdc_slacks.tcl \
 	    > $(VIEW_CHECK_DIR)/slacks_$(1).log 2>&1 || { tail -n 20 $(VIEW_CHECK_DIR)/slacks_$(1).log; exit 1; }; \
@@ -464,7 +465,11 @@ ci-equiv: final
 ECO_DIR := $(BUILD_DIR)/eco
 ECO_SRC := $(ECO_DIR)/src
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-ECO_TREES := rtl $(foreach tree,tb doc,$(if $(wildcard eco/$(tree).patch),$(tree)))
+ECO_TREES := rtl $(foreach tree,tb doc constraints,$(if $(wildcard eco/$(tree).patch),$(tree)))
+# The ECO's constraints: the patched copy where eco/ patches them, else the block's
+ECO_CONSTRAINTS := $(if $(wildcard eco/constraints.patch),$(ECO_SRC)/constraints,constraints)
+ECO_FUNC_SDC := $(ECO_CONSTRAINTS)/func.sdc
+ECO_SDC_FILES = $(sort $(wildcard $(ECO_CONSTRAINTS)/*.sdc))
 ECO_RTL_LIST := $(ECO_DIR)/rtl_files.txt
 
 $(ECO_DIR)/source.hash: FORCE
@@ -485,11 +490,11 @@ $(ECO_RTL_LIST): $(ECO_DIR)/source.hash
 eco_source: $(ECO_RTL_LIST)
 
 $(ECO_DIR)/synth.hash: $(ECO_RTL_LIST) FORCE
-	@$(call refresh_hash,$@,$$(cat $(ECO_RTL_LIST)) $(sort $(FUNC_SDC) $(SDC_FILES)) $(SYNTH_SCRIPT),$(SYNTH_VERSION) $(SYNTH_TOP) $(SYNTH_PARAMETERS) $(LIB_FILES) $(LEF_FILES))
+	@$(call refresh_hash,$@,$$(cat $(ECO_RTL_LIST)) $(ECO_SDC_FILES) $(SYNTH_SCRIPT),$(SYNTH_VERSION) $(SYNTH_TOP) $(SYNTH_PARAMETERS) $(LIB_FILES) $(LEF_FILES))
 
 $(ECO_DIR)/synth.v: $(ECO_DIR)/synth.hash
 	@echo "synthesis of the patched $(SYNTH_TOP)"
-	$(call run_synthesis,$$(cat $(ECO_RTL_LIST)),$(ECO_DIR),$(ECO_DIR)/reports)
+	$(call run_synthesis,$$(cat $(ECO_RTL_LIST)),$(ECO_DIR),$(ECO_DIR)/reports,$(ECO_FUNC_SDC))
 
 eco_synth: $(ECO_DIR)/synth.v
 
@@ -510,22 +515,22 @@ $(ECO_PATCH): $(SYNTH_NETLIST) $(ECO_DIR)/synth.v scripts/eco_patch.py
 	@head -n 1 $(ECO_DIR)/reports/eco_patch.txt
 
 $(ECO_DIR)/eco_function.hash: $(ECO_PATCH) $(BUILD_DIR)/eco.odb FORCE
-	@$(call refresh_hash,$@,$(ECO_SCRIPTS) $(ECO_PATCH) $(BUILD_DIR)/eco.odb $(SDC_FILES),$(ROUTER_VERSION) $(LIB_FILES) $(LEF_FILES))
+	@$(call refresh_hash,$@,$(ECO_SCRIPTS) $(ECO_PATCH) $(BUILD_DIR)/eco.odb $(ECO_SDC_FILES),$(ROUTER_VERSION) $(LIB_FILES) $(LEF_FILES))
 
 $(ECO_DIR)/eco_function.odb: $(ECO_DIR)/eco_function.hash
 	@echo "functional ECO of $(DESIGN)"
-	@env STAGE_INPUT=$(BUILD_DIR)/eco.odb ECO_PATCH=$(ECO_PATCH) OUT_DIR=$(ECO_DIR) SDC_FILE=$(FUNC_SDC) \
+	@env STAGE_INPUT=$(BUILD_DIR)/eco.odb ECO_PATCH=$(ECO_PATCH) OUT_DIR=$(ECO_DIR) SDC_FILE=$(ECO_FUNC_SDC) \
 	  REPORTS_DIR=$(ECO_DIR)/reports THREADS=$(ROUTER_THREADS) $(ROUTER) flow/eco_function.tcl > $(ECO_DIR)/eco_function.log 2>&1 \
 	  || { tail -n 40 $(ECO_DIR)/eco_function.log; exit 1; }
 	@grep '^eco_function: setup' $(ECO_DIR)/eco_function.log
 
 # Fill and GDS as in the flow's final stage
 $(ECO_DIR)/final.hash: $(ECO_DIR)/eco_function.odb FORCE
-	@$(call refresh_hash,$@,flow/final.tcl flow/settings.tcl flow/scan_enable.tcl flow/gds_merge.py $(ECO_DIR)/eco_function.odb $(SDC_FILES),$(ROUTER_VERSION) $(LIB_FILES) $(LEF_FILES))
+	@$(call refresh_hash,$@,flow/final.tcl flow/settings.tcl flow/scan_enable.tcl flow/gds_merge.py $(ECO_DIR)/eco_function.odb $(ECO_SDC_FILES),$(ROUTER_VERSION) $(LIB_FILES) $(LEF_FILES))
 
 $(ECO_DIR)/final.odb: $(ECO_DIR)/final.hash
 	@echo "final of the ECO of $(DESIGN)"
-	@env STAGE_INPUT=$(ECO_DIR)/eco_function.odb OUT_DIR=$(ECO_DIR) SDC_FILE=$(FUNC_SDC) \
+	@env STAGE_INPUT=$(ECO_DIR)/eco_function.odb OUT_DIR=$(ECO_DIR) SDC_FILE=$(ECO_FUNC_SDC) \
 	  REPORTS_DIR=$(ECO_DIR)/reports THREADS=$(ROUTER_THREADS) $(ROUTER) flow/final.tcl > $(ECO_DIR)/final.log 2>&1 \
 	  || { tail -n 40 $(ECO_DIR)/final.log; exit 1; }
 
@@ -543,6 +548,7 @@ eco_views: VIEW_SOURCE_DIR := $(ECO_DIR)
 eco_views: VIEW_DIR := $(ECO_DIR)/views
 eco_views: VIEW_SDC_DIR := $(ECO_DIR)/views_sdc
 eco_views: VIEW_LOG_DIR := $(ECO_DIR)/views_logs
+eco_views: VIEW_CONSTRAINTS := $(ECO_CONSTRAINTS)
 
 # CHECKS OF THE ECO
 # The ECO netlist against the patched RTL, as make equiv holds the release to its own, and its scan chains
