@@ -6,7 +6,10 @@ its budgets. Each finding below has its failing case, the fix now in the design,
 that covers it. Rows R1 to R10 are the findings of that review, and rows A1 and A2 are cases found
 later by reading the plan against the fixes. Rows M1 to M8 were found by the protocol models, the
 cycle model, the testbench and the four-state simulator once the RTL existed. Row P1 was found by
-the power review after the RTL freeze.
+the power review after the RTL freeze. Rows E1 to E4 come from a review of the ``ERROR.bank`` change
+of release 1.1, which worked the crossing, clears against new errors, each reset alone, two banks in
+one cycle and the cost of the new flops through the specification, the interface and the change
+alone. The change goes in as an ECO, so its fixes stand in the patches of ``eco/``.
 
 Testbench figures come from the testbench at commit 0984569, where all eleven runs pass in Verilator
 and in the four-state simulator; the twelfth run came later. The layout rows name the run records
@@ -215,6 +218,45 @@ under ``runs/``.
        runs ``quarter``, ``workload`` and ``idle``, and all twelve runs. On layout 5 the quarter ratio
        is 37.7% and idle 10.5% at TT, and ``make equiv`` passes (run closure 2,
        ``runs/signoff_closure2.rst``).
+   * - E1
+     - ``ERROR.bank`` change, as first planned. A vclk reset cleared the bits and the bank at the same
+       edge. With bits 01 and bank 5, an hclk edge near that vclk edge could take bit 0 still set and
+       bank bit 0 already cleared, and a read returned 0x401, a bank that never failed. Unequal path
+       delays inside the 909 ps bound give the same read without any metastability.
+     - serious
+     - The reset clears ``error_sticky`` and ``error_new`` at once and ``error_bank`` only at a reset
+       edge where the bits are already 0, so the bank outlasts the bits by a cycle. The read gate
+       makes the bank read 0 whenever both bits do.
+     - testbench run ``vreset`` of the ECO (records ended by a reset and errors timed at four offsets
+       around it, ``ERROR`` reads 0 after it). The tear itself needs real delays and is argued here,
+       not simulated.
+   * - E2
+     - Same change. The bank led the bits by one vclk cycle at the flops, but the crossing bound of
+       909 ps ignores clock latency, so a 880 ps bank path and a 30 ps bit path with 50 ps of vclk skew
+       reached the synchroniser 9 ps apart. A read could show the new bit with the previous record's
+       bank (0x501 where 0x301 was due).
+     - serious
+     - The ``ERROR`` synchroniser inputs get their own bound of 400 ps (the ECO's crossing
+       constraints), which leaves 449 ps of the cycle after 60 ps of skew.
+     - sign-off ``slack``, ``constrained`` and ``crossings`` on the ECO layout, with the patched
+       constraints
+   * - E3
+     - Same change. The planned interface text said that a new error shows after two vclk and two hclk
+       cycles. An error inside an open record still shows after one vclk and two hclk cycles, and the
+       register-map note on the synchronisers still gave one figure for all three registers.
+     - minor
+     - The interface gives both latencies, the first error of a record and a later one, and the
+       register-map note takes ``ERROR`` apart from ``STATUS`` and ``BIST_FAIL``.
+     - testbench run ``bank_error`` of the ECO, whose reference follows the vclk side edge by edge
+   * - E4
+     - Same change. "After ``ERROR`` last read 0" read two ways. A clear of the only set bit that met
+       a new error of bank 3 in one cycle gave bank 5 under the vclk reading and bank 3 under the
+       other, and a new record one cycle after a clear could follow without any AHB read returning 0.
+     - minor
+     - The interface states the vclk reading, with a table of the cases where an error meets a
+       clear, and says that a record can follow a clear without a read of 0.
+     - testbench run ``bank_error`` of the ECO, with clears timed from two cycles before to two after
+       an error's arrival, in three kinds
 
 Two budgets were noted without a fault. An RVT clock tree comes to about 410 ps of insertion
 against the 380 ps limit and an LVT tree to about 335 ps, so the tree is built from LVT cells. The
