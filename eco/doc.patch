@@ -1,3 +1,24 @@
+diff -ruN a/doc/integration.rst b/doc/integration.rst
+--- a/doc/integration.rst
++++ b/doc/integration.rst
+@@ -96,7 +96,7 @@
+      - ``ahb_hreadyout`` is low while the synchronised reset is asserted. A transfer whose data phase
+        meets a reset longer than one cycle is dropped (a write has no effect and a read returns 0).
+        A BIST start or ``ERROR`` clear still crossing may be lost. ``STATUS`` and ``ERROR`` keep
+-       their values, and traffic on the VRF and bank ports runs on.
++       their values, ``ERROR.bank`` included, and traffic on the VRF and bank ports runs on.
+ 
+ Note that holding ``ahb_hreadyout`` low during the block's hclk reset departs from the AHB-Lite
+ rule that a slave drives it high in reset. It stalls a transfer whose address phase falls in the
+@@ -169,6 +169,8 @@
+ whatever ``bank_rsp_valid`` says. It only compares ``bank_rsp_valid`` with its schedule of reads and sets
+ the sticky bits of the ``ERROR`` register on a mismatch, so a controller with another latency
+ returns wrong load data and shows up in ``ERROR``. Firmware should read ``ERROR`` after bring-up.
++From ``ID`` revision 0x02 on, ``ERROR.bank`` (bits [11:8]) names the bank whose check failed first in
++the current record, so the controller at fault can be found from one read.
+ 
+ AHB slave
+ ---------
 diff -ruN a/doc/interface.rst b/doc/interface.rst
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
