@@ -1,5 +1,6 @@
 # Run as CLOCK_TIMER scripts/clock_report.tcl, where CLOCK_TIMER is the router's or OpenSTA's command line
-# (sta -no_init -exit). CLOCK_NETLIST and CLOCK_SPEF name the routed netlist and its extracted parasitics.
+# (sta -no_init -exit). CLOCK_NETLIST and CLOCK_SPEF name the routed netlist and its extracted parasitics,
+# and SDC_FILE its functional constraints (constraints/func.sdc unless given).
 set script [file normalize [info script]]
 set script_dir [file dirname $script]
 set clock_name [expr {[info exists ::env(CLOCK_NAME)] ? $::env(CLOCK_NAME) : "vclk"}]
@@ -53,7 +54,8 @@ source $script_dir/../flow/settings.tcl
 set corner $::env(CLOCK_CORNER)
 set netlist $::env(CLOCK_NETLIST)
 set spef $::env(CLOCK_SPEF)
-foreach path [list $netlist $spef] {
+set sdc [expr {[info exists ::env(SDC_FILE)] ? $::env(SDC_FILE) : "$script_dir/../constraints/func.sdc"}]
+foreach path [list $netlist $spef $sdc] {
   if {![file readable $path]} {
     error "cannot read $path"
   }
@@ -65,7 +67,7 @@ read_verilog $netlist
 link_design $design_top
 # Port budgets play no part here, so the constraints are read as before the tree, which spares
 # their mean-arrival search, and the clocks are propagated afterwards
-read_sdc $script_dir/../constraints/func.sdc
+read_sdc $sdc
 set_propagated_clock [all_clocks]
 read_spef $spef
 

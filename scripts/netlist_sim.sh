@@ -1,6 +1,7 @@
 #!/bin/bash
 # Usage: SIMULATOR="COMMAND" scripts/netlist_sim.sh "PLUSARGS" NETLIST OUT_DIR ["EXPECTED LINE"]
-# An expected line is an extended regular expression that some line of the log must match.
+# An expected line is an extended regular expression that some line of the log must match. DESIGN_JSON names
+# the design description that gives the testbench (design.json unless given).
 set -u -o pipefail
 cd "$(dirname "$0")/.."
 
@@ -31,8 +32,9 @@ scripts/cell_models.py "$out_dir/cells" "$netlist" > "$out_dir/cell_models.log" 
 # SOURCES
 # The bench's own kit-cell models are left out, since the generated ones cover every cell of the netlist.
 # Scan inputs, scan_en and test_mode stay at the bench's values of 0.
-top=$(python3 -c 'import json; print(json.load(open("design.json"))["bench"]["top"])') || fail "design.json"
-mapfile -t bench_files < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["files"]))')
+design=${DESIGN_JSON:-design.json}
+top=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["bench"]["top"])' "$design") || fail "$design"
+mapfile -t bench_files < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["files"]))' "$design")
 sources=("$netlist" "$out_dir/cells/cells.v" tb/models/fakeregfile_32x46.v tb/models/fakeregfile_64x64.v
   "${bench_files[@]}")
 for file in "${sources[@]}"; do

@@ -3,6 +3,7 @@
 # SIMULATOR and ROUTER give the commands, POWER_LIB_FILES the Liberty files and POWER_CORNER their
 # corner. CELL_MODELS may name a folder that holds cells.v for the netlist. An empty SPEF leaves out
 # the parasitics, and the result is then marked as such. POWER_LABEL names the layout in the report.
+# DESIGN_JSON names the design description that gives the RTL and the testbench (design.json unless given).
 set -u -o pipefail
 cd "$(dirname "$0")/.."
 
@@ -74,8 +75,10 @@ fi
 [ -f "$cell_dir/cells.v" ] || fail "no cells.v in $cell_dir"
 
 # SOURCES
-mapfile -t rtl < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))')
-mapfile -t bench < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["files"]))')
+design=${DESIGN_JSON:-design.json}
+[ -f "$design" ] || fail "design description $design not found"
+mapfile -t rtl < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "$design")
+mapfile -t bench < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["files"]))' "$design")
 macro_models=(tb/models/fakeregfile_32x46.v tb/models/fakeregfile_64x64.v)
 rtl_sources=("${rtl[@]}" tb/models/*.v "${bench[@]}")
 gate_sources=("$cell_dir/cells.v" "${macro_models[@]}" "$netlist" "${bench[@]}" tests/power_window_tb.sv)

@@ -1,7 +1,7 @@
 #!/bin/bash
 # Usage: SIMULATOR="COMMAND" scripts/xcheck.sh OUT_DIR [SOURCE_LIST]
-# SOURCE_LIST names the design's files, one a line, in compile order. Without it, the RTL of
-# design.json and the simulation models in tb/models are taken.
+# SOURCE_LIST names the design's files, one a line, in compile order. Without it, the RTL of the design
+# description (DESIGN_JSON, design.json unless given) and the simulation models in tb/models are taken.
 set -u -o pipefail
 cd "$(dirname "$0")/.."
 
@@ -32,7 +32,9 @@ if [ -n "$source_list" ]; then
     [ -n "$line" ] && sources+=("$line")
   done < "$source_list"
 else
-  mapfile -t sources < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))')
+  design=${DESIGN_JSON:-design.json}
+  [ -f "$design" ] || fail "design description $design not found"
+  mapfile -t sources < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "$design")
   mapfile -t -O "${#sources[@]}" sources < <(ls tb/models/*.v | sort)
 fi
 [ "${#sources[@]}" -gt 0 ] || fail "no design sources"
