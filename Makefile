@@ -465,7 +465,9 @@ ci-equiv: final
 ECO_DIR := $(BUILD_DIR)/eco
 ECO_SRC := $(ECO_DIR)/src
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-ECO_TREES := rtl $(foreach tree,tb doc constraints,$(if $(wildcard eco/$(tree).patch),$(tree)))
+# The testbench and the documents are copied even where eco/ has no patch for them, since eco/design.json
+# names the copies. The checks of the ECO then read the patched testbench once there is one.
+ECO_TREES := rtl tb doc $(if $(wildcard eco/constraints.patch),constraints)
 # The ECO's constraints: the patched copy where eco/ patches them, else the block's
 ECO_CONSTRAINTS := $(if $(wildcard eco/constraints.patch),$(ECO_SRC)/constraints,constraints)
 ECO_FUNC_SDC := $(ECO_CONSTRAINTS)/func.sdc
