@@ -203,6 +203,15 @@ picture: $(BUILD_DIR)/final.odb
 	env QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(BUILD_DIR)/final.def PICTURE=$(BUILD_DIR)/layout.png \
 	  LEF_FILES="$(LEF_FILES)" klayout -zz -r scripts/layout_picture.py > $(BUILD_DIR)/picture.log 2>&1
 
+# CHECKED LAYOUT
+# The project's checks read the layout in CHECK_LAYOUT_DIR with these constraints, and the RTL and testbench
+# of design.json. The ECO's checks share their recipes and set their own values (CHECKS OF THE ECO).
+CHECK_LAYOUT_DIR := $(BUILD_DIR)
+CHECK_SYNTH_NETLIST := $(SYNTH_NETLIST)
+CHECK_SDC := $(FUNC_SDC)
+CHECK_CONSTRAINTS := constraints
+DESIGN_ENV :=
+
 # CLOCK TREE CHECK
 # Insertion delay and skew of vclk at the registers, at each corner, from the routed layout and its parasitics.
 # The router times it; CLOCK_TIMER="sta -no_init -exit" runs it in OpenSTA instead. CLOCK_NAME=hclk
@@ -212,7 +221,8 @@ CLOCK_NAME = vclk
 
 .PHONY: clock_check
 clock_check: $(BUILD_DIR)/final.odb
-	env CLOCK_NETLIST=$(BUILD_DIR)/final.v CLOCK_SPEF=$(BUILD_DIR)/final.spef SDC_FILE=$(FUNC_SDC) \
+clock_check eco_clock_check:
+	env CLOCK_NETLIST=$(CHECK_LAYOUT_DIR)/final.v CLOCK_SPEF=$(CHECK_LAYOUT_DIR)/final.spef SDC_FILE=$(CHECK_SDC) \
 	  CLOCK_NAME=$(CLOCK_NAME) CLOCK_TIMER="$(CLOCK_TIMER)" $(CLOCK_TIMER) scripts/clock_report.tcl
 
 # GATE-LEVEL CHECKS
@@ -227,24 +237,28 @@ GATELEVEL_ENV := SIMULATOR="$(SIMULATOR)" SIMULATOR_NETLIST_OPTIONS="$(SIMULATOR
 
 .PHONY: cell_models scan_shift netlist_sim xcheck_netlist
 cell_models: $(BUILD_DIR)/final.odb
-	$(GATELEVEL_ENV) scripts/cell_models.py $(GATELEVEL_DIR)/cells $(FINAL_NETLIST) $(SYNTH_NETLIST)
+cell_models eco_cell_models:
+	$(GATELEVEL_ENV) scripts/cell_models.py $(GATELEVEL_DIR)/cells $(FINAL_NETLIST) $(CHECK_SYNTH_NETLIST)
 
 scan_shift: cell_models
 	$(GATELEVEL_ENV) scripts/scan_shift.sh $(FINAL_NETLIST) $(SCAN_REPORT) $(GATELEVEL_DIR)/scan_shift
 
 netlist_sim: cell_models
-	$(GATELEVEL_ENV) scripts/netlist_sim.sh "$(NETLIST_RUN)" $(FINAL_NETLIST) $(GATELEVEL_DIR)/bist_pass \
+netlist_sim eco_netlist_sim:
+	$(DESIGN_ENV) $(GATELEVEL_ENV) scripts/netlist_sim.sh "$(NETLIST_RUN)" $(FINAL_NETLIST) $(GATELEVEL_DIR)/bist_pass \
 	  '^BIST pending seen at edge'
-	$(GATELEVEL_ENV) scripts/netlist_sim.sh "$(NETLIST_FAULT_RUN)" $(FINAL_NETLIST) $(GATELEVEL_DIR)/bist_fault \
+	$(DESIGN_ENV) $(GATELEVEL_ENV) scripts/netlist_sim.sh "$(NETLIST_FAULT_RUN)" $(FINAL_NETLIST) $(GATELEVEL_DIR)/bist_fault \
 	  '^checks ended at .*, RAM fault at 10000 ns$$'
 
 # The hold false path on the scan inputs in func and bist rests on this proof: every scan flop's SE pin follows
 # scan_en through buffers, and both modes hold scan_en at 0.
 .PHONY: scan_enable_proof
 scan_enable_proof: $(BUILD_DIR)/final.odb
-	python3 scripts/scan_enable_proof.py $(FINAL_NETLIST) --lef $(LEF_FILES) --constraints constraints
+scan_enable_proof eco_scan_enable_proof:
+	python3 scripts/scan_enable_proof.py $(FINAL_NETLIST) --lef $(LEF_FILES) --constraints $(CHECK_CONSTRAINTS)
 
 xcheck_netlist: cell_models
+xcheck_netlist eco_xcheck_netlist:
 	printf '%s\n' $(FINAL_NETLIST) $(GATELEVEL_DIR)/cells/cells.v tb/models/fakeregfile_32x46.v \
 	  tb/models/fakeregfile_64x64.v > $(GATELEVEL_DIR)/xcheck_final.txt
 	$(GATELEVEL_ENV) scripts/xcheck.sh $(XCHECK_DIR)/final $(GATELEVEL_DIR)/xcheck_final.txt
@@ -304,9 +318,10 @@ POWER_LABEL ?= the layout in $(BUILD_DIR)
 
 .PHONY: power layout_figures
 power: $(BUILD_DIR)/final.odb
-	SIMULATOR="$(SIMULATOR)" ROUTER="$(ROUTER)" POWER_LIB_FILES="$(POWER_LIB_FILES)" \
+power eco_power:
+	$(DESIGN_ENV) SIMULATOR="$(SIMULATOR)" ROUTER="$(ROUTER)" POWER_LIB_FILES="$(POWER_LIB_FILES)" \
 	  POWER_CORNER=$(POWER_CORNER) POWER_LABEL="$(POWER_LABEL)" \
-	  scripts/power_ratios.sh $(BUILD_DIR)/final.v $(BUILD_DIR)/final.spef $(FUNC_SDC) $(POWER_DIR)
+	  scripts/power_ratios.sh $(CHECK_LAYOUT_DIR)/final.v $(CHECK_LAYOUT_DIR)/final.spef $(CHECK_SDC) $(POWER_DIR)
 
 # Standard-cell power of the same windows by unit and by group, from the files that power left.
 .PHONY: power_breakdown
@@ -315,7 +330,8 @@ power_breakdown:
 	  scripts/power_breakdown.sh $(POWER_DIR) $(FUNC_SDC)
 
 layout_figures: $(BUILD_DIR)/final.odb
-	python3 scripts/layout_figures.py $(BUILD_DIR)/final.def --settings flow/settings.tcl --lef $(LEF_FILES)
+layout_figures eco_layout_figures:
+	python3 scripts/layout_figures.py $(CHECK_LAYOUT_DIR)/final.def --settings flow/settings.tcl --lef $(LEF_FILES)
 
 # EQUIVALENCE
 # The routed netlist against the RTL, register by register through the word-level reference that synthesis
@@ -332,8 +348,8 @@ equiv: $(BUILD_DIR)/final.odb
 XCHECK_DIR := $(BUILD_DIR)/xcheck
 
 .PHONY: xcheck
-xcheck:
-	SIMULATOR="$(SIMULATOR)" scripts/xcheck.sh $(XCHECK_DIR)/rtl
+xcheck eco_xcheck:
+	$(DESIGN_ENV) SIMULATOR="$(SIMULATOR)" scripts/xcheck.sh $(XCHECK_DIR)/rtl
 
 # SIGN-OFF
 # The early check reads the synthesized netlist unless it is given the placed layout.
@@ -562,6 +578,29 @@ eco_equiv: $(ECO_DIR)/final.odb
 
 eco_scan_shift: $(ECO_DIR)/final.odb
 	$(GATELEVEL_ENV) scripts/scan_shift.sh $(ECO_DIR)/final.v $(ECO_DIR)/reports/scan_chains.txt $(ECO_DIR)/gatelevel/scan_shift
+
+# The other checks run the block's recipes on the ECO netlist, parasitics, constraints and patched sources.
+# Their settings are private to each target, so that the release's stages below the ECO layout keep the
+# block's.
+ECO_DESIGN_JSON := eco/design.json
+ECO_CHECKS := eco_clock_check eco_power eco_layout_figures eco_scan_enable_proof eco_cell_models \
+  eco_netlist_sim eco_xcheck eco_xcheck_netlist
+
+.PHONY: $(ECO_CHECKS)
+$(filter-out eco_xcheck,$(ECO_CHECKS)): $(ECO_DIR)/final.odb
+eco_xcheck: $(ECO_RTL_LIST)
+eco_netlist_sim eco_xcheck_netlist: eco_cell_models
+
+$(ECO_CHECKS): private CHECK_LAYOUT_DIR := $(ECO_DIR)
+$(ECO_CHECKS): private CHECK_SYNTH_NETLIST := $(ECO_DIR)/synth.v
+$(ECO_CHECKS): private CHECK_SDC := $(ECO_FUNC_SDC)
+$(ECO_CHECKS): private CHECK_CONSTRAINTS := $(ECO_CONSTRAINTS)
+$(ECO_CHECKS): private DESIGN_ENV := DESIGN_JSON=$(ECO_DESIGN_JSON)
+$(ECO_CHECKS): private FINAL_NETLIST := $(ECO_DIR)/final.v
+$(ECO_CHECKS): private GATELEVEL_DIR := $(ECO_DIR)/gatelevel
+$(ECO_CHECKS): private XCHECK_DIR := $(ECO_DIR)/xcheck
+$(ECO_CHECKS): private POWER_DIR := $(ECO_DIR)/power
+$(ECO_CHECKS): private POWER_LABEL := the ECO layout in $(ECO_DIR)
 
 .PHONY: clean
 clean:
