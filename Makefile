@@ -405,22 +405,24 @@ signoff_layout:
 signoff_checks:
 	@$(MAKE) --no-print-directory -j $(CHECK_JOBS) $(foreach check,$(OWN_CHECKS),$(SIGNOFF_CHECK_DIR)/$(check).status)
 
-signoff_run:
+signoff_run eco_signoff_run:
 	@$(call run_logged,flock $(SIGNOFF_LOCK) $(SIGNOFF_TOOL) run $(CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) \
 	  $(if $(SIGNOFF_RECORD),--record)$(if $(SIGNOFF_RELEASE),--release),signoff)
 
 signoff_table:
 	@python3 scripts/signoff_table.py $(SIGNOFF_CHECK_DIR)
 
+SIGNOFF_STEP_PREFIX :=
+
 # Nothing is judged on a layout that did not build, so its rows stay without a log and fail as not run
-signoff:
+signoff signoff_eco:
 	@rm -rf $(SIGNOFF_CHECK_DIR)
-	@$(MAKE) --no-print-directory signoff_layout
+	@$(MAKE) --no-print-directory $(SIGNOFF_STEP_PREFIX)signoff_layout
 	@if grep -q '^exit 0 ' $(SIGNOFF_CHECK_DIR)/layout.status; then \
-	  $(MAKE) --no-print-directory signoff_checks; \
-	  $(MAKE) --no-print-directory signoff_run; \
+	  $(MAKE) --no-print-directory $(SIGNOFF_STEP_PREFIX)signoff_checks; \
+	  $(MAKE) --no-print-directory $(SIGNOFF_STEP_PREFIX)signoff_run; \
 	fi
-	@$(MAKE) --no-print-directory signoff_table
+	@$(MAKE) --no-print-directory $(SIGNOFF_STEP_PREFIX)signoff_table
 
 # CONTINUOUS INTEGRATION
 # Every CI step runs even after a failure, and the closing line counts them. The sign-off steps use four
@@ -601,6 +603,41 @@ $(ECO_CHECKS): private GATELEVEL_DIR := $(ECO_DIR)/gatelevel
 $(ECO_CHECKS): private XCHECK_DIR := $(ECO_DIR)/xcheck
 $(ECO_CHECKS): private POWER_DIR := $(ECO_DIR)/power
 $(ECO_CHECKS): private POWER_LABEL := the ECO layout in $(ECO_DIR)
+
+# SIGN-OFF OF THE ECO
+# make signoff_eco builds release 1.0.1 and then the ECO on it in a make run of its own, so that the ECO's
+# four router threads never reach the release's stages. The checks, the sign-off run of the ECO's
+# configuration and the table then follow as in make signoff, with the recipes of the block's.
+ECO_CONFIG := signoff/$(DESIGN)_eco.toml
+ECO_CHECK_DIR := $(ECO_DIR)/signoff_checks
+ECO_OWN_CHECKS := clock_check power layout_figures scan_shift scan_enable_proof netlist_sim xcheck xcheck_netlist equiv
+ECO_VIEW_FILES := $(patsubst $(BUILD_DIR)/views/%,$(ECO_DIR)/views/%,$(VIEW_FILES))
+
+# The checks take the source and layout as built, as in make signoff
+$(ECO_CHECK_DIR)/%.status: FORCE
+	@$(call run_logged,$(MAKE) --no-print-directory -o $(ECO_DIR)/final.odb -o $(ECO_RTL_LIST) eco_$*,$*)
+
+$(ECO_CHECK_DIR)/netlist_sim.status: | $(ECO_CHECK_DIR)/scan_shift.status
+$(ECO_CHECK_DIR)/xcheck_netlist.status: | $(ECO_CHECK_DIR)/netlist_sim.status
+
+.PHONY: signoff_eco eco_signoff_layout eco_signoff_checks eco_signoff_run eco_signoff_table
+# A subshell, so that a missing file ends the step and not the recipe before its status is written
+eco_signoff_layout:
+	@$(call run_logged,( $(MAKE) --no-print-directory final && $(MAKE) --no-print-directory eco && \
+	  for file in $(ECO_DIR)/final.gds $(ECO_VIEW_FILES); do test -s $$file || { echo "LAYOUT NOT BUILT: no $$file"; exit 1; }; done && \
+	  echo "LAYOUT BUILT: $(ECO_DIR)/final.gds and $(words $(ECO_VIEW_FILES)) views" ),layout)
+
+eco_signoff_checks:
+	@$(MAKE) --no-print-directory -j $(CHECK_JOBS) $(foreach check,$(ECO_OWN_CHECKS),$(ECO_CHECK_DIR)/$(check).status)
+
+eco_signoff_table:
+	@python3 scripts/signoff_table.py $(ECO_CHECK_DIR) --eco
+
+$(ECO_CHECK_DIR)/%.status: SIGNOFF_CHECK_DIR := $(ECO_CHECK_DIR)
+eco_signoff_layout eco_signoff_run signoff_eco: SIGNOFF_CHECK_DIR := $(ECO_CHECK_DIR)
+eco_signoff_run: CONFIG := $(ECO_CONFIG)
+eco_signoff_run: SIGNOFF_OUT := $(ECO_DIR)/signoff_run
+signoff_eco: SIGNOFF_STEP_PREFIX := eco_
 
 .PHONY: clean
 clean:

@@ -39,6 +39,18 @@ ROWS = [
      r"(^check_lef: FAIL|^check_liberty: .*FAIL|^views_check: .*FAIL)"),
 ]
 
+# The ECO's table has the same rows on the ECO layout, less the views check
+ECO_WHAT = {
+    "layout": "release 1.0.1 and the ECO layout to GDS, views",
+    "signoff": "sign-off run of the ECO, every check",
+    "netlist_sim": "BIST on the ECO netlist",
+    "xcheck": "four-state reset check, patched RTL",
+    "xcheck_netlist": "four-state reset check, ECO netlist",
+    "equiv": "equivalence of the ECO netlist and patched RTL",
+}
+ECO_ROWS = [(name, log_name, ECO_WHAT.get(name, what), passes, failure)
+            for name, log_name, what, passes, failure in ROWS if name != "views_check"]
+
 # Figures quoted beside a pass
 FIGURES = {
     "clock_check": r"^(SS|TT|FF)\s+\d+\s+\S+\s+\S+\s+(\S+)\s+(\S+)",
@@ -108,10 +120,11 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("log_dir", type=Path)
     parser.add_argument("--signoff-log", type=Path, help="judge this sign-off log instead of LOG_DIR/signoff.log")
+    parser.add_argument("--eco", action="store_true", help="the rows of make signoff_eco")
     arguments = parser.parse_args()
 
     results = []
-    for name, log_name, what, passes, failure in ROWS:
+    for name, log_name, what, passes, failure in ECO_ROWS if arguments.eco else ROWS:
         log = arguments.log_dir / f"{log_name}.log"
         status, seconds = read_status(arguments.log_dir / f"{log_name}.status")
         if name == "signoff" and arguments.signoff_log:
