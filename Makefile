@@ -427,7 +427,10 @@ signoff signoff_eco:
 # CONTINUOUS INTEGRATION
 # Every CI step runs even after a failure, and the closing line counts them. The sign-off steps use four
 # cores on a shared machine; .ci/run gives them every core, which keeps CI near half an hour.
-CI_STEPS := function layout early floorplan_check route_check supply_check scan_enable_proof timing_check equiv
+# The ECO is checked on its patched sources alone, without coverage. Its layout stage (make eco, about a
+# quarter of an hour on four threads after the release's layout, and its views) and every check of the
+# ECO layout are left to make signoff_eco, since they would make CI half as long again.
+CI_STEPS := function eco_function layout early floorplan_check route_check supply_check scan_enable_proof timing_check equiv
 CI_SIGNOFF_JOBS := 4
 
 ci:
@@ -438,11 +441,15 @@ ci:
 	done; \
 	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
 
-.PHONY: ci-function ci-layout ci-early ci-floorplan_check ci-route_check ci-supply_check ci-scan_enable_proof \
-  ci-timing_check ci-equiv
+.PHONY: ci-function ci-eco_function ci-layout ci-early ci-floorplan_check ci-route_check ci-supply_check \
+  ci-scan_enable_proof ci-timing_check ci-equiv
 ci-function:
 	flock $(SIGNOFF_LOCK) signoff run $(CONFIG) --only lock,design,bench,mutants,coverage -j $(CI_SIGNOFF_JOBS) \
 	  --out $(BUILD_DIR)/signoff_ci_function
+
+ci-eco_function: eco_source
+	flock $(SIGNOFF_LOCK) signoff run $(ECO_CONFIG) --only lock,design,bench,mutants -j $(CI_SIGNOFF_JOBS) \
+	  --out $(ECO_DIR)/signoff_ci_function
 
 ci-layout:
 	$(MAKE) final
