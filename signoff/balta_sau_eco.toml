@@ -16,12 +16,16 @@ gds = "build/balta_sau/eco/final.gds"
 # FROZEN
 # The ECO starts from the routed layout of release 1.0.1. Left out: netlist and logic, which the
 # change alters; clock_tree, which gains the new flops as sinks on existing leaf nets; base_layers,
-# which gain the new cells and their fill.
+# which gain the new cells and their fill. The exceptions are the released cells that the ECO stage
+# removes or renames (build/balta_sau/eco/reports/eco_summary.txt), as the frozen check names them.
 [frozen]
 start = "build/balta_sau/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
-except = ["FILLER*"]
-reason = "fill is removed and placed again around the new cells; the released logic cells keep their places"
+except = ["_095224_", "_095899_", "_095903_", "_095904_", "_095905_", "_095906_", "_096616_", "_096617_",
+  "_102714_", "_110789_", "_110790_", "_110791_", "_110792_", "_111366_", "_111367_", "_111370_", "_111371_",
+  "_119747_", "_119792_", "_119793_", "_122777_", "rebuffer367", "rebuffer368", "rebuffer369", "rebuffer370",
+  "error_sticky[0]$_DFF_P_", "error_sticky[1]$_DFF_P_"]
+reason = "the ECO stage removes the 25 released cells that the patched endpoints leave without a load, and gives error_sticky[0] and [1] the names of the patched netlist in the same cells and places; fill is not compared"
 
 # MODES
 
