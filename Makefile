@@ -398,9 +398,9 @@ $(SIGNOFF_CHECK_DIR)/xcheck_netlist.status: | $(SIGNOFF_CHECK_DIR)/netlist_sim.s
 
 .PHONY: signoff_layout signoff_checks signoff_run signoff_table
 signoff_layout:
-	@$(call run_logged,{ $(MAKE) --no-print-directory final views && \
+	@$(call run_logged,( $(MAKE) --no-print-directory final views && \
 	  for file in $(BUILD_DIR)/final.gds $(VIEW_FILES); do test -s $$file || { echo "LAYOUT NOT BUILT: no $$file"; exit 1; }; done && \
-	  echo "LAYOUT BUILT: $(BUILD_DIR)/final.gds and $(words $(VIEW_FILES)) views"; },layout)
+	  echo "LAYOUT BUILT: $(BUILD_DIR)/final.gds and $(words $(VIEW_FILES)) views" ),layout)
 
 signoff_checks:
 	@$(MAKE) --no-print-directory -j $(CHECK_JOBS) $(foreach check,$(OWN_CHECKS),$(SIGNOFF_CHECK_DIR)/$(check).status)
