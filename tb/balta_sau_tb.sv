@@ -19,6 +19,7 @@ module balta_sau_tb;
   localparam int MAX_ERRORS = 30;
   localparam int OP_LIMIT = 8000;                        // cycles from accept to completion
   localparam int PROGRESS_LIMIT = 1500;                  // cycles without any event while work is open
+  localparam int BIST_CYCLES = 648;                      // BIST start taken to done
 
   // CLOCKS
 
@@ -271,6 +272,10 @@ module balta_sau_tb;
   int single_loads = 0;
   bit log_beat_edges = 1'b0;
   longint beat_edge_log[$];
+  longint last_store_done = -1;
+  int picked_index[int][int];              // per operation and bank, by ROB position: last element requested
+  bit shared_address[int];                 // operations that owed an address together with another
+  longint bist_idle_span = -1;             // rf_op_ready low for a BIST started on an idle unit
 
   initial begin
     foreach (rsp_valid_slot[s]) begin
@@ -352,9 +357,12 @@ module balta_sau_tb;
           rsp_valid_slot[(edge_count + BANK_LATENCY) % 16][b] = 1'b1;
           rsp_data_slot[(edge_count + BANK_LATENCY) % 16][64*b +: 64] = bank_memory.read(address);
         end
+        note_shared_address(bank_req_write[b], address);
         problem = scoreboard.bank_request(b, bank_req_write[b], address, bank_req_wdata[64*b +: 64], edge_count);
         if (problem != "")
           fail(problem);
+        else
+          check_pick_order(b);
         if (first_request < 0) begin
           first_request = edge_count;
           first_request_ns = $realtime;
@@ -367,6 +375,36 @@ module balta_sau_tb;
           bist_window_requests++;
       end
     end
+  endtask
+
+  // Requests to an address that two open operations of the same kind owe may be matched to either one, so
+  // those operations are left out of the order check below
+  function automatic void note_shared_address(bit write, addr_t address);
+    int owners[$];
+    foreach (scoreboard.open_ops[p])
+      if (scoreboard.open_ops[p].store == write && scoreboard.open_ops[p].open_at.exists(address))
+        owners.push_back(scoreboard.open_ops[p].number);
+    if (owners.size() > 1)
+      foreach (owners[k])
+        shared_address[owners[k]] = 1'b1;
+  endfunction
+
+  // The selector picks the oldest candidate, and the elements of one operation enter a window in element
+  // order, so two of them with the same ROB position leave in element order. The position follows from the
+  // schedule at the pick, three edges before the request.
+  task automatic check_pick_order(int bank);
+    operation op;
+    int key;
+    op = scoreboard.last_op;
+    if (edge_count - 3 < sched_zero_edge || shared_address.exists(op.number))
+      return;
+    key = 8 * bank + (bank % 8 + sched_at(edge_count - 3) / 2) % 8;
+    if (picked_index.exists(op.number) && picked_index[op.number].exists(key) &&
+        picked_index[op.number][key] > scoreboard.last_index)
+      fail($sformatf("bank %0d request of element %0d of %s after element %0d of the same ROB position %0d", bank,
+                     scoreboard.last_index, op.describe(), picked_index[op.number][key], key % 8));
+    else
+      picked_index[op.number][key] = scoreboard.last_index;
   endtask
 
   task automatic take_store_done();
@@ -382,6 +420,7 @@ module balta_sau_tb;
     if (op.data_beats != op.beats())
       fail($sformatf("store done for %s after %0d of %0d data beats", op.describe(), op.data_beats, op.beats()));
     note_latency(op);
+    last_store_done = edge_count;
     last_progress = edge_count;
   endtask
 
@@ -881,6 +920,33 @@ module balta_sau_tb;
       plan_op(k[0], addr_t'(main_stream.range(65535)), stride_value(strides[k % 7]), 256);
     wait_drained();
     print_throughput("odd_stride_elements_per_cycle");
+    reservation_after_pause();
+  endtask
+
+  // One-row loads back to back into the same eight banks each take the next pairing period, so the
+  // reserved rotation runs ahead of the natural one. A load that follows within the seven cycles of the
+  // reservation must still take a free period, since an element that misses its slot waits a full turn of
+  // the schedule (16 cycles). The last request of each load is due within 16 cycles of its accept.
+  task automatic reservation_after_pause();
+    int strides[4] = '{1, 3, -1, 5};
+    operation ops[$];
+    int stride;
+    int bank;
+    for (int pause = 0; pause < 8; pause++) begin
+      ops.delete();
+      stride = strides[main_stream.range(3)];
+      bank = main_stream.range(15);
+      for (int k = 0; k < 7; k++) begin
+        plan_op(1'b0, addr_t'(main_stream.range(4095) * 16 + bank), stride_value(stride), LANES, k == 6 ? pause : 0,
+                k == 0);
+        ops.push_back(plan[$]);
+      end
+      wait_drained();
+      foreach (ops[k])
+        if (ops[k].last_request_edge - ops[k].accept_edge > 16)
+          fail($sformatf("last request of %s %0d cycles after its accept, load %0d of 7 with a pause of %0d",
+                         ops[k].describe(), ops[k].last_request_edge - ops[k].accept_edge, k, pause));
+    end
   endtask
 
   task automatic run_latency();
@@ -1176,6 +1242,18 @@ module balta_sau_tb;
     end
     ahb_expect(REG_ERROR, 32'h0);
 
+    // A reset while a unit-stride store issues on eight banks in every cycle, four times a cycle apart, so that
+    // it meets the issues of both halves. The write data must hold at the first reset edge too.
+    for (int k = 0; k < 4; k++) begin
+      plan_op(1'b1, addr_t'(main_stream.range(4095)), 32'd1, 256);
+      requests_before = total_requests;
+      while (total_requests < requests_before + 64)
+        @(posedge vclk);
+      cycles(k);
+      pulse_vreset(2);
+      wait_drained();
+    end
+
     // a missing response sets rsp_missing
     plan_op(1'b0, addr_t'(main_stream.range(4095)), 32'd1, 64);
     inject_missing = 1;
@@ -1405,6 +1483,34 @@ module balta_sau_tb;
     wait_drained();
     ahb_write(REG_BIST_CTRL, 32'h1);
     ahb_wait_for(REG_STATUS, 32'h18, 32'h1e, 3000);
+    start_near_bist_end();
+  endtask
+
+  // A start that reaches vclk in the last cycles of a BIST is ignored like any start while running. Its
+  // handshake is still high when the BIST ends, so the start must be taken as a single pulse. Writes made 13
+  // to 11 cycles before done arrive in time, since the bus and the synchroniser take about ten cycles, and
+  // a write 8 cycles before done already arrives after it.
+  task automatic start_near_bist_end();
+    longint pending_edge;
+    longint done_edge;
+    longint again_edge;
+    for (int lead = 13; lead >= 11; lead--) begin
+      ahb_write(REG_BIST_CTRL, 32'h1);
+      wait_op_ready(1'b0, 60, pending_edge);
+      if (pending_edge < 0) begin
+        fail("no BIST after a start on an idle unit");
+        return;
+      end
+      while (edge_count < pending_edge + BIST_CYCLES - lead)
+        @(posedge vclk);
+      ahb_write(REG_BIST_CTRL, 32'h1);
+      wait_op_ready(1'b1, 1000, done_edge);
+      wait_op_ready(1'b0, 60, again_edge);
+      if (again_edge >= 0) begin
+        fail($sformatf("a second BIST after a start written %0d cycles before the end of the first", lead));
+        wait_op_ready(1'b1, 1000, done_edge);
+      end
+    end
   endtask
 
   task automatic run_bank_error();
@@ -1599,6 +1705,34 @@ module balta_sau_tb;
         plan_op(1'b0, addr_t'(main_stream.range(511) * 16 + ((bank - 2 * lane) & 15)), stride_value(2), 32);
     end
     wait_drained();
+
+    // bank rate again, each bank with the other kind of operation
+    for (int bank = 0; bank < 16; bank++) begin
+      base = addr_t'(main_stream.range(511) * 16 + bank);
+      plan_op(!bank[0], base, stride_value(one_bank[bank % 6]), 256, 4, 1'b1);
+      op = plan[$];
+      wait_drained();
+      span = op.last_request_edge - op.first_request_edge;
+      if (span != 2 * 255)
+        fail($sformatf("%s takes %0d cycles from first to last request, the bank rate gives %0d", op.describe(),
+                       span, 2 * 255));
+    end
+
+    // CREDITS OF AN IDLE UNIT
+    // A one-bank load of 64 elements is emitted one element a cycle, because at most 34 of the 39 usable
+    // entries of its bank are taken when its last element goes out. A one-element load in another bank
+    // then follows at once.
+    for (int bank = 0; bank < 16; bank++) begin
+      operation next;
+      plan_op(1'b0, addr_t'(main_stream.range(511) * 16 + bank), stride_value(16), 64, 4, 1'b1);
+      op = plan[$];
+      plan_op(1'b0, addr_t'(main_stream.range(511) * 16 + (bank ^ 8)), 32'd1, 1);
+      next = plan[$];
+      wait_drained();
+      if (next.first_request_edge - op.accept_edge > 64 + 9)
+        fail($sformatf("%s requested %0d cycles after the accept of %s, at most 64 + 9 with no credit stall",
+                       next.describe(), next.first_request_edge - op.accept_edge, op.describe()));
+    end
   endtask
 
   // The BIST is started while a load waits on rf_ld_ready, and an operation offered from then on must wait for its end
@@ -1711,6 +1845,7 @@ module balta_sau_tb;
       ahb_expect(REG_STATUS, 32'h18, 32'h1e);
     wait_drained();
     bist_start_after_dropped();
+    bist_start_behind_store();
 
     // FAULTY RAMS
     // With +ram_fault_ns=N the RAM models each read one bit wrong from N ns on, so a BIST after that time
@@ -1790,11 +1925,55 @@ module balta_sau_tb;
       wait_op_ready(1'b1, 1000, done_edge);
       if (done_edge < 0)
         fail($sformatf("the BIST of round %0d never ended", round));
+      else
+        bist_idle_span = done_edge - pending_edge;
+      if (done_edge >= 0 && bist_idle_span != BIST_CYCLES)
+        fail($sformatf("the BIST of round %0d took %0d cycles on an idle unit, not %0d", round, bist_idle_span,
+                       BIST_CYCLES));
       wait_op_ready(1'b0, 60, pending_edge);
       if (pending_edge >= 0)
         fail($sformatf("a second BIST after the two starts of round %0d", round));
       ahb_wait_for(REG_STATUS, 32'h19, 32'h1f, 3);
     end
+  endtask
+
+  // A store behind a load completes while the load's last beat waits on rf_ld, and its done then waits for
+  // that beat. A BIST start made pending in between may take the unit only once rf_st_done has been given,
+  // so rf_op_ready comes back no earlier than the idle-unit span after it.
+  task automatic bist_start_behind_store();
+    operation op;
+    longint pending_edge;
+    longint ready_edge;
+    longint done_before;
+    if (bist_idle_span < 0) begin
+      fail("no BIST span of an idle unit to compare with");
+      return;
+    end
+    ld_hold_low = 1_000_000;
+    plan_op(1'b0, addr_t'(main_stream.range(4095)), 32'd1, LANES);
+    plan_op(1'b1, addr_t'(main_stream.range(4095)), 32'd1, LANES);
+    op = plan[$];
+    while (op.open_total != 0)
+      @(posedge vclk);
+    cycles(BANK_LATENCY + 6);
+    done_before = last_store_done;
+    ahb_write(REG_BIST_CTRL, 32'h1);
+    wait_op_ready(1'b0, 60, pending_edge);
+    if (pending_edge < 0 || rf_ld_valid !== 1'b1 || last_store_done != done_before) begin
+      fail("no BIST pending while a load beat and a store done wait on rf_ld");
+      return;
+    end
+
+    ld_hold_low = 0;
+    wait_op_ready(1'b1, 1000, ready_edge);
+    if (last_store_done == done_before)
+      fail("no store done before the end of the BIST");
+    else if (ready_edge < 0 || ready_edge < last_store_done + bist_idle_span)
+      fail($sformatf("rf_op_ready back at edge %0d after a store done at edge %0d, a BIST on an idle unit takes %0d",
+                     ready_edge, last_store_done, bist_idle_span));
+    $display("BIST behind a store: done at edge %0d, rf_op_ready back at %0d, idle span %0d", last_store_done,
+             ready_edge, bist_idle_span);
+    ahb_wait_for(REG_STATUS, 32'h19, 32'h1f, 3);
   endtask
 
   // MAIN

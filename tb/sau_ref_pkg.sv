@@ -188,6 +188,8 @@ package sau_ref_pkg;
     operation open_ops[$];
     longint requests;
     longint completed;
+    operation last_op;                      // element of the last request taken
+    int last_index;
 
     function new(int unsigned seed);
       memory = new(seed);
@@ -236,6 +238,8 @@ package sau_ref_pkg;
         if (op.open_at[address].size() == 0)
           op.open_at.delete(address);
         op.request_edge[index] = at_edge;
+        last_op = op;
+        last_index = index;
       end
       op.open_in_bank[bank]--;
       op.open_total--;
