@@ -202,7 +202,19 @@ proc patch_net {reference} {
       }
     }
     port {
-      set net [[$block findBTerm [lindex $reference 1]] getNet]
+      # Inputs reach the logic through the flow's port buffer: the copied logic taps its output, so
+      # that the port keeps its one buffered load.
+      set bterm [$block findBTerm [lindex $reference 1]]
+      set net [$bterm getNet]
+      if {[$bterm getIoType] eq "INPUT"} {
+        foreach candidate [$net getITerms] {
+          set buffer [$candidate getInst]
+          if {[$candidate isInputSignal] && [regexp {^(BUF|HB)} [[$buffer getMaster] getName]]} {
+            set net [[$buffer findITerm Y] getNet]
+            break
+          }
+        }
+      }
     }
   }
   return $net
