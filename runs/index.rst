@@ -308,3 +308,53 @@ over the core.
      - 0
      - -
      - ``eco_clock_slew.rst`` (worse: 12 clock pins over target after the ECO, skew 60.5 ps at SS; not taken)
+   * - Testbench with its own generator
+     - 3d611da on layout 5
+     - ``make bench`` and ``make bench_verilator``, sign-off ``bench``, ``mutants``, ``coverage``, the project's power and BIST checks
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``bench_simulators.rst`` (empty diff of the printed lines of twelve runs; quarter-load ratio 38.1%)
+   * - Routing trial of the abstract
+     - 967fadd on layout 5
+     - ``make views_check``
+     - -
+     - -
+     - -
+     - -
+     - 0 (3,900 nets)
+     - -
+     - ``views.rst`` (every pin reached after the LEF writer opens each pin's obstruction)
+   * - Further sign-off draws
+     - 4069e17 on layout 5
+     - sign-off ``drc`` and ``mutants`` with ``--seed`` 1 to 4
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``release_1.0.1.rst`` (180 of 280 DRC windows over five draws; draw 4 failed the mutant bar with 25 of 30) and ``mutant_tests.rst``
+   * - Tests for the survivors of further draws
+     - d8ad3d8
+     - sign-off ``bench``, ``mutants`` and ``coverage``, default draw and draws 1 to 4
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``mutant_tests.rst`` (every draw passes, draw 4 with 26 of 30)
+   * - ECO for ERROR.bank
+     - fb4f9c9, the patches of ``eco/`` on layout 5
+     - ``make eco``, the project's checks of the ECO layout, sign-off without its audits, DRC and LVS
+     - +4.9 (flow)
+     - 0
+     - +3.0 (flow)
+     - 0
+     - 0
+     - -
+     - ``eco_error_bank.rst``

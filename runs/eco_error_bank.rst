@@ -1,0 +1,157 @@
+ECO: ERROR.bank
+===============
+
+Release 1.1 adds a field ``bank`` to ``ERROR`` (bits [11:8]), which names the bank controller whose
+response check failed first in the current error record. The change goes in as an ECO on the routed
+layout of release 1.0.1, so ``rtl/``, ``tb/`` and ``doc/`` stay as released and ``make final`` still
+builds release 1.0.1. Every change of the function stands in a patch under ``eco/``:
+
+==========================  ==============================================================
+Patch                       Contents
+==========================  ==============================================================
+``eco/rtl.patch``           ``err_bank`` in the return path, the record registers
+                            ``error_new`` and ``error_bank`` in the top, the six-bit
+                            ``ERROR`` synchroniser, the read gate and ID revision 02
+``eco/constraints.patch``   a 400 ps bound on the inputs of the ``ERROR`` synchroniser
+``eco/tb.patch``            a reference of the vclk side for every ``ERROR`` read, and the
+                            cases of ``bank_error``, ``vreset`` and ``hreset``
+``eco/doc.patch``           the interface, the specification and the integration notes
+==========================  ==============================================================
+
+``make eco_source`` applies them to a copy in ``build/balta_sau/eco/src``. The review of the change
+(rows E1 to E4 of the design review) found two faults of the crossing before the patch was written:
+a vclk reset that cleared the bits and the bank at the same edge, and a lead of one vclk cycle that
+the 909 ps crossing bound did not keep. Both fixes are in the patches.
+
+Plan
+----
+
+- The patched RTL is synthesized with the block's script (``make eco_synth``, 88,061 cells and
+  18,558 flops against 88,094 and 18,540).
+- ``scripts/eco_patch.py`` finds the endpoints whose logic changed by simulating both synthesized
+  netlists on the same biased random words at every register, macro pin and input port, and copies
+  their fan-in cones from the patched netlist up to registers and ports that both netlists share.
+- ``flow/eco_function.tcl`` applies that patch to ``eco.odb`` of release 1.0.1 (routed, before fill).
+  Every released instance is locked for the whole session. The new cells are placed at their logic
+  and legalized alone, the new flops become scan flops on the clock leaf of a neighbouring flop of
+  their own group, they join the nearest chains with all 16 kept within one flop, slew, load and
+  timing are repaired on the new cells' nets, and the router opens and reroutes the touched nets
+  incrementally.
+- Fill, GDS and views are made as for the block, into ``build/balta_sau/eco``.
+- The plan counted about 150 added cells (18 flops and one new term in each changed function) and
+  400 rerouted nets, and no released cell moved. These are the goals of
+  ``signoff/balta_sau_eco.toml``.
+
+ECO stage
+---------
+
+``make eco`` on commit fb4f9c9, on the build of release 1.0.1 (layout 5), wrote this summary
+(``build/balta_sau/eco/reports/eco_summary.txt``)::
+
+   endpoints patched    8
+   cells added          213 (flops 18)
+   cells removed        25
+   flops renamed        2 (same cell and place: 2)
+   released cells       115570
+   released cells kept  115545 (removed 25)
+   released cells moved 0
+   nets routed again    622
+   router violations    0
+   whole layout before  setup 26.3 ps, hold 5.2 ps, slew 0, load 0
+   whole layout after   setup 4.9 ps, hold 3.0 ps, slew 0, load 0
+
+The patch has 26 changed endpoints: ``ahb_hrdata[0]``, ``[1]`` and ``[8]`` to ``[11]``, the two
+``error_sticky`` flops and the 18 new flops. Its 171 cells include the 18 flops, and the stage added
+repair and hold buffers to reach 213. The flops are ``SDFHx1`` scan flops on three existing clock
+leaves: ``error_new`` and ``error_bank`` on the leaf of ``error_sticky``, ``err_bank`` on that of
+``err_missing`` and the synchroniser flops on that of ``u_error_sync``. They joined chains 2 to 15,
+which now hold 1,160 flops, with chains 0 and 1 at 1,159. Chains that hold register-clock flops
+put them first, and no chain may end on a synchroniser's first stage, so seven of the eight hclk
+flops went to the head of a chain with 84 to 262 um of scan wire. The stage took about 9 minutes
+at four threads, fill and GDS 3.5 and the views 3.5.
+
+Slack on the touched paths, from the stage's own timer (setup at SS, hold at FF, func and shift):
+
+==========================================  ==============  ==============
+Endpoint                                    setup, ps       hold, ps
+==========================================  ==============  ==============
+``ahb_hrdata[0]``                           590.1 / 472.1   45.1 / 36.9
+``ahb_hrdata[9]``                           560.6 / 476.4   30.5 / 34.3
+``error_sticky[0]``                         358.4 / 259.7   49.6 / 122.5
+``err_bank[0]`` (new)                       - / 4.9         - / 69.8
+``u_error_sync.stage1[3]`` (new, 400 ps)    - / 112.6       - / 82.1
+``error_new[1]`` (new)                      - / 380.7       - / 26.9
+==========================================  ==============  ==============
+
+The worst new path runs from the response registers through the compare of sixteen banks and the
+priority encoder into ``err_bank[0]``. The whole layout's worst setup moved from 26.3 to 4.9 ps in
+the stage's timer, which reads worse than sign-off (sign-off gave +33.6 ps on release 1.0.1, where
+the stage read 26.3).
+
+What failed on the way
+----------------------
+
+- With the released cells only don't-touch, 38 of them moved a few sites in repair and routing.
+  Every released cell is now locked for the whole session and set back to placed at its end.
+- The crossing constraints find the synchroniser flops when they are read, so the new first stages
+  showed -558 ps until the constraints were read again after the edits.
+- The database refused connections to the don't-touch scan-enable nets and port buffers. The flag
+  is lifted for each edit alone.
+- One scan input reached 325 ps of slew against 320 ps after routing. Slew and load are now also
+  repaired on the extracted routes.
+- The first ECO layout (commit c35aaa8) tapped ``vrst_n`` at the port, and sign-off's ``electrical``
+  found the port meeting logic with no buffer. Copied logic now taps an input at its port buffer's
+  output (commit fb4f9c9).
+
+Checks of the ECO layout
+------------------------
+
+The project's checks of the ECO layout (``make eco_signoff_checks``, on the layout of fb4f9c9):
+
+=====================  ==============================================  =========================
+Check                  ECO layout                                      release 1.0.1
+=====================  ==============================================  =========================
+vclk insertion/skew    SS 311.8 / 54.5, TT 231.0 / 39.2,               SS 300.7 / 43.4, TT 223.4
+                       FF 187.0 / 34.4 ps                              / 31.5, FF 181.9 / 29.4 ps
+idle, quarter ratios   10.6%, 38.1%                                    10.6%, 38.1%
+macro enables          pass, three windows, 24 macros                  pass
+SLVT, utilization      7.6%, 74.9%                                     7.7%, 74.9%
+scan shift             pass, 16 chains, 4,703 shifts                   pass, 4,699 shifts
+scan-enable proof      pass, 18,558 scan flops                         pass, 18,540
+BIST on the netlist    pass                                            pass
+four-state checks      pass on the patched RTL and the ECO netlist     pass
+equivalence            ECO netlist equal to the patched RTL            pass
+=====================  ==============================================  =========================
+
+The new ``error_bank`` flops hang on a leaf that now reaches the latest register clock pins, so the
+skew at SS rose by 11.1 ps and leaves 5.5 ps to the 60 ps limit.
+
+Sign-off's checks without its audits, DRC, LVS and ``rtl`` ran on the first ECO layout (commit
+c35aaa8), beside the release run:
+
+- ``slack`` passed: setup +33.6 ps at SS (the same path in the address generator as the release),
+  hold +5.3 ps at FF in func and bist and +3.9 ps in shift (``ahb_haddr[10]`` into the register
+  block, whose clock leaf took the new synchroniser flops), and the ``ERROR`` synchroniser inputs
+  +180.6 ps at TT against their 400 ps bound.
+- ``equiv``, ``structure``, ``crossings``, ``placement``, ``routing`` (0 router violations),
+  ``parasitics`` and ``corners`` passed.
+- ``electrical`` failed on ``vrst_n``, which the patch had tapped at the port. That is fixed in
+  fb4f9c9.
+- ``frozen`` failed on the 25 removed gates and the two renamed ``error_sticky`` flops, and on an
+  ``except`` pattern for fill that matched nothing. The table now names those 27 cells. Ports, pin
+  shapes and order and the outline were unchanged, and no released cell moved.
+- ``goals`` failed: 215 cells added against the plan's 150, and 1,069 nets rerouted against 400.
+  Both stand in ``signoff/pending``. The patch copies the whole read-mux cones of six
+  ``ahb_hrdata`` bits and the compare of sixteen banks, where the plan counted one new term each,
+  and the router's incremental pass also reroutes neighbours of the 622 opened nets.
+- ``design`` failed because that copy of the sources had no testbench yet.
+
+Not run or still open
+---------------------
+
+- The ECO's whole sign-off run, with its constraint audits, DRC, LVS and ``rtl``, and so release 1.1.
+- The goals on cells added and nets rerouted are missed. A smaller patch would reuse the released
+  read mux and compare logic instead of copying their cones.
+- The views of the ECO layout are written but not checked.
+- The lead of ``error_bank`` over the error bits at the synchroniser rests on the 400 ps bound and
+  the review's argument. Simulation without delays does not show it.
