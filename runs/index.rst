@@ -308,6 +308,16 @@ over the core.
      - 0
      - -
      - ``eco_clock_slew.rst`` (worse: 12 clock pins over target after the ECO, skew 60.5 ps at SS; not taken)
+   * - Release 1.0.1
+     - 4069e17 (layout 5)
+     - ``make signoff SIGNOFF_RELEASE=1``, clean clone: layout, project checks, sign-off under ``--release``
+     - +33.6 (sign-off)
+     - 0
+     - +5.3 (sign-off)
+     - 0
+     - 0
+     - 74.9%
+     - ``release_1.0.1.rst`` (SIGNOFF PASS, 29 passed; project checks 12 of 13, views miss in pending)
    * - Testbench with its own generator
      - 3d611da on layout 5
      - ``make bench`` and ``make bench_verilator``, sign-off ``bench``, ``mutants``, ``coverage``, the project's power and BIST checks
