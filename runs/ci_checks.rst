@@ -64,6 +64,14 @@ run *closure 2*. The commits after b11ffd3 change documents and run records only
 a75101c, which records run *closure 2*, then passed all nine steps of ``bash .ci/run`` with an empty
 ``HOME`` in 26:13 (1,573 s) on an otherwise idle machine, with the same ``final.def``.
 
+Commit 5fd0637 adds a tenth step, ``eco_function``, which applies the patches of ``eco/`` to a copy
+and runs sign-off's ``lock``, ``design``, ``bench`` and ``mutants`` on the ECO's configuration. A clean
+clone of 6f7c2fe ran ``bash .ci/run`` with an empty ``HOME``, from the last hour of the release run of
+1.0.1 (one constraint audit on one core) and beside a sign-off run of the ECO layout at four jobs, and
+all ten steps passed in 35:52 (2,152 s). In the new step the mutant check took 297 s, the longest of its checks.
+Its ``final.def`` is the same as that of the release run. The ECO's layout stage, about a quarter of
+an hour, and the checks of the ECO layout stay out of CI and run in ``make signoff_eco``.
+
 .. code-block:: text
 
    PASS  mutants      2 of 2 items passed, 284 s
