@@ -7,8 +7,10 @@ contains 16 queue RAMs and 8 reorder RAMs, its own vclk tree and its own power g
 notes give what the chip needs to place, clock, feed and test it. The port protocols and the register
 map are defined in the Balta-SAU interface document.
 
-Figures below name their run. *Layout 5* is the signed-off layout, built by ``make signoff`` from a
-clean clone of commit b11ffd3 in run *closure 2* (``runs/signoff_closure2.rst``). It is layout 4
+Figures below name their run. *Layout 5* is the signed-off layout of release 1.0.1, built by
+``make signoff`` from a clean clone of commit b11ffd3 in run *closure 2* (``runs/signoff_closure2.rst``)
+and again, with the same ``final.def``, from commit 4069e17 in the release run
+(``runs/release_1.0.1.rst``). It is layout 4
 with one more clock buffer from the ECO stage, which serves two bank-port flops of bank 14
 (``runs/eco_clock_slew.rst``), so pins, chains and power are those of layout 4. *Layout 4* is the
 RTL of e41c87d built with the flow of commit 9ed39a6, and its own checks are recorded in
@@ -240,15 +242,16 @@ shifts at the 10 ns shift period and no mismatch (``make scan_shift``).
 Power
 -----
 
-Standard-cell power of layout 4 at TT, with the extracted parasitics and the testbench's own
-activity on the routed netlist, and the RAM estimate (``make power`` in run *layout 4*):
+Standard-cell power of layout 5 at TT, with the extracted parasitics and the activity of the
+testbench with its own generator on the routed netlist, and the RAM estimate (``make power`` in the
+release run of 1.0.1, ``runs/power_release_1.0.1_report.rst``):
 
 ==============  ===================  ==========================  ============================
 Window          Standard cells (mW)  Against full load (limit)   RAMs, estimate (mW)
 ==============  ===================  ==========================  ============================
-full load       54.4                 -                           20.0
-quarter load    20.5                 37.7% (40%)                 5.1
-idle            5.7                  10.5% (15%)                 0.0
+full load       54.0                 -                           20.0
+quarter load    20.6                 38.1% (40%)                 5.1
+idle            5.7                  10.6% (15%)                 0.0
 ==============  ===================  ==========================  ============================
 
 Each RAM is counted at the specification's full-rate power (3 mW for a queue RAM, 5 mW for a reorder
@@ -376,8 +379,8 @@ On layouts 4 and 5 the views differ from the block's own timing in four places:
 Open
 ----
 
-- Quarter-load power is 37.7% of full load on layouts 4 and 5. It meets the 40% limit but misses the 37%
-  aim of the power review. The bank ports draw 4.2 of the 5.7 mW idle, because the testbench's bank
+- Quarter-load power is 38.1% of full load on layout 5 with the testbench's own generator (37.7%
+  with the earlier stimulus). It meets the 40% limit but misses the 37% aim of the power review. The bank ports draw 4.2 of the 5.7 mW idle, because the testbench's bank
   models drive new random data on banks without a response, which toggles the response inputs'
   port and hold buffers (``runs/layout4.rst``).
 - ``views_check`` fails on layout 5 at the ``rf_sd_valid`` hold arc (see Hand-off views).
