@@ -146,10 +146,45 @@ c35aaa8), beside the release run:
   and the router's incremental pass also reroutes neighbours of the 622 opened nets.
 - ``design`` failed because that copy of the sources had no testbench yet.
 
+On the layout of fb4f9c9, with the patched testbench, sign-off ran every check but its constraint
+audits, ``clocks``, DRC, LVS and ``rtl`` (``--only``, four jobs, 3,550 s, while CI ran beside it):
+
+.. code-block:: text
+
+   PASS  frozen       6 of 6 items passed, 587 s
+   PASS  equiv        6 of 6 items passed, 1512 s
+   PASS  coverage     3 of 3 items passed, 1844 s
+   PASS  bench        16 of 16 items passed, 2710 s
+   PASS  electrical   19 of 19 items passed, 2896 s
+   PASS  slack        54 of 54 items passed, 2906 s
+   PASS  gatesim      24 of 24 items passed, 3230 s
+   PASS  mutants      2 of 2 items passed, 3550 s
+   OPEN  goals        6 of 8 items passed, 0 s
+           fail cells_added: 215 (at most 150)
+           fail nets_rerouted: 1155 (at most 400)
+   SIGNOFF PARTIAL balta_sau_eco (not signed off): 21 passed; open: goals; not run: rtl, antenna, drc, lvs, clocks, sdc, constrained, exceptions, rebuilt, levels, faults, record
+
+- ``slack``: setup +33.6 ps at SS (the release's path), hold +5.3 ps at FF in func and bist, and
+  +1.8 ps in shift at FF (``ahb_haddr[10]`` into ``u_regs.phase_word[8]``, 5.3 ps on the release).
+  The register block's clock leaf took the new synchroniser flops and now arrives later. The
+  ``ERROR`` synchroniser inputs have +183.5 ps at TT against their 400 ps bound.
+- ``electrical`` passes, with no port meeting logic unbuffered.
+- ``frozen`` passes: no released cell moved, and ports, pin shapes and order and the outline are
+  unchanged. It counts 215 cells added, 27 removed (the 25 swept gates and the two renamed flops)
+  and 1,155 nets rerouted.
+- ``mutants``: 29 of 30 (3 proved equivalent) and 19 of 20, survivors 12 and 106 as on the release.
+  ``coverage``: 808 of 809 lines and 310 of 316 branches. ``gatesim`` 24 of 24 on the patched
+  synthesized and the ECO netlists.
+- ``ir``: 2.05% and 1.95%, as on the release. ``power``: 263.9 mW on the workload at TT.
+- ``goals``: cells added and nets rerouted miss the plan and stand open in ``signoff/pending``.
+
 Not run or still open
 ---------------------
 
-- The ECO's whole sign-off run, with its constraint audits, DRC, LVS and ``rtl``, and so release 1.1.
+- The ECO's whole sign-off run, with its constraint audits, ``clocks``, DRC, LVS and ``rtl``, and
+  so release 1.1 and its record.
+- Hold in the shift mode at FF is +1.8 ps, the least margin of the ECO layout, and the vclk skew at
+  SS is 54.5 ps against 60.
 - The goals on cells added and nets rerouted are missed. A smaller patch would reuse the released
   read mux and compare logic instead of copying their cones.
 - The views of the ECO layout are written but not checked.
