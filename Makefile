@@ -178,7 +178,7 @@ define view_check_mode
 endef
 
 # Every view is checked even after one fails, and the last line judges them all.
-views_check:
+views_check eco_views_check:
 	@mkdir -p $(VIEW_CHECK_DIR)
 	@rm -f $(VIEW_CHECK_DIR)/result_*.txt
 	@env LEF_FILES="$(firstword $(LEF_FILES)) $(VIEW_DIR)/$(DESIGN).lef" VIEW_TOP=$(DESIGN) \
@@ -577,6 +577,16 @@ eco_views: VIEW_SDC_DIR := $(ECO_DIR)/views_sdc
 eco_views: VIEW_LOG_DIR := $(ECO_DIR)/views_logs
 eco_views: VIEW_CONSTRAINTS := $(ECO_CONSTRAINTS)
 
+# The views of the ECO layout, checked as make views_check checks the release's
+.PHONY: eco_views_check
+eco_views_check: ROUTER_THREADS := 4
+eco_views_check: VIEW_SOURCE_DIR := $(ECO_DIR)
+eco_views_check: VIEW_DIR := $(ECO_DIR)/views
+eco_views_check: VIEW_SDC_DIR := $(ECO_DIR)/views_sdc
+eco_views_check: VIEW_CONSTRAINTS := $(ECO_CONSTRAINTS)
+eco_views_check: VIEW_CHECK_DIR := $(ECO_DIR)/views_check
+eco_views_check: ABSTRACT_TRIAL_DIR := $(ECO_DIR)/views_check/abstract_route
+
 # CHECKS OF THE ECO
 # The ECO netlist against the patched RTL, as make equiv holds the release to its own, and its scan chains
 # shifted as make scan_shift shifts the release's, in the chain order that the ECO reports.
@@ -617,7 +627,7 @@ $(ECO_CHECKS): private POWER_LABEL := the ECO layout in $(ECO_DIR)
 # configuration and the table then follow as in make signoff, with the recipes of the block's.
 ECO_CONFIG := signoff/$(DESIGN)_eco.toml
 ECO_CHECK_DIR := $(ECO_DIR)/signoff_checks
-ECO_OWN_CHECKS := clock_check power layout_figures scan_shift scan_enable_proof netlist_sim xcheck xcheck_netlist equiv
+ECO_OWN_CHECKS := clock_check power layout_figures scan_shift scan_enable_proof netlist_sim xcheck xcheck_netlist equiv views_check
 ECO_VIEW_FILES := $(patsubst $(BUILD_DIR)/views/%,$(ECO_DIR)/views/%,$(VIEW_FILES))
 
 # The checks take the source and layout as built, as in make signoff

@@ -39,7 +39,7 @@ ROWS = [
      r"(^check_lef: FAIL|^check_liberty: .*FAIL|^views_check: .*FAIL)"),
 ]
 
-# The ECO's table has the same rows on the ECO layout, less the views check
+# The ECO's table has the same rows on the ECO layout
 ECO_WHAT = {
     "layout": "release 1.0.1 and the ECO layout to GDS, views",
     "signoff": "sign-off run of the ECO, every check",
@@ -47,9 +47,10 @@ ECO_WHAT = {
     "xcheck": "four-state reset check, patched RTL",
     "xcheck_netlist": "four-state reset check, ECO netlist",
     "equiv": "equivalence of the ECO netlist and patched RTL",
+    "views_check": "hand-off views against the ECO layout",
 }
 ECO_ROWS = [(name, log_name, ECO_WHAT.get(name, what), passes, failure)
-            for name, log_name, what, passes, failure in ROWS if name != "views_check"]
+            for name, log_name, what, passes, failure in ROWS]
 
 # Figures quoted beside a pass
 FIGURES = {
