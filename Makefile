@@ -587,6 +587,14 @@ eco_views_check: VIEW_CONSTRAINTS := $(ECO_CONSTRAINTS)
 eco_views_check: VIEW_CHECK_DIR := $(ECO_DIR)/views_check
 eco_views_check: ABSTRACT_TRIAL_DIR := $(ECO_DIR)/views_check/abstract_route
 
+# The ECO layout, with the cells that the ECO added marked over the released layout
+.PHONY: eco_picture
+eco_picture: $(ECO_DIR)/final.odb
+	env QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(ECO_DIR)/final.def BASE_DEF=$(BUILD_DIR)/final.def \
+	  PICTURE=$(ECO_DIR)/layout.png LEF_FILES="$(LEF_FILES)" klayout -zz -r scripts/layout_picture.py \
+	  > $(ECO_DIR)/picture.log 2>&1 || { tail -n 20 $(ECO_DIR)/picture.log; exit 1; }
+	@grep '^layout_picture: ' $(ECO_DIR)/picture.log
+
 # CHECKS OF THE ECO
 # The ECO netlist against the patched RTL, as make equiv holds the release to its own, and its scan chains
 # shifted as make scan_shift shifts the release's, in the chain order that the ECO reports.

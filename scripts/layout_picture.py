@@ -89,6 +89,49 @@ add_layer("#5a78c8").insert(strap_lines("M8"))
 add_layer("#c85a5a").insert(strap_lines("M9"))
 add_layer("#202020", hollow=True).insert(die)
 
+# CELLS OF AN ECO
+# With BASE_DEF (the layout that an ECO started from), every component of this layout that the base
+# lacks is drawn on top as a square of MARK_UM, since its own outline would take a pixel or two. The
+# names and places come from the two DEFs' COMPONENTS sections.
+
+
+def components(path):
+    found = {}
+    units = None
+    inside = False
+    with open(path) as text:
+        for line in text:
+            words = line.split()
+            if words[:3] == ["UNITS", "DISTANCE", "MICRONS"]:
+                units = int(words[3])
+            elif words[:1] == ["COMPONENTS"]:
+                inside = True
+            elif words[:2] == ["END", "COMPONENTS"]:
+                break
+            elif inside and words[:1] == ["-"]:
+                if "(" in words:
+                    at = words.index("(")
+                    found[words[1]] = (words[2], int(words[at + 1]), int(words[at + 2]))
+    if units is None or not found:
+        raise SystemExit(f"layout_picture: no units or no components in {path}")
+    return units, found
+
+
+if os.environ.get("BASE_DEF"):
+    units, placed = components(os.environ["LAYOUT_DEF"])
+    _, base = components(os.environ["BASE_DEF"])
+    half = round(float(os.environ.get("MARK_UM", "1.6")) / drawing.dbu / 2)
+    marks = add_layer("#e0201c", "#7a0c0a")
+    added = 0
+    for name, (master, x, y) in placed.items():
+        if name in base or master.startswith(("FILLER", "TAPCELL", "DECAP")):
+            continue
+        center_x = round(x / units / drawing.dbu)
+        center_y = round(y / units / drawing.dbu)
+        marks.insert(pya.Box(center_x - half, center_y - half, center_x + half, center_y + half))
+        added += 1
+    print(f"layout_picture: {added} cells that {os.environ['BASE_DEF']} lacks are marked")
+
 # DRAWING
 view = pya.LayoutView()
 view.show_layout(drawing, False)
