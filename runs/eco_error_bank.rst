@@ -178,6 +178,58 @@ audits, ``clocks``, DRC, LVS and ``rtl`` (``--only``, four jobs, 3,550 s, while 
 - ``ir``: 2.05% and 1.95%, as on the release. ``power``: 263.9 mW on the workload at TT.
 - ``goals``: cells added and nets rerouted miss the plan and stand open in ``signoff/pending``.
 
+Trials of a smaller patch
+-------------------------
+
+Four trials of ``make eco`` into a build folder of their own, on the build of release 1.0.1, tried to
+bring the ECO within its goals. None was taken; the ECO stage stays as in commit fb4f9c9. Their
+scripts were not committed. Figures are from the stage's own summary, and the DEF counts from a
+comparison of each trial's ``final.def`` with the release's.
+
+The goal on nets rerouted counts the new nets as well: on the layout of fb4f9c9 the two DEFs differ
+in the wiring of 922 released nets, of which 104 changed their connections and 818 only their
+wiring, and the ECO adds 213 nets; sign-off counted 1,155. The router's incremental pass reroutes
+released nets next to the new cells (local detours of a few segments), which the stage does not open.
+
+==========  ==============================================  =========  ========  ==================
+Trial       Change                                          Cells      Nets      Outcome
+                                                            added      routed
+==========  ==============================================  =========  ========  ==================
+A           reuse a released net wherever the patched       176        527       setup -12.0 ps
+            logic simulates as it or its inverse (131
+            cells in the patch, 28 nets reused)
+B           reuse only where the net's arrival on the       176        524       wrong reuse found
+            released layout leaves 60 ps a gate for the
+            new logic; scan wire into a new flop counted
+            three times; new flops with over 50 um of
+            scan wire made SDFHx4
+C           no reuse of a net whose logic reads a new       192        567       hold +0.4 ps
+            register (142 cells in the patch)
+D           a neighbour in the chain on another clock       184        538       equivalence fails,
+            leaf counted as 40 um more wire                                      skew 66.7 ps
+==========  ==============================================  =========  ========  ==================
+
+- Trial A: the worst path of the release (``u_front.u_addr_gen.emit_bank[5][3]`` into a window slot)
+  fell from +26.3 to -12.0 ps. A new flop joined the chain after that register with 321.5 um of scan
+  wire, which raised the register's output load from 6.3 to 21.3 fF. ``error_sticky[1]`` also fell to
+  -0.41 ps, since the patch took its input from a released net that arrives at 947.6 ps.
+- Trial B: the patch took ``ahb_hrdata[10]`` and ``[11]`` straight from released nets, although
+  their logic reads the new ``error_bank`` synchroniser flops. The simulation words did not reach the
+  read of the new field, so they matched. Trial C refuses such nets.
+- Trial C: 25 hold buffers on the scan inputs of new flops, 9 of them padding that the router's
+  hold repair adds to touched endpoints that meet hold narrowly.
+- Trial D, checked with ``make eco_signoff_checks`` on its layout: the equivalence check found the ECO
+  netlist not equal to the patched RTL (it names the copied gate ``eco_110134``), and BIST on the
+  netlist read register 0x014 as 0x00fff2fd where 0x00ffffff was due. A reused net matched in
+  simulation but differs in logic. The vclk skew at SS rose to 66.7 ps (limit 60): ``error_new[1]``,
+  placed far from the clock leaf of ``error_sticky`` that it takes, is clocked at 324.0 ps.
+
+So a released net may be reused only once the equivalence checker has proved it equal, which no
+trial did; the new flops need the clock leaf nearest to where they are placed, not that of a register
+with a similar name; and the nets next to the new cells would have to be held while the touched ones
+are routed. Without these, the goals of 150 cells and 400 nets stay missed, as ``signoff/pending``
+lists.
+
 Not run or still open
 ---------------------
 
@@ -185,8 +237,7 @@ Not run or still open
   so release 1.1 and its record.
 - Hold in the shift mode at FF is +1.8 ps, the least margin of the ECO layout, and the vclk skew at
   SS is 54.5 ps against 60.
-- The goals on cells added and nets rerouted are missed. A smaller patch would reuse the released
-  read mux and compare logic instead of copying their cones.
-- The views of the ECO layout are written but not checked.
+- The goals on cells added and nets rerouted are missed. Four trials of a smaller patch were not
+  taken (above).
 - The lead of ``error_bank`` over the error bits at the synchroniser rests on the 400 ps bound and
   the review's argument. Simulation without delays does not show it.
