@@ -10,7 +10,7 @@ diff -ruN a/tb/balta_sau_tb.sv b/tb/balta_sau_tb.sv
    localparam logic [31:0] CONFIG_VALUE = 32'h0002_0808;  // queue depth 32, latency 8, window 8
  
    localparam int MAX_ERRORS = 30;
-@@ -38,6 +38,7 @@
+@@ -39,6 +39,7 @@
    end
  
    // hclk runs at 2.0 ns with an offset, with no fixed phase to vclk
@@ -18,7 +18,7 @@ diff -ruN a/tb/balta_sau_tb.sv b/tb/balta_sau_tb.sv
    bit hclk_run = 1'b1;
  
    initial begin
-@@ -156,7 +157,9 @@
+@@ -157,7 +158,9 @@
        $display("ERROR at %0.3f ns, vclk edge %0d: %s", $realtime, edge_count, text);
    endfunction
  
@@ -28,7 +28,7 @@ diff -ruN a/tb/balta_sau_tb.sv b/tb/balta_sau_tb.sv
      if (error_count == 0)
        $display("BENCH PASS");
      else
-@@ -235,6 +238,15 @@
+@@ -236,6 +239,15 @@
    int inject_unexpected = 0;
    longint missing_edge = -1;
    longint unexpected_edge = -1;
@@ -44,7 +44,7 @@ diff -ruN a/tb/balta_sau_tb.sv b/tb/balta_sau_tb.sv
  
    // MONITOR STATE
  
-@@ -279,6 +291,8 @@
+@@ -284,6 +296,8 @@
      end
      foreach (last_request_at[b])
        last_request_at[b] = -10;
@@ -53,7 +53,7 @@ diff -ruN a/tb/balta_sau_tb.sv b/tb/balta_sau_tb.sv
      prev_ld_valid = 1'b0;
      prev_ld_ready = 1'b0;
      prev_ld_data = '0;
-@@ -289,6 +303,224 @@
+@@ -294,6 +308,224 @@
      prev_req_wdata = '0;
    end
  
@@ -278,7 +278,7 @@ diff -ruN a/tb/balta_sau_tb.sv b/tb/balta_sau_tb.sv
    // VCLK MONITOR AND SCOREBOARD
  
    // The synchroniser adds two edges to either end of a reset, except in test mode
-@@ -504,6 +736,7 @@
+@@ -543,6 +775,7 @@
        first_accept_after_reset = -1;
        flush_due = 1'b1;
      end
@@ -286,7 +286,7 @@ diff -ruN a/tb/balta_sau_tb.sv b/tb/balta_sau_tb.sv
      if (!reset_acted && vrst_fall_seen >= 0 && edge_count >= vrst_fall_seen + 3)
        reset_acted = 1'b1;
      if (!reset_acted)
-@@ -601,9 +834,18 @@
+@@ -640,9 +873,18 @@
      return edge_count >= accept_edge_of[owner] + data_delay[owner];
    endfunction
  
@@ -305,7 +305,7 @@ diff -ruN a/tb/balta_sau_tb.sv b/tb/balta_sau_tb.sv
      int slot;
  
      // operations
-@@ -677,22 +919,32 @@
+@@ -716,22 +958,32 @@
      for (int b = 0; b < 16; b++)
        if (!valid[b])
          data[64*b +: 64] = random_word(driver_stream);
@@ -341,7 +341,7 @@ diff -ruN a/tb/balta_sau_tb.sv b/tb/balta_sau_tb.sv
      bank_rsp_valid = valid;
      bank_rsp_rdata = data;
      rsp_valid_slot[slot] = '0;
-@@ -728,6 +980,20 @@
+@@ -767,6 +1019,20 @@
      end
    end
  
@@ -362,7 +362,7 @@ diff -ruN a/tb/balta_sau_tb.sv b/tb/balta_sau_tb.sv
    // With now set, the address phase starts at once instead of at the next falling edge
    task automatic ahb_transfer(logic [11:0] address, bit write, logic [31:0] wdata, output logic [31:0] rdata,
                                input bit now = 1'b0);
-@@ -795,6 +1061,36 @@
+@@ -834,6 +1100,36 @@
      fail("BIST start request never seen as pending or running");
    endtask
  
@@ -399,7 +399,7 @@ diff -ruN a/tb/balta_sau_tb.sv b/tb/balta_sau_tb.sv
    // SEQUENCE TASKS
  
    task automatic cycles(int count);
-@@ -1185,10 +1481,46 @@
+@@ -1302,10 +1598,46 @@
      ahb_wait_for(REG_ERROR, 32'h1, 32'h3, 20);
      ahb_write(REG_ERROR, 32'h1);
      ahb_wait_for(REG_ERROR, 32'h0, 32'h3, 10);
@@ -446,7 +446,7 @@ diff -ruN a/tb/balta_sau_tb.sv b/tb/balta_sau_tb.sv
    // Load rows held in the ROB at a vclk reset must not come back after it. The load ring is filled while
    // rf_ld_ready is low and the reset comes. One-element loads then use every ring row again, spaced so that
    // each row's response comes after the row before it has left, and a row still marked as held in the ROB
-@@ -1324,6 +1656,14 @@
+@@ -1441,6 +1773,14 @@
      while (total_requests < 600 && edge_count - start < 5000)
        @(posedge vclk);
  
@@ -461,7 +461,7 @@ diff -ruN a/tb/balta_sau_tb.sv b/tb/balta_sau_tb.sv
      // reset alone, vclk traffic runs on
      @(negedge hclk);
      hrst_n = 1'b0;
-@@ -1337,6 +1677,9 @@
+@@ -1454,6 +1794,9 @@
      ahb_expect(REG_BIST_FAIL, 32'h0);
      ahb_expect(REG_ID, ID_VALUE);
      ahb_expect(REG_CONFIG, CONFIG_VALUE);
@@ -470,8 +470,8 @@ diff -ruN a/tb/balta_sau_tb.sv b/tb/balta_sau_tb.sv
 +    ahb_wait_for(REG_ERROR, 32'h0, '1, 10);
      wait_drained();
      ahb_expect(REG_STATUS, 32'h19, 32'h1f);
-     run_test_mode();
-@@ -1464,6 +1807,7 @@
+     for (int length = 1; length <= 3; length++) begin
+@@ -1661,6 +2004,7 @@
      for (int delay = 0; delay < 8; delay += 2)
        repeat_error_clear(0, delay);
      wait_drained();
@@ -479,7 +479,7 @@ diff -ruN a/tb/balta_sau_tb.sv b/tb/balta_sau_tb.sv
  
      // traffic after the errors still works
      plan_op(1'b1, addr_t'(5000), 32'd5, 256);
-@@ -1502,6 +1846,124 @@
+@@ -1699,6 +2043,124 @@
      ahb_wait_for(REG_ERROR, 32'h0, bit_mask, 10);
    endtask
  

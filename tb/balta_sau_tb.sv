@@ -921,6 +921,7 @@ module balta_sau_tb;
     wait_drained();
     print_throughput("odd_stride_elements_per_cycle");
     reservation_after_pause();
+    reservation_shared_bank();
   endtask
 
   // One-row loads back to back into the same eight banks each take the next pairing period, so the
@@ -947,6 +948,44 @@ module balta_sau_tb;
           fail($sformatf("last request of %s %0d cycles after its accept, load %0d of 7 with a pause of %0d",
                          ops[k].describe(), ops[k].last_request_edge - ops[k].accept_edge, k, pause));
     end
+  endtask
+
+  // A one-element load is followed at once by a one-row load that shares only its bank, at a given lane. Where
+  // the reserved rotation of the first row is the natural one of the second, the second row shares a bank with
+  // the reserved rows and must take the next pairing period. Each pair is offered at both parities of the
+  // schedule, for every bank and lane. The last request of the second load is due within 16 cycles of its
+  // accept, where an element that waits a full turn takes 16 more.
+  task automatic reservation_shared_bank();
+    operation first;
+    operation second;
+    longint target;
+    int stride;
+    int base_bank;
+    for (int bank = 0; bank < 16; bank++)
+      for (int lane = 0; lane < LANES; lane++)
+        for (int parity = 0; parity < 2; parity++) begin
+          stride = 2 * int'(main_stream.range(7)) + 1;
+          if (main_stream.range(1))
+            stride = -stride;
+          base_bank = ((bank - lane * stride) % 16 + 16) % 16;
+          hold_ops = 1'b1;
+          plan_op(1'b0, addr_t'(main_stream.range(4095) * 16 + bank), stride_value(stride), 1);
+          first = plan[$];
+          plan_op(1'b0, addr_t'(main_stream.range(4095) * 16 + base_bank), stride_value(stride), LANES);
+          second = plan[$];
+          target = edge_count + 3;
+          if (sched_at(target) % 2 != parity)
+            target++;
+          wait (edge_count == target - 1);
+          hold_ops = 1'b0;
+          wait_drained();
+          if (first.accept_edge != target || second.accept_edge != target + 1)
+            fail($sformatf("loads of bank %0d accepted at edges %0d and %0d, offered for %0d and %0d", bank,
+                           first.accept_edge, second.accept_edge, target, target + 1));
+          else if (second.last_request_edge - second.accept_edge > 16)
+            fail($sformatf("last request of %s %0d cycles after its accept, behind %s", second.describe(),
+                           second.last_request_edge - second.accept_edge, first.describe()));
+        end
   endtask
 
   task automatic run_latency();
@@ -1417,7 +1456,48 @@ module balta_sau_tb;
     ahb_expect(REG_CONFIG, CONFIG_VALUE);
     wait_drained();
     ahb_expect(REG_STATUS, 32'h19, 32'h1f);
+    for (int length = 1; length <= 3; length++) begin
+      transfer_cut_by_hreset(1'b0, length);
+      transfer_cut_by_hreset(1'b1, length);
+    end
     run_test_mode();
+  endtask
+
+  // A transfer whose data phase meets the synchronised hclk reset is stalled by ahb_hreadyout. After a reset of
+  // one cycle it is performed, and after a longer one it is dropped, so a read returns 0 and a BIST_CTRL write
+  // starts no BIST. hrst_n is sampled low at length edges, from the edge before the one that ends the address
+  // phase, which gives a synchronised reset of length cycles from that edge on.
+  task automatic transfer_cut_by_hreset(bit write, int length);
+    logic [31:0] value;
+    longint pending_edge;
+    longint done_edge;
+    @(negedge hclk);
+    hrst_n = 1'b0;
+    fork
+      begin
+        @(negedge hclk);
+        ahb_transfer(write ? REG_BIST_CTRL : REG_ID, write, 32'h1, value, 1'b1);
+      end
+      begin
+        repeat (length) @(posedge hclk);
+        @(negedge hclk);
+        hrst_n = 1'b1;
+      end
+    join
+
+    if (!write) begin
+      if (value !== (length == 1 ? ID_VALUE : 32'h0))
+        fail($sformatf("ID read cut by an hclk reset of %0d cycles returns 0x%08h", length, value));
+      return;
+    end
+    wait_op_ready(1'b0, 60, pending_edge);
+    if (length == 1 && pending_edge < 0)
+      fail("no BIST after a BIST_CTRL write cut by an hclk reset of one cycle");
+    if (length > 1 && pending_edge >= 0)
+      fail($sformatf("a BIST after a BIST_CTRL write cut by an hclk reset of %0d cycles", length));
+    if (pending_edge >= 0)
+      wait_op_ready(1'b1, 1000, done_edge);
+    ahb_wait_for(REG_STATUS, 32'h19, 32'h1f, 5);
   endtask
 
   // hclk is stopped low and test_mode changes at a falling vclk edge, so the clock mux makes no pulse
@@ -1433,6 +1513,17 @@ module balta_sau_tb;
     ahb_expect(REG_ID, ID_VALUE);
     ahb_expect(REG_CONFIG, CONFIG_VALUE);
     ahb_expect(REG_STATUS, 32'h19, 32'h1f);
+
+    // hclk running, which the clock mux must keep off the register side
+    hclk_run = 1'b1;
+    for (int k = 0; k < 8; k++) begin
+      ahb_expect(REG_ID, ID_VALUE);
+      ahb_expect(REG_CONFIG, CONFIG_VALUE);
+      ahb_expect(REG_STATUS, 32'h19, 32'h1f);
+    end
+    hclk_run = 1'b0;
+    #4;
+
     inject_unexpected = 1;
     ahb_wait_for(REG_ERROR, 32'h2, 32'h3, 20);
     ahb_write(REG_ERROR, 32'h2);
