@@ -399,13 +399,14 @@ diff -ruN a/tb/balta_sau_tb.sv b/tb/balta_sau_tb.sv
    // SEQUENCE TASKS
  
    task automatic cycles(int count);
-@@ -1302,10 +1598,46 @@
+@@ -1302,11 +1598,47 @@
      ahb_wait_for(REG_ERROR, 32'h1, 32'h3, 20);
      ahb_write(REG_ERROR, 32'h1);
      ahb_wait_for(REG_ERROR, 32'h0, 32'h3, 10);
 +    error_across_vreset();
      rob_rows_after_reset();
      rob_mark_at_reset();
+     returns_after_test_reset();
    endtask
  
 +  // A record ends with the vclk reset, and the next error starts a new one. The bits of an error can also
@@ -446,7 +447,7 @@ diff -ruN a/tb/balta_sau_tb.sv b/tb/balta_sau_tb.sv
    // Load rows held in the ROB at a vclk reset must not come back after it. The load ring is filled while
    // rf_ld_ready is low and the reset comes. One-element loads then use every ring row again, spaced so that
    // each row's response comes after the row before it has left, and a row still marked as held in the ROB
-@@ -1441,6 +1773,14 @@
+@@ -1482,6 +1814,14 @@
      while (total_requests < 600 && edge_count - start < 5000)
        @(posedge vclk);
  
@@ -461,7 +462,7 @@ diff -ruN a/tb/balta_sau_tb.sv b/tb/balta_sau_tb.sv
      // reset alone, vclk traffic runs on
      @(negedge hclk);
      hrst_n = 1'b0;
-@@ -1454,6 +1794,9 @@
+@@ -1495,6 +1835,9 @@
      ahb_expect(REG_BIST_FAIL, 32'h0);
      ahb_expect(REG_ID, ID_VALUE);
      ahb_expect(REG_CONFIG, CONFIG_VALUE);
@@ -471,7 +472,7 @@ diff -ruN a/tb/balta_sau_tb.sv b/tb/balta_sau_tb.sv
      wait_drained();
      ahb_expect(REG_STATUS, 32'h19, 32'h1f);
      for (int length = 1; length <= 3; length++) begin
-@@ -1661,6 +2004,7 @@
+@@ -1702,6 +2045,7 @@
      for (int delay = 0; delay < 8; delay += 2)
        repeat_error_clear(0, delay);
      wait_drained();
@@ -479,7 +480,7 @@ diff -ruN a/tb/balta_sau_tb.sv b/tb/balta_sau_tb.sv
  
      // traffic after the errors still works
      plan_op(1'b1, addr_t'(5000), 32'd5, 256);
-@@ -1699,6 +2043,124 @@
+@@ -1740,6 +2084,124 @@
      ahb_wait_for(REG_ERROR, 32'h0, bit_mask, 10);
    endtask
  

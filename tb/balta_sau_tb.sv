@@ -1304,6 +1304,7 @@ module balta_sau_tb;
     ahb_wait_for(REG_ERROR, 32'h0, 32'h3, 10);
     rob_rows_after_reset();
     rob_mark_at_reset();
+    returns_after_test_reset();
   endtask
 
   // Load rows held in the ROB at a vclk reset must not come back after it. The load ring is filled while
@@ -1330,6 +1331,46 @@ module balta_sau_tb;
         plan_op(1'b0, addr_t'(main_stream.range(4095) * 16 + row % 8), 32'd1, 1, 5);
       wait_drained();
     end
+  endtask
+
+  // Reads in flight at a one-cycle vclk reset in test mode must not return into the ROB after it. Unit-stride
+  // loads on a base of a multiple of 8 put each row into one half, so that every cycle picks a whole row and
+  // every ROB position of the rows in flight still owes a response at the reset. One-element loads then use
+  // every ring row again as in rob_rows_after_reset, and a return from before the reset completes its row
+  // before the bank has answered.
+  task automatic returns_after_test_reset();
+    longint requests_before;
+    longint reset_edge;
+    ld_mode = 0;
+    for (int round = 0; round < 2; round++) begin
+      requests_before = total_requests;
+      for (int k = 0; k < 2; k++)
+        plan_op(1'b0, addr_t'(main_stream.range(511) * 8), 32'd1, 256);
+      while (total_requests < requests_before + 200 + 8 * round)
+        @(posedge vclk);
+
+      // The reset edge alone is sampled low, and the first load is accepted at the second edge after it, so
+      // that the drain is clocked when the returns of the reads before the reset would arrive. hclk is
+      // stopped low while the clock mux switches.
+      hold_ops = 1'b1;
+      for (int row = 0; row < 48; row++)
+        plan_op(1'b0, addr_t'(main_stream.range(4095) * 16 + row % 8), 32'd1, 1, row == 0 ? 0 : 5);
+      hclk_run = 1'b0;
+      #4;
+      @(negedge vclk);
+      test_mode = 1'b1;
+      vrst_n = 1'b0;
+      reset_edge = edge_count + 1;
+      @(negedge vclk);
+      vrst_n = 1'b1;
+      wait (edge_count == reset_edge + 1);
+      hold_ops = 1'b0;
+      repeat (3) @(negedge vclk);
+      test_mode = 1'b0;
+      hclk_run = 1'b1;
+      wait_drained();
+    end
+    ahb_expect(REG_ERROR, 32'h0);
   endtask
 
   // Bank b picks in cycle t with ROB bank (b[2:0] + sched[3:1]) mod 8, and its request is on the port at t+3
