@@ -358,6 +358,16 @@ over the core.
      - -
      - -
      - ``mutant_tests.rst`` (every draw passes, draw 4 with 26 of 30)
+   * - Checks for four survivors of draws 3 and 4
+     - 6eb641e (draw 4) and b89297a
+     - sign-off ``mutants`` on draws 3 and 4, and ``lock``, ``design``, ``bench``, ``mutants`` and ``coverage`` on the default draw
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``mutant_tests.rst`` (draws 3 and 4 with 29 of 30, default draw unchanged at 29 of 30)
    * - ECO for ERROR.bank
      - fb4f9c9, the patches of ``eco/`` on layout 5
      - ``make eco``, the project's checks of the ECO layout, sign-off without its audits, DRC and LVS
