@@ -396,50 +396,160 @@ while {[llength $dead_nets] > 0} {
 }
 puts "eco_function: [llength $new_insts] cells added, [llength $removed] removed"
 
-# PLACEMENT
-# Each new cell starts at the mean of the placed pins it meets, repeated so that cells between new ones
-# settle too. Clock, scan and wide nets are left out of the mean.
-global_connect
-set core [$block getCoreArea]
-set positions [dict create]
-for {set pass 0} {$pass < 20} {incr pass} {
-  foreach name $new_insts {
-    set inst [$block findInst $name]
-    set xs {}
-    set ys {}
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [[$iterm getMTerm] getName] in {CLK SE SI}} {
+# CLOCK LEAVES
+# The patch names a neighbour for each new flop's clock, which gives the clock and its gating but may
+# lie far away. A branch is the part of the tree below one clock gate, mux or port, reached through
+# buffers and inverters. Each new flop takes the leaf of its branch, with the neighbour leaf's
+# inversions, whose buffer lies nearest to it.
+proc is_tree_buffer {inst} {
+  return [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+# The branch's root net and the leaf's parity of inversions from it
+proc branch_of {net} {
+  set parity 0
+  while 1 {
+    set driver [net_driver $net]
+    if {$driver eq "NULL" || ![is_tree_buffer [$driver getInst]]} {
+      break
+    }
+    set inst [$driver getInst]
+    if {[string match INV* [[$inst getMaster] getName]]} {
+      set parity [expr {1 - $parity}]
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return [list $net $parity]
+}
+
+# Every leaf below a root: {net parity driver-instance}, the root itself included where it drives flops
+proc branch_leaves {root} {
+  set leaves {}
+  set pending [list [list $root 0]]
+  while {[llength $pending] > 0} {
+    lassign [lindex $pending end] net parity
+    set pending [lrange $pending 0 end-1]
+    set drives_flop 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
         continue
       }
-      if {[llength [$net getITerms]] > $max_fanout} {
-        continue
-      }
-      foreach other [$net getITerms] {
-        set other_inst [$other getInst]
-        set other_name [$other_inst getName]
-        if {$other_inst eq $inst} {
-          continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[is_tree_buffer $inst]} {
+        set out [[$inst findITerm Y] getNet]
+        if {$out ne "NULL"} {
+          lappend pending [list $out [expr {[string match INV* $master] ? 1 - $parity : $parity}]]
         }
-        if {[dict exists $positions $other_name]} {
-          lassign [dict get $positions $other_name] x y
-        } elseif {[dict exists $released $other_name]} {
-          lassign [center $other_inst] x y
-        } else {
-          continue
-        }
-        lappend xs $x
-        lappend ys $y
-      }
-      foreach bterm [$net getBTerms] {
-        set box [$bterm getBBox]
-        lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
-        lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+      } elseif {[regexp {^(SDFH|DFF)} $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+        set drives_flop 1
       }
     }
-    if {[llength $xs] > 0} {
-      dict set positions $name [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] \
-        [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+    set driver [net_driver $net]
+    if {$drives_flop && $driver ne "NULL"} {
+      lappend leaves [list $net $parity [$driver getInst]]
+    }
+  }
+  return $leaves
+}
+
+proc nearest_leaf {flop point} {
+  set given [[$flop findITerm CLK] getNet]
+  lassign [branch_of $given] root given_parity
+  set best {}
+  foreach leaf [branch_leaves $root] {
+    lassign $leaf net parity driver
+    if {$parity != $given_parity} {
+      continue
+    }
+    set leaf_distance [distance $point [center $driver]]
+    if {[llength $best] == 0 || $leaf_distance < [lindex $best 2]} {
+      set best [list $net $driver $leaf_distance]
+    }
+  }
+  if {[llength $best] == 0} {
+    error "eco_function: no clock leaf below [$root getName] for [$flop getName]"
+  }
+  return $best
+}
+
+# PLACEMENT
+# Each new cell starts at the mean of the placed pins it meets, repeated so that cells between new ones
+# settle too. Clock, scan and wide nets are left out of the mean. A new flop that lands over 30 um from
+# every leaf buffer of its clock branch would stretch a leaf and slow the clock of its sinks, so it is
+# put at the nearest leaf buffer instead and the other cells settle again. The register clock has only
+# two leaves, and the ERROR synchroniser, whose first stage has a 400 ps bound on its input, is pulled
+# to them in this way.
+global_connect
+set core [$block getCoreArea]
+set leaf_reach [expr {30 * $dbu}]
+set positions [dict create]
+set fixed [dict create]
+foreach round {logic clock} {
+  for {set pass 0} {$pass < 20} {incr pass} {
+    foreach name $new_insts {
+      if {[dict exists $fixed $name]} {
+        continue
+      }
+      set inst [$block findInst $name]
+      set xs {}
+      set ys {}
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [[$iterm getMTerm] getName] in {CLK SE SI}} {
+          continue
+        }
+        if {[llength [$net getITerms]] > $max_fanout} {
+          continue
+        }
+        foreach other [$net getITerms] {
+          set other_inst [$other getInst]
+          set other_name [$other_inst getName]
+          if {$other_inst eq $inst} {
+            continue
+          }
+          if {[dict exists $positions $other_name]} {
+            lassign [dict get $positions $other_name] x y
+          } elseif {[dict exists $released $other_name]} {
+            lassign [center $other_inst] x y
+          } else {
+            continue
+          }
+          lappend xs $x
+          lappend ys $y
+        }
+        foreach bterm [$net getBTerms] {
+          set box [$bterm getBBox]
+          lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+          lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+        }
+      }
+      if {[llength $xs] > 0} {
+        dict set positions $name [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] \
+          [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+      }
+    }
+  }
+  if {$round eq "clock"} {
+    break
+  }
+  foreach name $new_flops {
+    set flop [$block findInst $name]
+    lassign [nearest_leaf $flop [dict get $positions $name]] net driver leaf_distance
+    if {$leaf_distance > $leaf_reach} {
+      dict set positions $name [center $driver]
+      dict set fixed $name 1
+      puts [format "eco_function: %s placed at clock leaf %s, %.1f um from its logic" $name [$net getName] \
+        [expr {double($leaf_distance) / $dbu}]]
     }
   }
 }
@@ -454,6 +564,25 @@ foreach name $new_insts {
   set y [expr {min(max($y - [$box getDY] / 2, [$core yMin]), [$core yMax] - [$box getDY])}]
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
+}
+
+set leaf_choice [dict create]
+foreach name $new_flops {
+  set flop [$block findInst $name]
+  set clock_pin [$flop findITerm CLK]
+  set given [$clock_pin getNet]
+  lassign [nearest_leaf $flop [center $flop]] leaf driver leaf_distance
+  set given_driver [net_driver $given]
+  set given_distance [distance [center $flop] [center [$given_driver getInst]]]
+  if {$leaf ne $given} {
+    detach $clock_pin
+    attach $clock_pin $leaf
+  }
+  dict set leaf_choice $name [list [$given getName] [expr {double($given_distance) / $dbu}] \
+    [$leaf getName] [expr {double($leaf_distance) / $dbu}]]
+  puts [format "eco_function: %s takes clock leaf %s, %.1f um to its buffer (the neighbour's %s, %.1f um)" \
+    $name [$leaf getName] [expr {double($leaf_distance) / $dbu}] [$given getName] \
+    [expr {double($given_distance) / $dbu}]]
 }
 
 # SCAN CHAINS
@@ -877,8 +1006,10 @@ puts $summary "NEW FLOPS"
 foreach name $new_flops {
   lassign [dict get $joined $name] chain index wire
   set inst [$block findInst $name]
-  puts $summary [format "%-52s %-22s chain %2d place %4d, %.1f um, clock %s" $name [[$inst getMaster] getName] \
-    $chain $index $wire [[[$inst findITerm CLK] getNet] getName]]
+  lassign [dict get $leaf_choice $name] given given_distance leaf leaf_distance
+  puts $summary [format "%-52s %-22s chain %2d place %4d, %.1f um, clock %s %.1f um (neighbour's %s %.1f um)" \
+    $name [[$inst getMaster] getName] $chain $index $wire [[[$inst findITerm CLK] getNet] getName] $leaf_distance \
+    $given $given_distance]
 }
 puts $summary ""
 puts $summary "CHAIN LENGTHS"

@@ -15,8 +15,8 @@ gds = "build/balta_sau/eco/final.gds"
 
 # FROZEN
 # The ECO starts from the routed layout of release 1.0.1. Left out: netlist and logic, which the
-# change alters; clock_tree, which gains the new flops as sinks on existing leaf nets; base_layers,
-# which gain the new cells and their fill. The exceptions are the released cells that the ECO stage
+# change alters; clock_tree, which gains the new flops as sinks and a leaf buffer for flops far from
+# every leaf; base_layers, which gain the new cells and their fill. The exceptions are the released cells that the ECO stage
 # removes or renames (build/balta_sau/eco/reports/eco_summary.txt), as the frozen check names them.
 [frozen]
 start = "build/balta_sau/final.def"
