@@ -33,8 +33,8 @@ Plan
   their fan-in cones from the patched netlist up to registers and ports that both netlists share.
 - ``flow/eco_function.tcl`` applies that patch to ``eco.odb`` of release 1.0.1 (routed, before fill).
   Every released instance is locked for the whole session. The new cells are placed at their logic
-  and legalized alone, the new flops become scan flops on the clock leaf of a neighbouring flop of
-  their own group, they join the nearest chains with all 16 kept within one flop, slew, load and
+  and legalized alone, the new flops become scan flops on the nearest clock leaf of their branch
+  (from commit 3042bc6, see below), they join the nearest chains with all 16 kept within one flop, slew, load and
   timing are repaired on the new cells' nets, and the router opens and reroutes the touched nets
   incrementally.
 - Fill, GDS and views are made as for the block, into ``build/balta_sau/eco``.
@@ -177,6 +177,51 @@ audits, ``clocks``, DRC, LVS and ``rtl`` (``--only``, four jobs, 3,550 s, while 
   synthesized and the ECO netlists.
 - ``ir``: 2.05% and 1.95%, as on the release. ``power``: 263.9 mW on the workload at TT.
 - ``goals``: cells added and nets rerouted miss the plan and stand open in ``signoff/pending``.
+
+Clock leaves of the new flops
+-----------------------------
+
+The release run of 1.1 failed sign-off's clock pin slew: 77.1 ps at TT against 60 ps at
+``error_bank[1]``, and 12 pins over. The patch gives each new flop the clock of a released flop with a
+similar name (``error_sticky``, ``err_missing``, the first ``ERROR`` synchroniser bits). The flops
+were then placed at their logic, up to 80 um from that leaf's buffer, so the leaf's wire grew and
+the slew of every pin on it rose. The register clock suffered most. Its tree below the clock mux has
+only two leaves (``BUFx12f``, 44 and 46 flops, next to the register block), and the new
+synchroniser flops had been pulled 50 um away towards the ``error_bank`` flops that feed them.
+
+From commit 3042bc6 the ECO stage handles the clock in two steps:
+
+- A branch is the part of the tree below one clock gate, mux or port, reached through buffers and
+  inverters. Each new flop takes the leaf of its neighbour's branch, with the same inversions, whose
+  buffer lies nearest to it.
+- A new flop that the first placement puts over 30 um from every leaf buffer of its branch is placed
+  at the nearest one, and the other new cells then settle again. On this ECO that moves the four new
+  first stages of the ``ERROR`` synchroniser, and the second stages follow them to the leaf. Their
+  inputs cross from vclk under the 400 ps bound, which leaves room for the longer wire.
+
+A first version gave the far flops a new leaf buffer beside the nearest one, driven from the same
+net. That net is the clock mux output, and the extra wire delayed all 90 register clock pins, so
+the stage read 16 hold misses on the AHB inputs that its fenced repair may not touch (worst
+-8.1 ps). It was not kept.
+
+``make eco`` on commit 3042bc6, on layout 5 (stage summary, the project's clock check, and a timer
+query of every register clock pin at TT on the extracted ECO layout):
+
+==============================  ========================  ========================
+Figure                          release 1.1 (fb4f9c9)     ``make eco``, 3042bc6
+==============================  ========================  ========================
+cells added (flops)             213 (18)                  203 (18)
+nets routed again by the stage  622                       618
+stage's worst setup, hold       4.9, 3.0 ps               5.5, 2.7 ps
+clock pin slew at TT            77.1 ps, 12 pins over     42.8 ps, none over
+vclk insertion / skew, SS       311.8 / 54.5 ps           303.0 / 45.5 ps
+hclk insertion / skew, TT       not measured              73.7 / 5.4 ps
+==============================  ========================  ========================
+
+The slew of 42.8 ps is at ``err_bank[3]`` and is the query's figure. Sign-off's own figure comes
+from the release run of 1.1.1. The stage's worst setup is on the new ``err_bank[0]``, which now
+hangs on a leaf that arrives earlier. The distances in the summary's list of new flops are taken
+before legalization.
 
 Trials of a smaller patch
 -------------------------
