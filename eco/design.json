@@ -72,7 +72,7 @@
       "+test=vreset",
       "+test=hreset",
       "+test=bank_error",
-      "+test=bist +ram_fault_ns=10000 +ram_fault_step_ns=2000 +ram_fault_at=u_queue_ram:0,u_rob:16",
+      "+test=bist +ram_fault_ns=10000 +ram_fault_step_ns=2000 +ram_fault_at=u_queue_ram:0,u_rob:16 +ram_coupling_ns=20000",
       "+test=single_bank"
     ]
   },

@@ -1879,6 +1879,7 @@ module balta_sau_tb;
     int fault_step_ns;
     int fault_steps;
     logic [31:0] fault_expected;
+    int coupling_ns;
 
     plan_op(1'b1, addr_t'(200), 32'd1, 256);
     plan_op(1'b0, addr_t'(200), 32'd1, 256);
@@ -2019,6 +2020,27 @@ module balta_sau_tb;
       end
     end else begin
       $display("no +ram_fault_ns, BIST with faulty RAMs left out");
+    end
+
+    // COUPLING FAULT
+    // With +ram_coupling_ns=N, from N ns on a write of 0 to row 1 clears bit 0 of row 0 in the queue RAMs, and a
+    // write of 1 sets it in the ROB RAMs. Only the descending r1,w0 and r0,w1 elements of March C- read row 0
+    // after such a write, so BIST_FAIL reads 0x00ffffff only if both run down.
+    if ($value$plusargs("ram_coupling_ns=%d", coupling_ns)) begin
+      if ($test$plusargs("ram_fault_ns=") && !$test$plusargs("ram_fault_at="))
+        fail("+ram_coupling_ns needs +ram_fault_at, or the stuck bit of row 0 stays on");
+      else if ($realtime >= coupling_ns || coupling_ns < fault_ns + fault_steps * fault_step_ns)
+        fail($sformatf("RAM coupling fault at %0d ns, before the run's last check or the end of the stuck bit",
+                       coupling_ns));
+      while ($realtime <= coupling_ns)
+        @(posedge vclk);
+      cycles(4);
+      ahb_write(REG_BIST_CTRL, 32'h1);
+      wait_bist_started();
+      ahb_wait_for(REG_STATUS, 32'h08, 32'h0e, 3000);
+      $display("RAM coupling fault: BIST done seen at %0.3f ns, BIST_FAIL expected 0x00ffffff", $realtime);
+      ahb_expect(REG_STATUS, 32'h09, 32'h1f);
+      ahb_expect(REG_BIST_FAIL, 32'h00ff_ffff);
     end
   endtask
 

@@ -24,6 +24,8 @@ module fakeregfile_64x64 (
   integer fault_code;
   reg fault_on;
   string fault_at;
+  integer coupling_ns;
+  reg coupling_on;
 
   // Index under +ram_fault_at, or -1 if no fragment is part of the path
   function automatic integer fault_index(string path, string list);
@@ -80,9 +82,23 @@ module fakeregfile_64x64 (
     end
   end
 
+  // COUPLING FAULT
+  // With +ram_coupling_ns=N, a write of 1 to bit 0 of row 1 also sets bit 0 of row 0 from N ns on,
+  // in every instance. March C- finds it only in its descending r0,w1 element.
+  initial begin
+    coupling_on = 1'b0;
+    if ($value$plusargs("ram_coupling_ns=%d", coupling_ns)) begin
+      #(coupling_ns * 1ns);
+      coupling_on = 1'b1;
+    end
+  end
+
   always @(posedge wclk)
-    if (wen_in)
+    if (wen_in) begin
       mem[waddr_in] <= (mem[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
+      if (coupling_on && waddr_in == 6'd1 && wmask_in[0] && wdata_in[0])
+        mem[0][0] <= 1'b1;
+    end
 
   // A read of the row being written in the same cycle returns unknown data
   always @(posedge rclk)
