@@ -20,6 +20,7 @@ module balta_sau_tb;
   localparam int OP_LIMIT = 8000;                        // cycles from accept to completion
   localparam int PROGRESS_LIMIT = 1500;                  // cycles without any event while work is open
   localparam int BIST_CYCLES = 648;                      // BIST start taken to done
+  localparam int WINDOW_DEPTH = 8;
 
   // CLOCKS
 
@@ -275,6 +276,7 @@ module balta_sau_tb;
   longint last_store_done = -1;
   int picked_index[int][int];              // per operation and bank, by ROB position: last element requested
   bit shared_address[int];                 // operations that owed an address together with another
+  longint newest_row_key = -1;             // newest row in emission order of any request so far
   longint bist_idle_span = -1;             // rf_op_ready low for a BIST started on an idle unit
 
   initial begin
@@ -343,13 +345,17 @@ module balta_sau_tb;
   endtask
 
   task automatic take_bank_requests();
+    longint newest_before;
+    newest_before = newest_row_key;
     for (int b = 0; b < 16; b++) begin
       if (bank_req_valid[b] === 1'b1) begin
         addr_t address;
         string problem;
+        longint previous_at;
         address = {bank_req_addr[35*b +: 35], 4'(b)};
         if (last_request_at[b] == edge_count - 1)
           fail($sformatf("bank %0d has requests in two consecutive cycles", b));
+        previous_at = last_request_at[b];
         last_request_at[b] = edge_count;
         if (bank_req_write[b]) begin
           bank_memory.write(address, bank_req_wdata[64*b +: 64]);
@@ -359,10 +365,14 @@ module balta_sau_tb;
         end
         note_shared_address(bank_req_write[b], address);
         problem = scoreboard.bank_request(b, bank_req_write[b], address, bank_req_wdata[64*b +: 64], edge_count);
-        if (problem != "")
+        if (problem != "") begin
           fail(problem);
-        else
+        end else begin
           check_pick_order(b);
+          check_window_depth(b, previous_at, newest_before);
+          if (row_key(scoreboard.last_op, scoreboard.last_index) > newest_row_key)
+            newest_row_key = row_key(scoreboard.last_op, scoreboard.last_index);
+        end
         if (first_request < 0) begin
           first_request = edge_count;
           first_request_ns = $realtime;
@@ -405,6 +415,37 @@ module balta_sau_tb;
                      scoreboard.last_index, op.describe(), picked_index[op.number][key], key % 8));
     else
       picked_index[op.number][key] = scoreboard.last_index;
+  endtask
+
+  function automatic longint row_key(operation op, int index);
+    return longint'(op.number) * 64 + index / LANES;
+  endfunction
+
+  // A queue RAM read starts only when its entry is sure of a window slot in the next cycle, so a bank that
+  // picked two cycles before holds at most seven window entries at this pick. An eighth can only come straight
+  // from the address generator in the cycle before, as the bank's newest entry, which a request of a later row
+  // at an earlier edge rules out. The older unrequested entries of the bank all sit ahead of the pick.
+  task automatic check_window_depth(int bank, longint previous_at, longint newest_before);
+    operation op;
+    int rank;
+    op = scoreboard.last_op;
+    if (previous_at != edge_count - 2 || previous_at - 3 < sched_zero_edge ||
+        newest_before <= row_key(op, scoreboard.last_index))
+      return;
+    rank = 0;
+    foreach (scoreboard.open_ops[p]) begin
+      if (shared_address.exists(scoreboard.open_ops[p].number))
+        return;
+      if (scoreboard.open_ops[p] == op)
+        break;
+      rank += scoreboard.open_ops[p].open_in_bank[bank];
+    end
+    for (int i = 0; i < scoreboard.last_index; i++)
+      if (op.request_edge[i] < 0 && bank_of(op.address[i]) == bank)
+        rank++;
+    if (rank > WINDOW_DEPTH - 2)
+      fail($sformatf("bank %0d request of element %0d of %s with %0d older entries open, two cycles after a pick",
+                     bank, scoreboard.last_index, op.describe(), rank));
   endtask
 
   task automatic take_store_done();
