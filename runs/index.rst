@@ -368,6 +368,16 @@ over the core.
      - -
      - -
      - ``mutant_tests.rst`` (draws 3 and 4 with 29 of 30, default draw unchanged at 29 of 30)
+   * - Checks for survivors 14 and 95
+     - 44ab1fd
+     - sign-off ``mutants`` on draws 3 and 4 and the default draw, ``lock``, ``design``, ``bench`` and ``coverage``, and the ECO's ``bench`` and ``mutants``
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``mutant_tests.rst`` (draw 4 with 30 of 30, draw 3 with 29 of 30 and 20 of 20, default draw unchanged)
    * - ECO for ERROR.bank
      - fb4f9c9, the patches of ``eco/`` on layout 5
      - ``make eco``, the project's checks of the ECO layout, sign-off without its audits, DRC and LVS
