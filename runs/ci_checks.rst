@@ -72,6 +72,14 @@ all ten steps passed in 35:52 (2,152 s). In the new step the mutant check took 2
 Its ``final.def`` is the same as that of the release run. The ECO's layout stage, about a quarter of
 an hour, and the checks of the ECO layout stay out of CI and run in ``make signoff_eco``.
 
+A clean clone of 600eb20, which holds the testbench checks of 2af20a6 and 44ab1fd, ran
+``bash .ci/run`` with an empty ``HOME`` beside the release run of 1.1.1 (its sign-off in the
+timing sessions of three cores) and a DRC draw at four jobs. All ten steps passed in about 21
+minutes (15:47 to 16:08 UTC). The mutant checks took 160 s for the block and 169 s for the ECO. The
+layout build was faster than in the runs above, as was every build of layout 5 on the machine that
+day (about five minutes from an empty build folder, with the same ``final.def``). We have not looked
+into the cause.
+
 .. code-block:: text
 
    PASS  mutants      2 of 2 items passed, 284 s

@@ -275,14 +275,26 @@ with a similar name; and the nets next to the new cells would have to be held wh
 are routed. Without these, the goals of 150 cells and 400 nets stay missed, as ``signoff/pending``
 lists.
 
+Release runs
+------------
+
+Release 1.1 (``release_1.1.rst``, commit 3448876, the ECO of fb4f9c9) ran the ECO's whole sign-off
+from a clean clone and failed ``clocks`` on the clock pin slew above. Release 1.1.1
+(``release_1.1.1.rst``, commit 31eaaf7, the ECO of 3042bc6) passed all 28 checks that apply,
+``clocks`` with 41.6 ps of clock pin slew at TT and 46.2 ps of vclk skew at SS, and ended
+``SIGNOFF OPEN`` on the two goals. Its worst setup is +33.6 ps at SS (the release's path), and its
+worst hold +1.6 ps at FF, into the scan input of ``g_bank[10].u_slice.paired[1]`` on the leaf that
+took the four ``error_bank`` flops. The ``ERROR`` synchroniser inputs have +181.7 ps at TT against
+their 400 ps bound.
+
 Not run or still open
 ---------------------
 
-- The ECO's whole sign-off run, with its constraint audits, ``clocks``, DRC, LVS and ``rtl``, and
-  so release 1.1 and its record.
-- Hold in the shift mode at FF is +1.8 ps, the least margin of the ECO layout, and the vclk skew at
-  SS is 54.5 ps against 60.
-- The goals on cells added and nets rerouted are missed. Four trials of a smaller patch were not
-  taken (above).
+- The goals on cells added (205 against 150) and nets rerouted (987 against 400) are missed. Four
+  trials of a smaller patch were not taken (above).
+- Hold at FF is +1.6 ps on the release run of 1.1.1, the least margin of the ECO layout. The stage
+  hangs new flops on the nearest leaf whatever that leaf already drives, and four went onto one
+  ``BUFx4`` leaf of five flops.
 - The lead of ``error_bank`` over the error bits at the synchroniser rests on the 400 ps bound and
   the review's argument. Simulation without delays does not show it.
+- The stage's rule of 30 um was set from this ECO's two clocks and has not met another ECO.

@@ -388,3 +388,33 @@ over the core.
      - 0
      - -
      - ``eco_error_bank.rst``
+   * - Release 1.1
+     - 3448876, the ECO of fb4f9c9 on layout 5
+     - ``make signoff_eco SIGNOFF_RECORD=1`` from a clean clone
+     - +33.6 (sign-off)
+     - 0
+     - +1.8 (sign-off)
+     - 0
+     - 0
+     - 74.9%
+     - ``release_1.1.rst`` (SIGNOFF FAIL: clock pin slew 77.1 ps at TT at 12 new flops; goals open)
+   * - ECO clock leaves
+     - 3042bc6 on layout 5
+     - ``make eco``, the project's clock check
+     - +5.5 (flow)
+     - 0
+     - +2.7 (flow)
+     - 0
+     - 0
+     - -
+     - ``eco_error_bank.rst`` (205 cells instead of 215; a new leaf buffer beside the register clock's leaves gave hold -8.1 ps in the flow and was dropped)
+   * - Release 1.1.1
+     - 31eaaf7, the ECO of 3042bc6 on layout 5
+     - ``make signoff_eco SIGNOFF_RECORD=1`` from a clean clone
+     - +33.6 (sign-off)
+     - 0
+     - +1.6 (sign-off)
+     - 0
+     - 0
+     - 74.9%
+     - ``release_1.1.1.rst`` (SIGNOFF OPEN: 28 checks passed, clock pin slew 41.6 ps; goals open on 205 cells added and 987 nets rerouted)

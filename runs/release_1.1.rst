@@ -71,3 +71,7 @@ run) bring the windows of layout 5 ever drawn to 205 of 280, with no marker outs
 The block's own ``make signoff`` was not run again. The commits after 3448876 change the ECO's
 records, the picture and DRC scripts, and the testbench (checks for mutant survivors, with
 ``eco/tb.patch`` made again for it).
+
+Release 1.1.1 (``release_1.1.1.rst``) supersedes this release. Its ECO stage (commit 3042bc6) gives
+each new flop the nearest clock leaf of its branch, its release run passed ``clocks`` with 41.6 ps of
+clock pin slew at TT, and the slew row left ``signoff/pending``.

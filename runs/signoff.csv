@@ -32,16 +32,16 @@ balta_sau_eco,bench_quarter_to_ns,1440.31
 balta_sau_eco,bench_return_to_data_cycles,2
 balta_sau_eco,bench_workload_from_ns,37.724
 balta_sau_eco,bench_workload_to_ns,1898.45
-balta_sau_eco,cell_area_um2,15644
+balta_sau_eco,cell_area_um2,15643.3
 balta_sau_eco,core_area_um2,25817.4
 balta_sau_eco,die_area_um2,26530.5
 balta_sau_eco,excepted_endpoints,640
 balta_sau_eco,exceptions,20
-balta_sau_eco,hold_slack_ns,0.001846
+balta_sau_eco,hold_slack_ns,0.001576
 balta_sau_eco,max_delays_ns,3.309
 balta_sau_eco,period_ns,0.909
-balta_sau_eco,power_mw,263.866
-balta_sau_eco,setup_slack_ns,0.033635
+balta_sau_eco,power_mw,263.847
+balta_sau_eco,setup_slack_ns,0.03359
 balta_sau_eco,synth_cells,88061
 balta_sau_eco,timed_endpoints,123252
-balta_sau_eco,wire_length_um,1.13706e+06
+balta_sau_eco,wire_length_um,1.13699e+06
