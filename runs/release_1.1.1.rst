@@ -80,12 +80,32 @@ Sign-off's DRC drew 56 windows of the ECO layout. They hold 51 of the 205 added 
 51 windows that hold added cells (``scripts/drc_windows.py --def``). The router's own check of the
 whole die passed with no violation.
 
-Open:
+The block itself
+----------------
+
+The ECO leaves the block's ``make signoff`` as it was. ``make signoff SIGNOFF_RELEASE=1`` from a
+clean clone of 95fcdc1, which holds this record's layout scripts and the testbench of 44ab1fd,
+ran from 16:25 to 17:26 UTC. It built layout 5 again (``final.def`` md5
+5afe02a4ab89c1957d3f73b6b4190e52) in 406 s and gave, under the release bars::
+
+   PASS  bench        16 of 16 items passed, 177 s
+   PASS  mutants      2 of 2 items passed, 939 s
+   PASS  clocks       21 of 21 items passed, 2914 s
+   SIGNOFF PASS balta_sau: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Mutant survivors are 12 and 106 as in release 1.0.1. The project's checks gave 12 of 13, with the
+known ``views_check`` row as the only miss, and the same clock, power, SLVT and scan figures as the
+release run of 1.0.1.
+
+Open
+----
+
 
 - The goals on cells added (205 against 150) and nets rerouted (987 against 400) are missed. The
   ECO stage opens 618 nets for its copied cones, which is over the goal by itself
   (``eco_error_bank.rst``).
 - Hold at FF has 1.6 ps of margin, on a released scan path next to the new ``error_bank`` flops.
 - The release run used the testbench of 31eaaf7. Commits 2af20a6 and 44ab1fd, after it, add checks
-  for two more mutant survivors and lengthen the ``bist`` run (``mutant_tests.rst``).
-- The block's own ``make signoff`` was not run again.
+  for two more mutant survivors and lengthen the ``bist`` run (``mutant_tests.rst``). The block's run
+  above used them. The ECO's bench and mutant checks ran with them (``mutant_tests.rst``), its whole
+  sign-off did not.
