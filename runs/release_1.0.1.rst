@@ -132,6 +132,12 @@ Draw 0 is the release run. ``scripts/drc_windows.py --columns 14 --rows 20`` on 
 folders counts 180 of the 280 windows covered at least once, with no marker outside the 14 stock
 classes in any of them. Draw 4 fails the 85% bar on all logic with the testbench of the release.
 
+Later, DRC alone (``--only drc -j 4``) drew layout 5 with seeds 5 and 6 beside the release run of
+1.1, and with seeds 0 to 20 on the build of 95fcdc1 (the same ``final.def``). Seeds 0 to 6 gave the
+same windows as before, so a seed always draws the same windows. Over the 21 draws of seeds 0 to 20
+``scripts/drc_windows.py`` counts 269 of the 280 windows covered at least once. Every draw passed,
+with all markers in the 14 stock classes. The other 11 windows have not been drawn.
+
 Commit d8ad3d8 adds checks to the existing runs for ten of the 23 survivors, and argues seven more
 cycle by cycle as changing no output or only power (``mutant_tests.rst``). With that testbench every
 draw passes: 29, 28, 29, 28 and 26 of 30 on all logic and 19, 18, 19, 19 and 20 of 20 in control
