@@ -126,10 +126,91 @@ diff -ruN a/rtl/sau_pkg.sv b/rtl/sau_pkg.sv
    localparam int DATA_WIDTH = 64;
    localparam int ENTRY_WIDTH = 46;
 -  localparam logic [31:0] ID_VALUE = 32'h5341_5501;
-+  localparam logic [31:0] ID_VALUE = 32'h5341_5502;
++  localparam logic [31:0] ID_VALUE = 32'h5341_5503;
  
    // One queued element request, as held in the queue RAM and the window
    typedef struct packed {
+diff -ruN a/rtl/sau_request_sync.sv b/rtl/sau_request_sync.sv
+--- a/rtl/sau_request_sync.sv
++++ b/rtl/sau_request_sync.sv
+@@ -1,4 +1,11 @@
+-// Four-phase request handshake from the register clock to vclk, one channel per bit.
++// Request crossing from the register clock to vclk, one channel per bit, that never waits for a
++// return phase. Each request is a pulse of one register-clock cycle on one of two return-to-zero
++// wires: on request where request is low, else on waiting, so a wire is high for one cycle and then
++// low for at least one. A level of a wire therefore lasts at least one register-clock period less the
++// crossing's 909 ps bound at the first synchroniser stage: 1,091 ps at the rated 2.0 ns, longer than a
++// vclk period with the flop's sampling window, so vclk samples every level and each rising edge
++// becomes one target pulse, in the order of the requests. A source reset only lowers the wires, so it
++// can drop a request still crossing but never raise one.
+ module sau_request_sync #(
+   parameter int WIDTH = 1
+ ) (
+@@ -10,32 +17,24 @@
+   output logic [WIDTH-1:0] target_pulse
+ );
+ 
+-  logic [WIDTH-1:0] waiting;            // asked for, not yet raised
+-  logic [WIDTH-1:0] request;
+-  logic [WIDTH-1:0] raise;
+-  logic [WIDTH-1:0] acknowledge;
++  logic [WIDTH-1:0] request;            // first wire
++  logic [WIDTH-1:0] waiting;            // second wire, for a request that comes while request is high
+   logic [WIDTH-1:0] request_seen;
+   logic [WIDTH-1:0] request_seen_last;
++  logic [WIDTH-1:0] waiting_seen;
++  logic [WIDTH-1:0] waiting_seen_last;
+ 
+   // SOURCE SIDE
+ 
+-  assign raise = (waiting | source_pulse) & ~request & ~acknowledge;
+-
+   always_ff @(posedge source_clk)
+     if (source_rst) begin
+-      waiting <= '0;
+       request <= '0;
++      waiting <= '0;
+     end else begin
+-      waiting <= (waiting | source_pulse) & ~raise;
+-      request <= (request & ~acknowledge) | raise;
++      request <= source_pulse & ~request;
++      waiting <= source_pulse & request;
+     end
+ 
+-  sau_sync #(.WIDTH(WIDTH)) u_acknowledge_sync (
+-    .clk(source_clk),
+-    .d(request_seen),
+-    .q(acknowledge)
+-  );
+-
+   // TARGET SIDE
+ 
+   sau_sync #(.WIDTH(WIDTH)) u_request_sync (
+@@ -44,11 +43,20 @@
+     .q(request_seen)
+   );
+ 
+-  // The edge detector follows the request through a target reset, so a request that arrives
+-  // during the reset is dropped and never fires after it.
+-  always_ff @(posedge target_clk)
++  sau_sync #(.WIDTH(WIDTH)) u_waiting_sync (
++    .clk(target_clk),
++    .d(waiting),
++    .q(waiting_seen)
++  );
++
++  // The edge detectors follow the wires through a target reset, so a request that arrives during the
++  // reset is dropped and never fires after it.
++  always_ff @(posedge target_clk) begin
+     request_seen_last <= request_seen;
++    waiting_seen_last <= waiting_seen;
++  end
+ 
+-  assign target_pulse = request_seen & ~request_seen_last & {WIDTH{!target_rst}};
++  assign target_pulse = ((request_seen & ~request_seen_last) | (waiting_seen & ~waiting_seen_last))
++                        & {WIDTH{!target_rst}};
+ 
+ endmodule
 diff -ruN a/rtl/sau_return_path.sv b/rtl/sau_return_path.sv
 --- a/rtl/sau_return_path.sv
 +++ b/rtl/sau_return_path.sv

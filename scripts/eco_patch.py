@@ -333,9 +333,13 @@ def main():
 
     old_anchors = {key(name): name for name in old.cells if old.is_anchor(name)}
     new_anchors = {key(name): name for name in new.cells if new.is_anchor(name)}
-    removed = sorted(set(old_anchors) - set(new_anchors))
-    if removed:
-        fail(f"{len(removed)} registers or macros of the released netlist are gone, such as {removed[0]}")
+    # A released register that the patched netlist no longer has stays in the layout as it is, with its
+    # inputs and its place in the scan chain, and nothing functional reads it once its loads are patched.
+    # A macro can't go.
+    unused = sorted(set(old_anchors) - set(new_anchors))
+    for name in unused:
+        if not old.cells[old_anchors[name]][0].startswith(("DFF", "SDF")):
+            fail(f"{old_anchors[name]} of the released netlist is gone and is no flop")
     added = set(new_anchors) - set(old_anchors)
     for name in sorted(added):
         if not new.cells[new_anchors[name]][0].startswith("DFF"):
@@ -468,7 +472,9 @@ def main():
                 out.write(tcl("endpoint", "port", pin, *reference) + "\n")
 
     print(f"eco_patch: {len(changed)} changed endpoints, {len(added)} new flops, {len(cells)} cells, "
-          f"{len(renamed)} registers renamed")
+          f"{len(renamed)} registers renamed, {len(unused)} released registers unused")
+    for name in unused:
+        print(f"eco_patch: unused released register {old_anchors[name]}, left in place")
     for anchor, pin in changed:
         print(f"eco_patch: endpoint {new_anchors.get(anchor, anchor) + '/' if anchor else ''}{pin}")
     for name, master, neighbour, _ in flops:

@@ -84,13 +84,14 @@ reason = "each reset pin enters its own two-flop synchroniser"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_bist_start_sync.request*", "u_error_clear_sync.request*"]
-reason = "BIST start and error clear requests, held until acknowledged (four-phase handshake)"
+from = ["u_bist_start_sync.request*", "u_error_clear_sync.request*", "u_bist_start_sync.waiting*",
+  "u_error_clear_sync.waiting*"]
+reason = "BIST start and error clear requests, each a pulse of one hclk cycle on one of two return-to-zero wires"
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_bist_start_sync.u_request_sync.q*", "u_error_clear_sync.u_request_sync.q*"]
-reason = "acknowledges of the four-phase handshakes"
+reason = "acknowledge synchronisers of the released layout, left in place and read by nothing in the ECO layout"
 
 [[crossing]]
 scheme = "synchroniser"
