@@ -263,17 +263,16 @@ through the end of a BIST. A vclk reset sets ``rf_ld_mask`` and ``rf_ld_last`` t
 Store completion
 ~~~~~~~~~~~~~~~~
 
-``rf_st_done`` is high for one cycle for each store. The pulse comes at the earliest in the second
-cycle after the one in which the store's last bank request was on the port, and later when it waits
-for older operations. Consecutive stores can complete in consecutive cycles, and each cycle with
-``rf_st_done`` high counts one store.
+``rf_st_done`` is high for one cycle for each store. The beats of all stores are retired in operation
+order, one a cycle. A beat is retired in the second cycle after the one in which the last bank request
+of its elements was on the port, or in the cycle after the beat before it if that is later. A store's
+pulse comes in the first cycle that is no earlier than the retirement of its last beat, later than the
+pulse of every older store, and at least two cycles after the transfer of the last beat of every older
+load. Each cycle with ``rf_st_done`` high counts one store.
 
-Taken together, the transfers of the last beats of loads and the ``rf_st_done`` pulses of stores come
-in operation order, each in a later cycle than the one before it.
-
-* A store's pulse comes after the cycle in which the last beat of every older load is transferred.
-  While such a beat waits on ``rf_ld`` for ``rf_ld_ready``, the pulse waits too.
-* The last beat of a load is offered only after the pulses of all older stores.
+The last beat of a load is offered only after the pulses of all older stores. Taken together, the
+transfers of the last beats of loads and the ``rf_st_done`` pulses of stores come in operation order,
+each in a later cycle than the one before it.
 
 The order is free elsewhere. Beats other than the last of a load can be transferred before the
 ``rf_st_done`` of an older store, and bank requests of younger operations can go out before it.

@@ -234,8 +234,9 @@ its ROB bank in the first cycle its write port has no return.
   one cycle later, and keeps the macro's read enable low. A row is therefore never read and written
   in one cycle.
 
-Store-ring rows are freed in order once all their elements have been read. A store is complete when
-its last row is freed. Its ``rf_st_done`` pulse then waits for its turn in the operation-order FIFO.
+Store-ring rows are freed in order, one a cycle, once all their elements have been read. A store is
+complete when its last row is freed. Its ``rf_st_done`` pulse then waits for its turn in the
+operation-order FIFO.
 
 Load return and row assembly
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -271,9 +272,9 @@ Operation-order FIFO and idle
 
 The operation-order FIFO is 64 entries deep, one for each accepted operation, so that it does not
 limit before the rings do. A store at its head pulses ``rf_st_done`` once the store is complete and
-no last load beat sits in the output register or the skid entry. The pulse comes two cycles after
-the store's last bank request was on the port when nothing older waits. A load at its head leaves
-the FIFO when its last row enters the output stage.
+no last load beat sits in the output register or the skid entry. Its timing at the port is given in
+the Balta-SAU interface document, section Store completion. A load at its head leaves the FIFO when
+its last row enters the output stage.
 
 The unit is idle when the operation queue, the AG, the queues and windows, the pick, request and
 return pipelines, both ROB rings, staging, the store data buffer, the output register and skid entry

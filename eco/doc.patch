@@ -1,7 +1,7 @@
 diff -ruN a/doc/integration.rst b/doc/integration.rst
 --- a/doc/integration.rst
 +++ b/doc/integration.rst
-@@ -96,7 +96,7 @@
+@@ -98,7 +98,7 @@
       - ``ahb_hreadyout`` is low while the synchronised reset is asserted. A transfer whose data phase
         meets a reset longer than one cycle is dropped (a write has no effect and a read returns 0).
         A BIST start or ``ERROR`` clear still crossing may be lost. ``STATUS`` and ``ERROR`` keep
@@ -10,7 +10,7 @@ diff -ruN a/doc/integration.rst b/doc/integration.rst
  
  Note that holding ``ahb_hreadyout`` low during the block's hclk reset departs from the AHB-Lite
  rule that a slave drives it high in reset. It stalls a transfer whose address phase falls in the
-@@ -169,6 +169,8 @@
+@@ -171,6 +171,8 @@
  whatever ``bank_rsp_valid`` says. It only compares ``bank_rsp_valid`` with its schedule of reads and sets
  the sticky bits of the ``ERROR`` register on a mismatch, so a controller with another latency
  returns wrong load data and shows up in ``ERROR``. Firmware should read ``ERROR`` after bring-up.
@@ -22,7 +22,7 @@ diff -ruN a/doc/integration.rst b/doc/integration.rst
 diff -ruN a/doc/interface.rst b/doc/interface.rst
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -305,6 +305,9 @@
+@@ -304,6 +304,9 @@
  * ``bank_rsp_valid[b]`` high with no read request to bank ``b`` eight cycles earlier sets
    ``ERROR.rsp_unexpected``.
  
@@ -32,7 +32,7 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
  For 10 cycles (``BANK_LATENCY + 2``) after the synchronised vclk reset ends, ``bank_rsp_valid`` is not
  checked, because responses to reads sent before the reset can still arrive.
  
-@@ -391,8 +394,8 @@
+@@ -390,8 +393,8 @@
     * - 0x000
       - ``ID``
       - RO
@@ -43,7 +43,7 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
     * - 0x004
       - ``CONFIG``
       - RO
-@@ -408,7 +411,7 @@
+@@ -407,7 +410,7 @@
       - ``ERROR``
       - RW1C
       - 0x0000_0000
@@ -52,7 +52,7 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
     * - 0x010
       - ``BIST_CTRL``
       - WO
-@@ -422,19 +425,47 @@
+@@ -421,19 +424,47 @@
  
  * ``CONFIG`` is a constant. Its value is given for ``WINDOW_DEPTH`` = 8.
  * ``STATUS``, ``ERROR`` and ``BIST_FAIL`` are held in the vclk domain and read through two-flop
@@ -103,7 +103,7 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
  Memory BIST
  -----------
  
-@@ -482,7 +513,9 @@
+@@ -481,7 +512,9 @@
    by the reset may have written some of its elements. Responses to reads sent before the reset are
    taken without a check (Bank responses, above).
  * The hclk side runs on. ``STATUS`` reads 0 from one vclk and two hclk cycles after the synchronised
@@ -114,7 +114,7 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
    A ``BIST_CTRL`` start or an ``ERROR`` clear that reaches the vclk side during the reset is dropped.
  * After the synchronised reset ends, ``rf_op_ready`` rises and an operation offered from the first
    cycle after ``vrst_n`` rises is accepted at the first edge with ``rf_op_ready`` high. It runs as on
-@@ -492,7 +525,8 @@
+@@ -491,7 +524,8 @@
  ~~~~~~~~~~~~~~~~
  
  * The hclk side holds no register state of its own. A BIST start or an ``ERROR`` clear still in its
@@ -127,7 +127,7 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
 diff -ruN a/doc/spec.rst b/doc/spec.rst
 --- a/doc/spec.rst
 +++ b/doc/spec.rst
-@@ -478,7 +478,44 @@
+@@ -479,7 +479,44 @@
  * ``sau_reset_sync``, two plain flops for each reset.
  
  The crossing paths are bounded by a maximum delay of one vclk period (909 ps) that ignores clock
@@ -173,7 +173,7 @@ diff -ruN a/doc/spec.rst b/doc/spec.rst
  
  *Test clock mux.* In ``test_mode`` the hclk domain is clocked from vclk. The mux is built from kit
  cells (an inverter and an AO22) instantiated in ``sau_clock_mux``, so that case analysis on
-@@ -747,11 +784,13 @@
+@@ -748,11 +785,13 @@
       - ``rf_ld_ready`` and ``rf_sd_valid`` stalls, ``STATUS.idle`` while the last beats of loads wait on
         ``rf_ld``, and rows held in the ROB leaving one a cycle once ``rf_ld_ready`` rises
     * - ``vreset``, ``hreset``
