@@ -78,8 +78,10 @@ Resets
 beside ``hclk``. Each passes through two plain flops of its own clock, and the result is used as a
 synchronous reset. It acts on the registers at the third edge after the pin falls and ends after the
 second edge that samples the pin high. The paths from the pins to the first synchroniser flops are
-held to 909 ps (vclk) and 2,000 ps (hclk) inside the block. The pins may be driven in any order and
-need no relation to the clocks. In ``test_mode`` they drive the resets directly.
+held to 909 ps (vclk) and 2,000 ps (hclk) inside the block. The pins need no relation to the clocks
+and may be driven in any order, except that at power-up ``vrst_n`` must stay low until ``hclk`` runs
+and ``hrst_n`` has been sampled low by three hclk edges. Otherwise the power-up state of the hclk
+side can start a BIST. In ``test_mode`` the pins drive the resets directly.
 
 Each reset can be asserted alone. The interface document, section Resets, gives the full behaviour.
 

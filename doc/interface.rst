@@ -462,7 +462,8 @@ Resets
 Each reset pin is synchronised in its domain by two flops. The synchronised reset is asserted
 after the second edge that samples the pin low, so it acts on the registers at the third edge, and it
 ends after the second edge that samples the pin high. The port logic uses only the synchronised
-reset, never the pin. In ``test_mode`` the pins drive the resets directly.
+reset, never the pin. In ``test_mode`` the pins drive the resets directly. At power-up, ``vrst_n``
+must stay low until ``hrst_n`` has been sampled low by three hclk edges.
 
 vclk reset alone
 ~~~~~~~~~~~~~~~~

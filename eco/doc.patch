@@ -1,7 +1,7 @@
 diff -ruN a/doc/integration.rst b/doc/integration.rst
 --- a/doc/integration.rst
 +++ b/doc/integration.rst
-@@ -98,7 +98,7 @@
+@@ -100,7 +100,7 @@
       - ``ahb_hreadyout`` is low while the synchronised reset is asserted. A transfer whose data phase
         meets a reset longer than one cycle is dropped (a write has no effect and a read returns 0).
         A BIST start or ``ERROR`` clear still crossing may be lost. ``STATUS`` and ``ERROR`` keep
@@ -10,7 +10,7 @@ diff -ruN a/doc/integration.rst b/doc/integration.rst
  
  Note that holding ``ahb_hreadyout`` low during the block's hclk reset departs from the AHB-Lite
  rule that a slave drives it high in reset. It stalls a transfer whose address phase falls in the
-@@ -171,6 +171,8 @@
+@@ -173,6 +173,8 @@
  whatever ``bank_rsp_valid`` says. It only compares ``bank_rsp_valid`` with its schedule of reads and sets
  the sticky bits of the ``ERROR`` register on a mismatch, so a controller with another latency
  returns wrong load data and shows up in ``ERROR``. Firmware should read ``ERROR`` after bring-up.
@@ -103,7 +103,7 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
  Memory BIST
  -----------
  
-@@ -481,7 +512,9 @@
+@@ -482,7 +513,9 @@
    by the reset may have written some of its elements. Responses to reads sent before the reset are
    taken without a check (Bank responses, above).
  * The hclk side runs on. ``STATUS`` reads 0 from one vclk and two hclk cycles after the synchronised
@@ -114,7 +114,7 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
    A ``BIST_CTRL`` start or an ``ERROR`` clear that reaches the vclk side during the reset is dropped.
  * After the synchronised reset ends, ``rf_op_ready`` rises and an operation offered from the first
    cycle after ``vrst_n`` rises is accepted at the first edge with ``rf_op_ready`` high. It runs as on
-@@ -491,7 +524,8 @@
+@@ -492,7 +525,8 @@
  ~~~~~~~~~~~~~~~~
  
  * The hclk side holds no register state of its own. A BIST start or an ``ERROR`` clear still in its
