@@ -3,7 +3,8 @@ Balta-SAU interface
 
 Balta-SAU has four groups of ports: the links to the vector register file (VRF) on the west edge,
 sixteen bank ports on the east edge, an AHB-Lite slave and the test ports on the south edge. The VRF
-and bank ports run on vclk and the AHB slave on hclk. The two clocks are asynchronous.
+and bank ports run on vclk and the AHB slave on hclk. The two clocks are asynchronous. While vclk
+runs, hclk may stop without affecting the vclk side.
 
 Ports
 -----
@@ -245,7 +246,8 @@ elements ``8k`` to ``8k+7``, element ``8k+l`` in lane ``l``. Lanes past the end 
 last beat are ignored. A beat can be accepted at the earliest one edge after its store.
 ``rf_sd_ready`` is high only while an accepted store still owes beats and the two-beat store data
 buffer has room. It is low while the synchronised vclk reset is asserted and while a BIST runs. While
-a BIST start is pending, beats of stores already accepted are still taken.
+a BIST start is pending, beats of stores already accepted are still taken. ``rf_sd_valid`` must not
+wait for ``rf_op_ready``, ``rf_st_done`` or a beat of a younger load, which would deadlock.
 
 Load data
 ~~~~~~~~~
@@ -401,8 +403,8 @@ write to it is ignored.
      - ``STATUS``
      - RO
      - 0x0000_0001
-     - [0] ``idle``, [1] ``bist_pending``, [2] ``bist_running``, [3] ``bist_done``, [4] ``bist_pass``,
-       [31:5] 0
+     - [0] ``idle``, also 1 while a BIST runs, [1] ``bist_pending``, [2] ``bist_running``,
+       [3] ``bist_done``, [4] ``bist_pass``, [31:5] 0
    * - 0x00C
      - ``ERROR``
      - RW1C
@@ -422,6 +424,8 @@ write to it is ignored.
 * ``CONFIG`` is a constant. Its value is given for ``WINDOW_DEPTH`` = 8.
 * ``STATUS``, ``ERROR`` and ``BIST_FAIL`` are held in the vclk domain and read through two-flop
   synchronisers. A change shows after one vclk and two hclk cycles.
+* The unit is idle from the cycle after the last ``rf_st_done`` pulse or last load-beat transfer, and not
+  idle from the cycle after an operation is accepted.
 * ``STATUS`` reads 0, ``idle`` included, while the vclk side is in reset. Its reset column is the value
   read once the vclk side is out of reset and idle.
 * The ``ERROR`` bits are sticky. They are cleared by the vclk reset and by writing 1 to the bit. The
@@ -444,10 +448,11 @@ A BIST runs in four steps, as seen at the ports:
    set. ``rf_op_ready`` is low from the cycle in which the start becomes pending. An operation transferred at the edge where the start becomes pending is accepted and
    completes before the BIST begins. Operations already accepted complete normally, their store data
    is still taken and their load data returned.
-#. When the unit is idle the BIST begins and ``STATUS.bist_running`` is set. While it runs,
+#. When the unit is idle the BIST begins and ``STATUS.bist_running`` is set. A pending start leaves
+   pending at the end of the first idle cycle, and the BIST then runs for 647 cycles. While it runs,
    ``rf_op_ready``, ``rf_sd_ready``, ``rf_ld_valid``, ``rf_st_done`` and ``bank_req_valid`` are low.
    A ``bank_rsp_valid`` in this time sets ``ERROR.rsp_unexpected``.
-#. The march takes 648 vclk cycles from the start being taken to its end (unit harness). Then ``bist_done`` is set,
+#. At the end of the run ``bist_done`` is set,
    ``bist_pass`` is set if no fail bit is set, and ``BIST_FAIL`` holds one bit per macro.
    ``rf_op_ready`` can be high again from the cycle in which ``bist_done`` is set.
 

@@ -22,7 +22,7 @@ diff -ruN a/doc/integration.rst b/doc/integration.rst
 diff -ruN a/doc/interface.rst b/doc/interface.rst
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -304,6 +304,9 @@
+@@ -306,6 +306,9 @@
  * ``bank_rsp_valid[b]`` high with no read request to bank ``b`` eight cycles earlier sets
    ``ERROR.rsp_unexpected``.
  
@@ -32,7 +32,7 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
  For 10 cycles (``BANK_LATENCY + 2``) after the synchronised vclk reset ends, ``bank_rsp_valid`` is not
  checked, because responses to reads sent before the reset can still arrive.
  
-@@ -390,8 +393,8 @@
+@@ -392,8 +395,8 @@
     * - 0x000
       - ``ID``
       - RO
@@ -43,7 +43,7 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
     * - 0x004
       - ``CONFIG``
       - RO
-@@ -407,7 +410,7 @@
+@@ -409,7 +412,7 @@
       - ``ERROR``
       - RW1C
       - 0x0000_0000
@@ -52,7 +52,7 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
     * - 0x010
       - ``BIST_CTRL``
       - WO
-@@ -421,19 +424,47 @@
+@@ -423,21 +426,49 @@
  
  * ``CONFIG`` is a constant. Its value is given for ``WINDOW_DEPTH`` = 8.
  * ``STATUS``, ``ERROR`` and ``BIST_FAIL`` are held in the vclk domain and read through two-flop
@@ -60,6 +60,8 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
 +  synchronisers. A change of ``STATUS`` or ``BIST_FAIL`` shows after one vclk and two hclk cycles.
 +  The first error of an ``ERROR`` record shows two vclk and two hclk cycles after its response
 +  cycle, and a further error while a bit is set shows after one vclk and two hclk cycles.
+ * The unit is idle from the cycle after the last ``rf_st_done`` pulse or last load-beat transfer, and not
+   idle from the cycle after an operation is accepted.
  * ``STATUS`` reads 0, ``idle`` included, while the vclk side is in reset. Its reset column is the value
    read once the vclk side is out of reset and idle.
  * The ``ERROR`` bits are sticky. They are cleared by the vclk reset and by writing 1 to the bit. The
@@ -103,7 +105,7 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
  Memory BIST
  -----------
  
-@@ -482,7 +513,9 @@
+@@ -487,7 +518,9 @@
    by the reset may have written some of its elements. Responses to reads sent before the reset are
    taken without a check (Bank responses, above).
  * The hclk side runs on. ``STATUS`` reads 0 from one vclk and two hclk cycles after the synchronised
@@ -114,7 +116,7 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
    A ``BIST_CTRL`` start or an ``ERROR`` clear that reaches the vclk side during the reset is dropped.
  * After the synchronised reset ends, ``rf_op_ready`` rises and an operation offered from the first
    cycle after ``vrst_n`` rises is accepted at the first edge with ``rf_op_ready`` high. It runs as on
-@@ -492,7 +525,8 @@
+@@ -497,7 +530,8 @@
  ~~~~~~~~~~~~~~~~
  
  * The hclk side holds no register state of its own. A BIST start or an ``ERROR`` clear still in its
