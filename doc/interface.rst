@@ -434,6 +434,13 @@ write to it is ignored.
   the bit set. ``ERROR`` reads 0 after a vclk reset and is not changed by an hclk reset.
 * A write of 1 to ``BIST_CTRL[0]`` is ignored while a start is pending or a BIST runs, and is dropped
   if it reaches the vclk side while that side is in reset.
+* A BIST start or an ``ERROR`` clear written alone takes effect at the third vclk edge after the hclk
+  edge that ends its write's data phase, or one edge later when a synchroniser flop resolves late.
+* A write of 1 to a bit of ``BIST_CTRL`` or ``ERROR`` while an earlier write of 1 to that bit is still
+  in its request handshake takes effect only after that handshake has ended, some 8 to 9 hclk cycles
+  after the write. Such an ``ERROR`` clear also clears the errors detected in those cycles, so
+  firmware should not write ``ERROR`` again within 10 hclk cycles of a write of 1. Such a BIST start
+  is ignored, because the first one is pending or running by then, unless a vclk reset dropped it.
 * ``bist_done`` and ``bist_pass`` keep their values until the next start is taken
   (``bist_pending`` rises) or a vclk reset. ``BIST_FAIL`` is valid while ``bist_done`` is 1. The pass
   and fail bits settle two vclk cycles before ``bist_done`` is set.
