@@ -526,7 +526,8 @@ $(ECO_DIR)/synth.v: $(ECO_DIR)/synth.hash
 eco_synth: $(ECO_DIR)/synth.v
 
 # The patch lists the cells to copy, the endpoints to reconnect and the new flops, from the netlists of
-# the released and the patched RTL. The router session applies it to eco.odb, places the new cells among
+# the released and the patched RTL, reading released gates of eco.odb where they compute what a patched
+# cone needs. The router session applies it to eco.odb, places the new cells among
 # the locked released ones, stitches the new flops into the scan chains and routes the touched nets.
 # ECO_ENDPOINTS names registers (without their cell suffix) or ports to patch even where the netlists
 # simulate alike.
@@ -534,10 +535,10 @@ ECO_PATCH := $(ECO_DIR)/patch.tcl
 ECO_SCRIPTS := flow/eco_function.tcl flow/settings.tcl flow/scan_swap.tcl
 ECO_ENDPOINTS ?=
 
-$(ECO_PATCH): $(SYNTH_NETLIST) $(ECO_DIR)/synth.v scripts/eco_patch.py
+$(ECO_PATCH): $(SYNTH_NETLIST) $(ECO_DIR)/synth.v scripts/eco_patch.py $(BUILD_DIR)/eco.odb
 	@mkdir -p $(ECO_DIR)/reports
 	@python3 scripts/eco_patch.py $(SYNTH_NETLIST) $(ECO_DIR)/synth.v $@ --lef $(LEF_FILES) --lib $(LIB_FILES) \
-	  $(foreach endpoint,$(ECO_ENDPOINTS),--endpoint '$(endpoint)') > $(ECO_DIR)/reports/eco_patch.txt \
+	  --layout $(BUILD_DIR)/eco.def $(foreach endpoint,$(ECO_ENDPOINTS),--endpoint '$(endpoint)') > $(ECO_DIR)/reports/eco_patch.txt \
 	  || { rm -f $@; cat $(ECO_DIR)/reports/eco_patch.txt; exit 1; }
 	@head -n 1 $(ECO_DIR)/reports/eco_patch.txt
 

@@ -278,10 +278,30 @@ foreach name $new_flops {
   attach [$flop findITerm SE] [[$neighbour findITerm SE] getNet]
 }
 
+# NEW DRIVERS
+# A cut net keeps its name, loads and wires, and only its driver changes: the copied driver moves onto it,
+# and the released driver is left on a net of its own without loads, for the sweep
+set dead_nets {}
+foreach line $patch {
+  if {[lindex $line 0] ne "driver"} {
+    continue
+  }
+  set old_driver [[$block findInst [lindex $line 1]] findITerm [lindex $line 2]]
+  set net [$old_driver getNet]
+  set copied_net [patch_net [lrange $line 3 end]]
+  detach $old_driver
+  lappend dead_nets [odb::dbNet_create $block "[lindex $line 1]_[lindex $line 2]_dead"]
+  attach $old_driver [lindex $dead_nets end]
+  foreach iterm [$copied_net getITerms] {
+    detach $iterm
+    attach $iterm $net
+  }
+  odb::dbNet_destroy $copied_net
+}
+
 # ENDPOINTS
 # A port is fed through its own port buffer, which keeps its place; one is added where the port has none
 set port_buffer_master [$db findMaster BUFx4_ASAP7_75t_R]
-set dead_nets {}
 foreach line $patch {
   if {[lindex $line 0] ne "endpoint"} {
     continue
@@ -484,11 +504,11 @@ proc nearest_leaf {flop point} {
 
 # PLACEMENT
 # Each new cell starts at the mean of the placed pins it meets, repeated so that cells between new ones
-# settle too. Clock, scan and wide nets are left out of the mean. A new flop that lands over 30 um from
-# every leaf buffer of its clock branch would stretch a leaf and slow the clock of its sinks, so it is
-# put at the nearest leaf buffer instead and the other cells settle again. The register clock has only
-# two leaves, and the ERROR synchroniser, whose first stage has a 400 ps bound on its input, is pulled
-# to them in this way.
+# settle too. Clock, scan and wide nets are left out of the mean, unless a cell meets no other net. A new
+# flop that lands over 30 um from every leaf buffer of its clock branch would stretch a leaf and slow the
+# clock of its sinks, so it is put at the nearest leaf buffer instead and the other cells settle again.
+# The register clock has only two leaves, and the ERROR synchroniser, whose first stage has a 400 ps bound
+# on its input, is pulled to them in this way.
 global_connect
 set core [$block getCoreArea]
 set leaf_reach [expr {30 * $dbu}]
@@ -503,14 +523,14 @@ foreach round {logic clock} {
       set inst [$block findInst $name]
       set xs {}
       set ys {}
+      set wide_xs {}
+      set wide_ys {}
       foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [[$iterm getMTerm] getName] in {CLK SE SI}} {
           continue
         }
-        if {[llength [$net getITerms]] > $max_fanout} {
-          continue
-        }
+        set wide [expr {[llength [$net getITerms]] > $max_fanout}]
         foreach other [$net getITerms] {
           set other_inst [$other getInst]
           set other_name [$other_inst getName]
@@ -524,14 +544,27 @@ foreach round {logic clock} {
           } else {
             continue
           }
-          lappend xs $x
-          lappend ys $y
+          if {$wide} {
+            lappend wide_xs $x
+            lappend wide_ys $y
+          } else {
+            lappend xs $x
+            lappend ys $y
+          }
+        }
+        if {$wide} {
+          continue
         }
         foreach bterm [$net getBTerms] {
           set box [$bterm getBBox]
           lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
           lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
         }
+      }
+      # A cell that meets only wide nets, such as an inverter between two select nets, sits at their mean
+      if {[llength $xs] == 0} {
+        set xs $wide_xs
+        set ys $wide_ys
       }
       if {[llength $xs] > 0} {
         dict set positions $name [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] \

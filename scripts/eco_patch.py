@@ -224,10 +224,10 @@ def read_functions(lib_files):
 # its cell suffix, macro output, input port) draws from its own name. An endpoint whose word differs
 # has changed. Equal words are not a proof: the equivalence check of the ECO netlist is.
 class Simulation:
-    def __init__(self, netlist, functions):
+    def __init__(self, netlist, functions, fixed=None):
         self.netlist = netlist
         self.functions = functions
-        self.values = {}
+        self.values = dict(fixed or {})
 
     @staticmethod
     def random_word(name):
@@ -322,6 +322,7 @@ def main():
     parser.add_argument("--lib", nargs="+", required=True)
     parser.add_argument("--endpoint", action="append", default=[],
                         help="register (without its cell suffix) or port to patch even if its logic looks unchanged")
+    parser.add_argument("--layout", help="DEF of the released layout, whose gates the patch may read from")
     args = parser.parse_args()
 
     directions = read_directions(args.lef)
@@ -347,30 +348,102 @@ def main():
     renamed = {old_anchors[name]: new_anchors[name] for name in new_anchors
                if name in old_anchors and old_anchors[name] != new_anchors[name]}
 
-    # CHANGED ENDPOINTS
-    # An endpoint has changed where the simulation differs or where its logic reads a new register
-    reaches = {}
-
-    def reaches_new(net):
+    # FAN-IN WALKS
+    def fan_in_any(net, memo, stop, test):
+        # Whether test holds for a register or gate output in the fan-in of net, not walking past stop nets
         pending = [net]
         while pending:
             current = pending.pop()
-            if current in reaches:
+            if current in memo:
                 continue
             driver = new.drivers.get(current)
-            if driver is None or driver[0] == "":
-                reaches[current] = False
+            if current in stop:
+                memo[current] = test(current, None)
+            elif driver is None or driver[0] == "":
+                memo[current] = False
             elif new.is_anchor(driver[0]):
-                reaches[current] = key(driver[0]) in added
+                memo[current] = test(current, driver[0])
             else:
-                inputs = [bit for _, bit in new.inputs[driver[0]] if bit not in reaches]
+                inputs = [bit for _, bit in new.inputs[driver[0]] if bit not in memo]
                 if inputs:
                     pending.append(current)
                     pending.extend(inputs)
                     continue
-                reaches[current] = any(reaches[bit] for _, bit in new.inputs[driver[0]])
-        return reaches[net]
+                memo[current] = test(current, driver[0]) or any(memo[bit] for _, bit in new.inputs[driver[0]])
+        return memo[net]
 
+    def is_new_register(net, instance):
+        return instance is not None and new.is_anchor(instance) and key(instance) in added
+
+    reaches = {}
+
+    def reaches_new(net):
+        return fan_in_any(net, reaches, set(), is_new_register)
+
+    # RELEASED GATES
+    # Gates of the released netlist that the layout still has, by their simulated words. Nets that simulate
+    # as a constant are left out, since random words tell little about them.
+    placed = set()
+    if args.layout:
+        in_components = False
+        for line in open(args.layout):
+            if line.startswith("COMPONENTS"):
+                in_components = True
+            elif line.startswith("END COMPONENTS"):
+                break
+            elif in_components and line.lstrip().startswith("- "):
+                placed.add(line.split()[1].replace("\\", ""))
+        if not placed:
+            fail(f"no components in {args.layout}")
+
+    def gates_by_word(words):
+        gates = {}
+        for net, (instance, pin) in sorted(old.drivers.items()):
+            if instance == "" or old.is_anchor(instance) or instance not in placed:
+                continue
+            word = words.of(net)
+            if word not in (0, PATTERN_MASK):
+                gates.setdefault(word, (instance, pin, net))
+        return gates
+
+    # CUT NETS
+    # A patched net that reads a new register, but does what a released gate's output did while the new
+    # registers hold 0, is cut: the copy of its driver takes that gate's place on the released net, whose
+    # loads keep their wires and logic. A changed BIST start, say, then leaves the BIST's own logic as it
+    # is. Only the first such net on each path is cut.
+    cuts = {}
+    if placed:
+        new_outputs = [net for net, (instance, _) in new.drivers.items()
+                       if instance and new.is_anchor(instance) and key(instance) in added]
+        held_words = Simulation(new, functions, {net: 0 for net in new_outputs})
+        released_gates = gates_by_word(old_words)
+        candidates = {}
+        taken = set()
+        for net, (instance, _) in sorted(new.drivers.items()):
+            if instance == "" or new.is_anchor(instance) or not reaches_new(net):
+                continue
+            gate = released_gates.get(held_words.of(net))
+            if gate and gate[0] not in taken and new_words.of(net) != old_words.of(gate[2]):
+                candidates[net] = gate
+                taken.add(gate[0])
+        upstream = {}
+        for net in sorted(candidates):
+            driver = new.drivers[net][0]
+            if not any(fan_in_any(bit, upstream, set(), lambda current, _: current in candidates)
+                       for _, bit in new.inputs[driver]):
+                cuts[net] = candidates[net]
+
+    # The released netlist as the layout will have it, with the patched function on every cut net
+    cut_words = Simulation(old, functions, {gate[2]: new_words.of(net) for net, gate in cuts.items()})
+    reaches_uncut = {}
+
+    def reaches_new_uncut(net):
+        return fan_in_any(net, reaches_uncut, set(cuts), lambda current, instance: current not in cuts
+                          and is_new_register(current, instance))
+
+    # CHANGED ENDPOINTS
+    # An endpoint has changed where its simulation differs from the released one with the cuts made, or
+    # where its logic reads a new register other than through a cut
     old_endpoints = endpoints(old)
     new_endpoints = endpoints(new)
     changed = []
@@ -384,7 +457,7 @@ def main():
             continue
         if endpoint not in old_endpoints:
             fail(f"endpoint {anchor}/{pin} has no counterpart in the released netlist")
-        same = old_words.of(old_endpoints[endpoint]) == new_words.of(net) and not reaches_new(net)
+        same = cut_words.of(old_endpoints[endpoint]) == new_words.of(net) and not reaches_new_uncut(net)
         if is_clock_pin(master, pin):
             if not same:
                 fail(f"the clock of {anchor} changes, which the ECO can't follow")
@@ -392,11 +465,28 @@ def main():
         if not same or (anchor or pin) in forced:
             changed.append(endpoint)
 
-    # CONES
-    # Each changed endpoint's fan-in is copied up to the anchors, which the router finds by name
-    cells = {}
+    # REUSED GATES
+    # A net of a changed cone that reads no new register other than through a cut, and simulates like a
+    # released gate's output with the cuts made, is read from that gate instead of copied
+    gates_after_cuts = gates_by_word(cut_words) if placed else {}
 
-    def net_reference(net):
+    def released_gate(net):
+        if net in cuts:
+            return cuts[net]
+        if not gates_after_cuts or reaches_new_uncut(net):
+            return None
+        return gates_after_cuts.get(new_words.of(net))
+
+    # CONES
+    # Each changed endpoint's fan-in and each cut net's driver are copied up to the anchors, the cut nets
+    # and the reused gates, which the router finds by name
+    cells = {}
+    reused = set()
+
+    def copy_name(instance):
+        return "eco_" + instance.strip("_").replace("[", "_").replace("]", "").replace(".", "_")
+
+    def net_reference(net, own=False):
         if net.startswith("1'b"):
             tie = f"eco_tie_{net[-1]}"
             reference = ("new", f"eco_net_tie_{net[-1]}")
@@ -411,27 +501,37 @@ def main():
             return ("port", pin)
         if new.is_anchor(instance):
             return ("pin", db_name(instance), pin)
+        gate = None if own else released_gate(net)
+        if gate:
+            reused.add(gate[0])
+            return ("pin", db_name(gate[0]), gate[1])
         return ("new", "eco_net_" + net.strip("_").replace("[", "_").replace("]", "").replace(".", "_"))
 
     pending = [new_endpoints[endpoint] for endpoint in changed]
     for name in sorted(added):
         pending.extend(net for pin, net in new.inputs[new_anchors[name]] if not is_clock_pin("DFF", pin))
     seen = set()
+
+    def copy_driver(net):
+        instance = new.drivers[net][0]
+        name = copy_name(instance)
+        if name not in cells:
+            master, pins = new.cells[instance]
+            cells[name] = (master, {pin: net_reference(bit, own=bit == net and net in cuts)
+                                    for pin, bit in pins.items()})
+            pending.extend(bit for bit in pins.values() if bit != net)
+
+    for net in sorted(cuts):
+        copy_driver(net)
     while pending:
         net = pending.pop()
         if net in seen or net.startswith("1'b"):
             continue
         seen.add(net)
         driver = new.drivers.get(net)
-        if driver is None or driver[0] == "" or new.is_anchor(driver[0]):
+        if driver is None or driver[0] == "" or new.is_anchor(driver[0]) or released_gate(net):
             continue
-        instance = driver[0]
-        name = "eco_" + instance.strip("_").replace("[", "_").replace("]", "").replace(".", "_")
-        if name in cells:
-            continue
-        master, pins = new.cells[instance]
-        cells[name] = (master, {pin: net_reference(bit) for pin, bit in pins.items()})
-        pending.extend(pins.values())
+        copy_driver(net)
 
     # NEW FLOPS
     # A new flop takes the clock net of the released flop that shares its clock in the patched netlist
@@ -462,6 +562,8 @@ def main():
         for name, (master, connections) in sorted(cells.items()):
             pins = " ".join(tcl(pin, *reference) for pin, reference in sorted(connections.items()))
             out.write(tcl("cell", name, master) + " " + pins + "\n")
+        for net, (instance, pin, _) in sorted(cuts.items()):
+            out.write(tcl("driver", db_name(instance), pin, *net_reference(net, own=True)) + "\n")
         for anchor, pin in changed:
             reference = net_reference(new_endpoints[(anchor, pin)])
             if anchor in added:
@@ -472,7 +574,10 @@ def main():
                 out.write(tcl("endpoint", "port", pin, *reference) + "\n")
 
     print(f"eco_patch: {len(changed)} changed endpoints, {len(added)} new flops, {len(cells)} cells, "
-          f"{len(renamed)} registers renamed, {len(unused)} released registers unused")
+          f"{len(renamed)} registers renamed, {len(unused)} released registers unused, "
+          f"{len(reused)} released gates read, {len(cuts)} released nets given a new driver")
+    for net, (instance, pin, _) in sorted(cuts.items()):
+        print(f"eco_patch: new driver for {instance}/{pin}")
     for name in unused:
         print(f"eco_patch: unused released register {old_anchors[name]}, left in place")
     for anchor, pin in changed:
