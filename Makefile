@@ -225,6 +225,29 @@ clock_check eco_clock_check:
 	env CLOCK_NETLIST=$(CHECK_LAYOUT_DIR)/final.v CLOCK_SPEF=$(CHECK_LAYOUT_DIR)/final.spef SDC_FILE=$(CHECK_SDC) \
 	  CLOCK_NAME=$(CLOCK_NAME) CLOCK_TIMER="$(CLOCK_TIMER)" $(CLOCK_TIMER) scripts/clock_report.tcl
 
+# RAM PATH TIMING
+# Slacks of the paths out of and into the RAMs, whose arcs and checks are scaled from their typical view by
+# the kit's SS/TT and FF/TT cell ratios, one router session for each mode and corner, with the SDC's derate beside.
+RAM_TIMING_DIR = $(CHECK_LAYOUT_DIR)/ram_timing
+RAM_MODES := func bist
+RAM_RATIO_FLOOR := 50
+
+.PHONY: ram_timing
+ram_timing: $(BUILD_DIR)/final.odb
+ram_timing eco_ram_timing: ROUTER_THREADS := 4
+ram_timing eco_ram_timing:
+	@mkdir -p $(RAM_TIMING_DIR)
+	python3 scripts/corner_ratios.py --jobs 3 --floor $(RAM_RATIO_FLOOR) --tt "$(call cell_libs,TT)" \
+	  --ss "$(call cell_libs,SS)" --ff "$(call cell_libs,FF)" --out $(RAM_TIMING_DIR)/ratios.txt > $(RAM_TIMING_DIR)/ratios.log
+	env RAM_LAYOUT=$(CHECK_LAYOUT_DIR)/final.odb RAM_SPEF=$(CHECK_LAYOUT_DIR)/final.spef RAM_CONSTRAINTS=$(CHECK_CONSTRAINTS) \
+	  RAM_MODES="$(RAM_MODES)" RAM_RATIOS=$(RAM_TIMING_DIR)/ratios.txt RAM_TIMER="$(ROUTER)" \
+	  $(foreach corner,SS FF TT,RAM_LIBS_$(corner)="$(call cell_libs,$(corner)) $(MACRO_LIBS)") \
+	  $(ROUTER) scripts/ram_timing.tcl > $(RAM_TIMING_DIR)/timing.log 2>&1 || { tail -n 20 $(RAM_TIMING_DIR)/timing.log; exit 1; }
+	@{ echo "Layout $(CHECK_LAYOUT_DIR)/final.odb, parasitics $(CHECK_LAYOUT_DIR)/final.spef"; echo; \
+	  cat $(RAM_TIMING_DIR)/ratios.log; echo; sed -n '/^RAM derates/,$$p' $(RAM_TIMING_DIR)/timing.log; } \
+	  > $(RAM_TIMING_DIR)/report.txt
+	@cat $(RAM_TIMING_DIR)/report.txt
+
 # GATE-LEVEL CHECKS
 GATELEVEL_DIR := $(BUILD_DIR)/gatelevel
 FINAL_NETLIST := $(BUILD_DIR)/final.v
@@ -612,7 +635,7 @@ eco_scan_shift: $(ECO_DIR)/final.odb
 # block's.
 ECO_DESIGN_JSON := eco/design.json
 ECO_CHECKS := eco_clock_check eco_power eco_layout_figures eco_scan_enable_proof eco_cell_models \
-  eco_netlist_sim eco_xcheck eco_xcheck_netlist
+  eco_netlist_sim eco_xcheck eco_xcheck_netlist eco_ram_timing
 
 .PHONY: $(ECO_CHECKS)
 $(filter-out eco_xcheck,$(ECO_CHECKS)): $(ECO_DIR)/final.odb
