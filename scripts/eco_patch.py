@@ -397,14 +397,50 @@ def main():
             fail(f"no components in {args.layout}")
 
     def gates_by_word(words):
-        gates = {}
+        gates = defaultdict(list)
         for net, (instance, pin) in sorted(old.drivers.items()):
             if instance == "" or old.is_anchor(instance) or instance not in placed:
                 continue
             word = words.of(net)
             if word not in (0, PATTERN_MASK):
-                gates.setdefault(word, (instance, pin, net))
+                gates[word].append((instance, pin, net))
         return gates
+
+    # Equal words are not enough where a net differs only on rare inputs: a write decode is 0 in nearly
+    # every random pattern, say. A match must also read exactly the same registers, macros and ports.
+    def support(netlist, net, memo):
+        pending = [net]
+        while pending:
+            current = pending[-1]
+            if current in memo:
+                pending.pop()
+                continue
+            driver = netlist.drivers.get(current)
+            if current.startswith("1'b"):
+                memo[current] = frozenset()
+            elif driver is None:
+                memo[current] = frozenset({"open " + current})
+            elif driver[0] == "":
+                memo[current] = frozenset({"port " + driver[1]})
+            elif netlist.is_anchor(driver[0]):
+                memo[current] = frozenset({f"{key(driver[0])} {driver[1]}"})
+            else:
+                inputs = [bit for _, bit in netlist.inputs[driver[0]] if bit not in memo]
+                if inputs:
+                    pending.extend(inputs)
+                    continue
+                memo[current] = frozenset().union(*(memo[bit] for _, bit in netlist.inputs[driver[0]]))
+            pending.pop()
+        return memo[net]
+
+    new_support = {}
+    old_support = {}
+
+    def first_match(gates, net, net_support):
+        for gate in gates:
+            if support(old, gate[2], old_support) == net_support:
+                return gate
+        return None
 
     # CUT NETS
     # A patched net that reads a new register, but does what a released gate's output did while the new
@@ -416,13 +452,15 @@ def main():
         new_outputs = [net for net, (instance, _) in new.drivers.items()
                        if instance and new.is_anchor(instance) and key(instance) in added]
         held_words = Simulation(new, functions, {net: 0 for net in new_outputs})
+        held_support = {net: frozenset() for net in new_outputs}
         released_gates = gates_by_word(old_words)
         candidates = {}
         taken = set()
         for net, (instance, _) in sorted(new.drivers.items()):
             if instance == "" or new.is_anchor(instance) or not reaches_new(net):
                 continue
-            gate = released_gates.get(held_words.of(net))
+            gates = released_gates.get(held_words.of(net), [])
+            gate = first_match(gates, net, support(new, net, held_support)) if gates else None
             if gate and gate[0] not in taken and new_words.of(net) != old_words.of(gate[2]):
                 candidates[net] = gate
                 taken.add(gate[0])
@@ -435,6 +473,7 @@ def main():
 
     # The released netlist as the layout will have it, with the patched function on every cut net
     cut_words = Simulation(old, functions, {gate[2]: new_words.of(net) for net, gate in cuts.items()})
+    old_support = {gate[2]: support(new, net, new_support) for net, gate in cuts.items()}
     reaches_uncut = {}
 
     def reaches_new_uncut(net):
@@ -475,7 +514,8 @@ def main():
             return cuts[net]
         if not gates_after_cuts or reaches_new_uncut(net):
             return None
-        return gates_after_cuts.get(new_words.of(net))
+        gates = gates_after_cuts.get(new_words.of(net), [])
+        return first_match(gates, net, support(new, net, new_support)) if gates else None
 
     # CONES
     # Each changed endpoint's fan-in and each cut net's driver are copied up to the anchors, the cut nets
