@@ -6,11 +6,11 @@ diff -ruN a/tb/balta_sau_tb.sv b/tb/balta_sau_tb.sv
    localparam logic [11:0] REG_BIST_CTRL = 12'h010;
    localparam logic [11:0] REG_BIST_FAIL = 12'h014;
 -  localparam logic [31:0] ID_VALUE = 32'h5341_5501;
-+  localparam logic [31:0] ID_VALUE = 32'h5341_5502;
++  localparam logic [31:0] ID_VALUE = 32'h5341_5503;
    localparam logic [31:0] CONFIG_VALUE = 32'h0002_0808;  // queue depth 32, latency 8, window 8
  
    localparam int MAX_ERRORS = 30;
-@@ -39,6 +39,7 @@
+@@ -40,6 +40,7 @@
    end
  
    // hclk runs at 2.0 ns with an offset, with no fixed phase to vclk
@@ -18,7 +18,7 @@ diff -ruN a/tb/balta_sau_tb.sv b/tb/balta_sau_tb.sv
    bit hclk_run = 1'b1;
  
    initial begin
-@@ -157,7 +158,9 @@
+@@ -158,7 +159,9 @@
        $display("ERROR at %0.3f ns, vclk edge %0d: %s", $realtime, edge_count, text);
    endfunction
  
@@ -28,7 +28,7 @@ diff -ruN a/tb/balta_sau_tb.sv b/tb/balta_sau_tb.sv
      if (error_count == 0)
        $display("BENCH PASS");
      else
-@@ -236,6 +239,15 @@
+@@ -237,6 +240,15 @@
    int inject_unexpected = 0;
    longint missing_edge = -1;
    longint unexpected_edge = -1;
@@ -44,7 +44,7 @@ diff -ruN a/tb/balta_sau_tb.sv b/tb/balta_sau_tb.sv
  
    // MONITOR STATE
  
-@@ -284,6 +296,8 @@
+@@ -286,6 +298,8 @@
      end
      foreach (last_request_at[b])
        last_request_at[b] = -10;
@@ -53,18 +53,22 @@ diff -ruN a/tb/balta_sau_tb.sv b/tb/balta_sau_tb.sv
      prev_ld_valid = 1'b0;
      prev_ld_ready = 1'b0;
      prev_ld_data = '0;
-@@ -294,6 +308,224 @@
+@@ -296,6 +310,233 @@
      prev_req_wdata = '0;
    end
  
 +  // ERROR REFERENCE
 +  // The reference follows ERROR on the vclk side edge by edge. A candidate holds the shown bits, the bits of
 +  // a new record that wait one cycle, the bank and a flag for each clear in flight. Where a clear may reach
-+  // the vclk side at more than one edge, the candidates split, and a read may match any of them.
++  // the vclk side at more than one edge, the candidates split. Each candidate also keeps the values it showed
++  // after the last eight edges, and a read keeps only the candidates that showed its value at the edge it
++  // sampled, so that the reads of one run must all follow a single course of the clears.
 +
 +  localparam int CLEAR_SLOTS = 8;
++  localparam int HISTORY_EDGES = 8;
 +
 +  typedef struct packed {
++    logic [6*HISTORY_EDGES-1:0] history;   // {bits, bank} shown, newest edge in the low bits
 +    logic [CLEAR_SLOTS-1:0] cleared;
 +    logic [3:0] bank;
 +    logic [1:0] waiting;
@@ -76,7 +80,6 @@ diff -ruN a/tb/balta_sau_tb.sv b/tb/balta_sau_tb.sv
 +  logic [1:0] clear_mask[CLEAR_SLOTS];
 +  longint clear_first[CLEAR_SLOTS];        // earliest and latest vclk edge of arrival
 +  longint clear_last[CLEAR_SLOTS];
-+  longint clear_request_ps[2];             // latest rise of each bit's clear request
 +  logic [63:0] error_shown[256];           // values the vclk side may hold after each edge, bit {bits, bank}
 +  longint vclk_edge_ps[256];
 +  longint vclk_period_ps = 909;
@@ -88,8 +91,6 @@ diff -ruN a/tb/balta_sau_tb.sv b/tb/balta_sau_tb.sv
 +    error_states.push_back(empty);
 +    foreach (clear_active[k])
 +      clear_active[k] = 1'b0;
-+    clear_request_ps[0] = -1_000_000;
-+    clear_request_ps[1] = -1_000_000;
 +    foreach (error_shown[k])
 +      error_shown[k] = 64'd1;
 +    foreach (vclk_edge_ps[k])
@@ -144,10 +145,14 @@ diff -ruN a/tb/balta_sau_tb.sv b/tb/balta_sau_tb.sv
 +    return state;
 +  endfunction
 +
++  function automatic logic [5:0] shown_code(error_state_t state);
++    return state.shown == 2'b00 ? 6'd0 : {state.shown, state.bank};
++  endfunction
++
 +  // The failures of response edge e reach the sticky bits at e + 2
 +  task automatic error_reference_edge();
 +    error_state_t next_states[$];
-+    bit seen[logic [15:0]];
++    bit seen[logic [$bits(error_state_t)-1:0]];
 +    logic [1:0] found;
 +    logic [3:0] found_bank;
 +    logic [63:0] shown;
@@ -201,6 +206,8 @@ diff -ruN a/tb/balta_sau_tb.sv b/tb/balta_sau_tb.sv
 +        foreach (next_states[j])
 +          next_states[j].cleared[k] = 1'b0;
 +      end
++    foreach (next_states[j])
++      next_states[j].history = {next_states[j].history[6*HISTORY_EDGES-7:0], shown_code(next_states[j])};
 +
 +    error_states.delete();
 +    shown = '0;
@@ -208,24 +215,21 @@ diff -ruN a/tb/balta_sau_tb.sv b/tb/balta_sau_tb.sv
 +      if (!seen.exists(next_states[j])) begin
 +        seen[next_states[j]] = 1'b1;
 +        error_states.push_back(next_states[j]);
-+        shown[next_states[j].shown == 2'b00 ? 6'd0 : {next_states[j].shown, next_states[j].bank}] = 1'b1;
++        shown[shown_code(next_states[j])] = 1'b1;
 +      end
 +    error_shown[edge_count % 256] = shown;
 +  endtask
 +
-+  // A clear written to ERROR rises as a request at the end of the write and is taken at the third vclk edge
-+  // after it. While the bit's previous request is still in its handshake, the new one waits up to 18 ns.
++  // A clear written to ERROR rises as a request at the end of the write and acts at the third vclk edge after
++  // it, or at the fourth where the first synchroniser stage resolves late. A clear that follows another at
++  // once keeps the same timing.
 +  task automatic note_error_clear(logic [1:0] mask);
-+    longint done_ps;
 +    longint last;
 +    bit tie;
-+    done_ps = now_ps();
-+    last = edge_before(done_ps, tie);
++    last = edge_before(now_ps(), tie);
 +    for (int b = 0; b < 2; b++)
 +      if (mask[b]) begin
 +        int slot;
-+        longint latest;
-+        longint request_ps;
 +        slot = -1;
 +        for (int k = CLEAR_SLOTS - 1; k >= 0; k--)
 +          if (!clear_active[k])
@@ -234,18 +238,10 @@ diff -ruN a/tb/balta_sau_tb.sv b/tb/balta_sau_tb.sv
 +          fail("more ERROR clears in flight than the reference holds");
 +          return;
 +        end
-+        latest = last + 3 + tie;
-+        request_ps = done_ps;
-+        if (done_ps < clear_request_ps[b] + 18_000) begin
-+          bit late_tie;
-+          request_ps = clear_request_ps[b] + 18_000;
-+          latest = edge_before(request_ps, late_tie) + 4;
-+        end
-+        clear_request_ps[b] = request_ps;
 +        clear_active[slot] = 1'b1;
 +        clear_mask[slot] = 2'(1 << b);
 +        clear_first[slot] = last + 3;
-+        clear_last[slot] = latest;
++        clear_last[slot] = last + 4 + tie;
 +      end
 +  endtask
 +
@@ -272,13 +268,26 @@ diff -ruN a/tb/balta_sau_tb.sv b/tb/balta_sau_tb.sv
 +          values = {values, values == "" ? "" : " or ", $sformatf("0x%08h", error_value(2'(k >> 4), k % 16))};
 +      fail($sformatf("ERROR reads 0x%08h (bank %0d), expected %s from the errors injected", value, value[11:8],
 +                     values));
++    end else if (edge_count - last < HISTORY_EDGES) begin
++      error_state_t kept[$];
++      int age;
++      age = int'(edge_count - last);
++      foreach (error_states[i])
++        if (error_states[i].history[6*age +: 6] == {value[1:0], value[11:8]} ||
++            (tie && age > 0 && error_states[i].history[6*(age-1) +: 6] == {value[1:0], value[11:8]}))
++          kept.push_back(error_states[i]);
++      if (kept.size() == 0)
++        fail($sformatf("ERROR reads 0x%08h, which no single course of the clears gives after the reads before",
++                       value));
++      else
++        error_states = kept;
 +    end
 +  endtask
 +
    // VCLK MONITOR AND SCOREBOARD
  
    // The synchroniser adds two edges to either end of a reset, except in test mode
-@@ -543,6 +775,7 @@
+@@ -584,6 +825,7 @@
        first_accept_after_reset = -1;
        flush_due = 1'b1;
      end
@@ -286,7 +295,7 @@ diff -ruN a/tb/balta_sau_tb.sv b/tb/balta_sau_tb.sv
      if (!reset_acted && vrst_fall_seen >= 0 && edge_count >= vrst_fall_seen + 3)
        reset_acted = 1'b1;
      if (!reset_acted)
-@@ -640,9 +873,18 @@
+@@ -681,9 +923,18 @@
      return edge_count >= accept_edge_of[owner] + data_delay[owner];
    endfunction
  
@@ -305,7 +314,7 @@ diff -ruN a/tb/balta_sau_tb.sv b/tb/balta_sau_tb.sv
      int slot;
  
      // operations
-@@ -716,22 +958,32 @@
+@@ -757,22 +1008,32 @@
      for (int b = 0; b < 16; b++)
        if (!valid[b])
          data[64*b +: 64] = random_word(driver_stream);
@@ -341,7 +350,7 @@ diff -ruN a/tb/balta_sau_tb.sv b/tb/balta_sau_tb.sv
      bank_rsp_valid = valid;
      bank_rsp_rdata = data;
      rsp_valid_slot[slot] = '0;
-@@ -767,6 +1019,20 @@
+@@ -808,6 +1069,20 @@
      end
    end
  
@@ -362,7 +371,57 @@ diff -ruN a/tb/balta_sau_tb.sv b/tb/balta_sau_tb.sv
    // With now set, the address phase starts at once instead of at the next falling edge
    task automatic ahb_transfer(logic [11:0] address, bit write, logic [31:0] wdata, output logic [31:0] rdata,
                                input bit now = 1'b0);
-@@ -834,6 +1100,36 @@
+@@ -865,6 +1140,49 @@
+     fail($sformatf("register 0x%03h never read 0x%08h under mask 0x%08h (last 0x%08h)", address, want, mask, value));
+   endtask
+ 
++  // Transfers back to back, each address phase in the data phase of the one before. Each transfer's read data
++  // and the time of the edge that ends its data phase are returned, and stalls counts the edges with
++  // ahb_hready low.
++  task automatic ahb_back_to_back(logic [11:0] address[$], bit write[$], logic [31:0] wdata[$],
++                                  output logic [31:0] rdata[$], output longint done_ps[$], output int stalls,
++                                  input bit now = 1'b0);
++    int waits;
++    rdata.delete();
++    done_ps.delete();
++    stalls = 0;
++    if (!now)
++      @(negedge bus_clk);
++    for (int k = 0; k <= address.size(); k++) begin
++      if (k < address.size()) begin
++        ahb_hsel = 1'b1;
++        ahb_htrans = 2'b10;
++        ahb_haddr = address[k];
++        ahb_hwrite = write[k];
++        ahb_hsize = 3'b010;
++      end else begin
++        ahb_hsel = 1'b0;
++        ahb_htrans = 2'b00;
++        ahb_haddr = 12'(random_word(main_stream));
++      end
++      if (k > 0)
++        ahb_hwdata = write[k - 1] ? wdata[k - 1] : main_stream.word();
++      waits = 0;
++      do begin
++        @(posedge bus_clk);
++        waits++;
++      end while (ahb_hready !== 1'b1 && waits < 200);
++      if (waits >= 200)
++        abort($sformatf("AHB transfer %0d of %0d back to back never completed", k, address.size()));
++      stalls += waits - 1;
++      if (k > 0) begin
++        rdata.push_back(ahb_hrdata);
++        done_ps.push_back(now_ps());
++      end
++      if (k < address.size())
++        @(negedge bus_clk);
++    end
++  endtask
++
+   task automatic wait_bist_started();
+     logic [31:0] value;
+     for (int k = 0; k < 50; k++) begin
+@@ -875,6 +1193,36 @@
      fail("BIST start request never seen as pending or running");
    endtask
  
@@ -399,7 +458,7 @@ diff -ruN a/tb/balta_sau_tb.sv b/tb/balta_sau_tb.sv
    // SEQUENCE TASKS
  
    task automatic cycles(int count);
-@@ -1302,11 +1598,47 @@
+@@ -1343,11 +1691,47 @@
      ahb_wait_for(REG_ERROR, 32'h1, 32'h3, 20);
      ahb_write(REG_ERROR, 32'h1);
      ahb_wait_for(REG_ERROR, 32'h0, 32'h3, 10);
@@ -447,7 +506,7 @@ diff -ruN a/tb/balta_sau_tb.sv b/tb/balta_sau_tb.sv
    // Load rows held in the ROB at a vclk reset must not come back after it. The load ring is filled while
    // rf_ld_ready is low and the reset comes. One-element loads then use every ring row again, spaced so that
    // each row's response comes after the row before it has left, and a row still marked as held in the ROB
-@@ -1482,6 +1814,14 @@
+@@ -1523,6 +1907,14 @@
      while (total_requests < 600 && edge_count - start < 5000)
        @(posedge vclk);
  
@@ -462,7 +521,7 @@ diff -ruN a/tb/balta_sau_tb.sv b/tb/balta_sau_tb.sv
      // reset alone, vclk traffic runs on
      @(negedge hclk);
      hrst_n = 1'b0;
-@@ -1495,6 +1835,9 @@
+@@ -1536,6 +1928,9 @@
      ahb_expect(REG_BIST_FAIL, 32'h0);
      ahb_expect(REG_ID, ID_VALUE);
      ahb_expect(REG_CONFIG, CONFIG_VALUE);
@@ -472,15 +531,24 @@ diff -ruN a/tb/balta_sau_tb.sv b/tb/balta_sau_tb.sv
      wait_drained();
      ahb_expect(REG_STATUS, 32'h19, 32'h1f);
      for (int length = 1; length <= 3; length++) begin
-@@ -1702,6 +2045,7 @@
+@@ -1743,6 +2138,16 @@
      for (int delay = 0; delay < 8; delay += 2)
        repeat_error_clear(0, delay);
      wait_drained();
 +    bank_records();
++
++    // Clears back to back with a new error behind them. With three in a row, the error comes between the second
++    // clear and the third.
++    for (int delay = 0; delay <= 10; delay++) begin
++      clears_back_to_back(2'b11, 2, delay);
++      clears_back_to_back(2'b10, 2, delay);
++    end
++    for (int delay = -2; delay <= 0; delay++)
++      clears_back_to_back(2'b11, 3, delay);
  
      // traffic after the errors still works
      plan_op(1'b1, addr_t'(5000), 32'd5, 256);
-@@ -1740,6 +2084,124 @@
+@@ -1781,6 +2186,205 @@
      ahb_wait_for(REG_ERROR, 32'h0, bit_mask, 10);
    endtask
  
@@ -602,6 +670,133 @@ diff -ruN a/tb/balta_sau_tb.sv b/tb/balta_sau_tb.sv
 +    ahb_wait_for(REG_ERROR, 32'h0, '1, 10);
 +  endtask
 +
++  // Clears of ERROR back to back (the first given, then 0x3), an unexpected response of bank 9 at the given
++  // vclk edge after the bus edge that ends the last clear, and thirty reads back to back with no write. Each
++  // clear acts at the third or fourth vclk edge after its write, so a read that samples the vclk side from
++  // the fourth edge after the last write on comes after all of them, and from there an error once read must
++  // stay. From a delay of two on, the new error reaches the bits after the last clear.
++  task automatic clears_back_to_back(logic [1:0] first, int writes, int delay);
++    logic [11:0] address[$];
++    bit write[$];
++    logic [31:0] wdata[$];
++    logic [31:0] value[$];
++    longint done_ps[$];
++    int stalls;
++    longint last_ps;
++    longint last_edge;
++    logic [31:0] held;
++    int held_read;
++    string clears;
++    bit tie;
++
++    // a record of bank 13 with both bits
++    missing_in(16'h2000);
++    unexpected_in(16'h0008);
++    ahb_wait_for(REG_ERROR, error_value(2'b11, 13), '1, 20);
++
++    clears = $sformatf("0x%0h", first);
++    for (int k = 0; k < writes; k++) begin
++      address.push_back(REG_ERROR);
++      write.push_back(1'b1);
++      wdata.push_back(k == 0 ? 32'(first) : 32'h3);
++      if (k > 0)
++        clears = {clears, ", 0x3"};
++    end
++    repeat (30) begin
++      address.push_back(REG_ERROR);
++      write.push_back(1'b0);
++      wdata.push_back('0);
++    end
++
++    // the last write ends half a bus cycle and one per write after this falling edge, between two vclk edges
++    do begin
++      @(negedge bus_clk);
++      last_ps = now_ps() + (2 * writes + 1) * bus_period_ps() / 2;
++      last_edge = edge_before(last_ps, tie);
++    end while (tie);
++    unexpected_banks = 16'h0200;
++    unexpected_at = last_edge + delay;
++    inject_unexpected = 1;
++    ahb_back_to_back(address, write, wdata, value, done_ps, stalls, 1'b1);
++    if (inject_unexpected != 0)
++      fail($sformatf("unexpected response not injected at edge %0d", unexpected_at));
++    inject_unexpected = 0;
++    unexpected_at = -1;
++    unexpected_banks = '1;
++    if (stalls != 0 || done_ps[writes - 1] != last_ps)
++      fail($sformatf("ERROR clears back to back with %0d wait states, the last ending at %0d ps, not %0d ps",
++                     stalls, done_ps[writes - 1], last_ps));
++
++    // reads after the clears
++    held = '0;
++    held_read = 0;
++    for (int k = writes; k < value.size(); k++) begin
++      if (edge_before(done_ps[k] - 2 * bus_period_ps(), tie) < last_edge + 4)
++        continue;
++      if (held[1:0] != 2'b00 && value[k] !== held) begin
++        fail($sformatf("ERROR read %0d of 30 gives 0x%08h after 0x%08h at read %0d, with no write since the clears %s",
++                       k - writes + 1, value[k], held, held_read - writes + 1, clears));
++        break;
++      end
++      if (held[1:0] == 2'b00) begin
++        held = value[k];
++        held_read = k;
++      end
++    end
++    if (delay >= 2 && value[value.size() - 1][1] !== 1'b1)
++      fail($sformatf("ERROR reads 0x%08h at the last of 30 reads, bank 9 lost %0d cycles after the clears %s",
++                     value[value.size() - 1], delay, clears));
++
++    ahb_write(REG_ERROR, 32'h3);
++    ahb_wait_for(REG_ERROR, 32'h0, '1, 10);
++  endtask
++
    // A single-bank stream runs into the credit stall at once, since the AG emits one element a cycle
    // and the bank takes one in two.
    task automatic run_single_bank();
+@@ -2020,6 +2624,7 @@
+     wait_drained();
+     bist_start_after_dropped();
+     bist_start_behind_store();
++    bist_starts_back_to_back();
+ 
+     // FAULTY RAMS
+     // With +ram_fault_ns=N the RAM models each read one bit wrong from N ns on, so a BIST after that time
+@@ -2171,6 +2776,37 @@
+     ahb_wait_for(REG_STATUS, 32'h19, 32'h1f, 3);
+   endtask
+ 
++  // Two starts written back to back on an idle unit give exactly one BIST
++  task automatic bist_starts_back_to_back();
++    logic [11:0] address[$];
++    bit write[$];
++    logic [31:0] wdata[$];
++    logic [31:0] unused[$];
++    longint done_ps[$];
++    int stalls;
++    longint pending_edge;
++    longint done_edge;
++    address = '{REG_BIST_CTRL, REG_BIST_CTRL};
++    write = '{1'b1, 1'b1};
++    wdata = '{32'h1, 32'h1};
++    ahb_back_to_back(address, write, wdata, unused, done_ps, stalls);
++    wait_op_ready(1'b0, 60, pending_edge);
++    if (pending_edge < 0) begin
++      fail("no BIST after two starts written back to back");
++      return;
++    end
++    wait_op_ready(1'b1, 1000, done_edge);
++    if (done_edge < 0)
++      fail("the BIST of two starts back to back never ended");
++    else if (done_edge - pending_edge != BIST_CYCLES)
++      fail($sformatf("the BIST of two starts back to back took %0d cycles on an idle unit, not %0d",
++                     done_edge - pending_edge, BIST_CYCLES));
++    wait_op_ready(1'b0, 60, pending_edge);
++    if (pending_edge >= 0)
++      fail("a second BIST after two starts written back to back");
++    ahb_wait_for(REG_STATUS, 32'h19, 32'h1f, 3);
++  endtask
++
+   // MAIN
+ 
+   initial begin
