@@ -287,6 +287,135 @@ worst hold +1.6 ps at FF, into the scan input of ``g_bank[10].u_slice.paired[1]`
 took the four ``error_bank`` flops. The ``ERROR`` synchroniser inputs have +181.7 ps at TT against
 their 400 ps bound.
 
+Clears written back to back
+---------------------------
+
+Commit a3b5be7 changed the request crossing of the ECO RTL (``sau_request_sync``). With the
+four-phase handshake, a BIST start or an ``ERROR`` clear written while an earlier request of the same
+bit was still crossing waited for the whole round trip, 8 to 9 hclk cycles, and then cleared the bit
+that late. An error found in between was wiped with no write. Each request is now a pulse of one hclk
+cycle on one of two return-to-zero wires. It acts at the third vclk edge after the hclk edge that ends
+its write's data phase, or at the fourth where a synchroniser flop resolves late, also when it follows
+another request at once.
+
+The ECO testbench had not seen the fault. Its reference of ``ERROR`` modelled the wait (up to 18 ns
+after the previous request), and no run wrote two clears back to back. The testbench of commit
+e5a49fe (``eco/tb.patch``) adds these checks:
+
+- ``bank_error`` builds a record of bank 13 with both bits (0x0000_0d03) from a missing and an
+  unexpected response. It then writes clears to ``ERROR`` back to back with zero wait states, each
+  address phase in the data phase of the write before, and reads ``ERROR`` thirty times back to back
+  with no further write. An unexpected response of bank 9, which has no read due, comes at the d-th
+  vclk edge after the hclk edge that ends the last write. The 25 trials are 0x3 then 0x3 and 0x2 then
+  0x3 with d from 0 to 10, and three writes of 0x3 with d from -2 to 0, which put the error between
+  the second clear and the third.
+- A read that samples the vclk side at or after the fourth vclk edge after the last write comes after
+  every clear. From the first such read that shows an error, every later read must give the same
+  value, and from d = 2 on the last read must show ``rsp_unexpected``.
+- The reference takes each clear at the third or fourth vclk edge after its write and no longer queues
+  it. Each candidate also keeps what it showed over the last eight vclk edges, and a read keeps only
+  the candidates that showed its value. Before, one read could match a candidate with a clear at one
+  edge and the next read a candidate with the clear at the other.
+- ``bist`` writes two BIST starts back to back on an idle unit. Exactly one BIST must follow, 648
+  cycles from pending to done, and no second one after it.
+- The testbench expects ``ID`` revision 03. With revision 02 still in the testbench, ``idle``,
+  ``vreset``, ``hreset`` and ``bank_error`` failed on their ``ID`` reads at a3b5be7.
+
+Results
+~~~~~~~
+
+We ran both bench targets of the ECO (``make eco_source``, then ``make bench`` and ``make
+bench_verilator`` with ``DESIGN_JSON=eco/design.json`` and the bench folders under
+``build/balta_sau/eco``) on the ECO RTL of a3b5be7 and on a copy whose ``eco/rtl.patch`` was that of
+a3b5be7^:
+
+=====================================  =================================  ==================
+Run                                    ECO RTL of a3b5be7^ (four-phase)   ECO RTL of a3b5be7
+=====================================  =================================  ==================
+``bank_error``                         fails, stopped after 30 errors     passes
+``idle``, ``vreset``, ``hreset``       fail on ``ID`` (revision 02)       pass
+the other seven                        pass                               pass
+=====================================  =================================  ==================
+
+On a3b5be7 the two simulators print the same FIGURE, ERROR and BENCH lines. Every FIGURE line is that
+of the bench before the change. The only ERROR and BENCH lines that changed are the ``ID`` failures,
+now gone, and the verdicts of the four runs they failed. ``bank_error`` now takes 8,277 vclk cycles (4,455 before). The checks of ``bist`` end at
+9,638 ns (8,984 ns before) and between 9,428 and 9,668 ns over the bench seeds 1 to 41, before the
+RAM fault at 10,000 ns. All twelve runs passed with the seeds 2 to 41 in Verilator and 2 to 11 in the
+simulator of ``make bench``, and the lines of seeds 2 to 11 agree between the two.
+
+On the four-phase RTL the new reference already fails the existing case of a clear written again
+while the first one crosses, and then the first new trial::
+
+   ERROR at 357.731 ns, vclk edge 394: ERROR reads 0x00000002 (bank 0), expected 0x00000000 from the errors injected
+   ERROR at 4075.731 ns, vclk edge 4484: ERROR reads 0x00000000 (bank 0), expected 0x00000902 from the errors injected
+
+The run stops at the error limit in that trial. To see every trial, we raised the limit in a copy of
+the testbench and printed the thirty reads. All 25 trials failed the reference (4 to 24 reads each)
+and the check of a held error, and all 18 with d of 2 or more failed the check of the last read, for
+example::
+
+   ERROR at 4925.731 ns, vclk edge 5419: ERROR read 9 of 30 gives 0x00000000 after 0x00000902 at read 5, with no write since the clears 0x3, 0x3
+   ERROR at 4925.731 ns, vclk edge 5419: ERROR reads 0x00000000 at the last of 30 reads, bank 9 lost 3 cycles after the clears 0x3, 0x3
+
+The first ten reads of two trials, as bits/bank in hex:
+
+==================  =========================================  =========================================
+Trial               a3b5be7^                                   a3b5be7
+==================  =========================================  =========================================
+0x3, 0x3, d = 2     3/d 3/d 0/0 0/0 2/9 2/9 2/9 2/9 0/0 0/0    3/d 3/d 0/0 2/9 2/9 2/9 2/9 2/9 2/9 2/9
+0x2, 0x3, d = 2     3/d 3/d 1/d 2/9 2/9 2/9 2/9 2/9 0/0 0/0    3/d 3/d 1/d 0/0 2/9 2/9 2/9 2/9 2/9 2/9
+==================  =========================================  =========================================
+
+On a3b5be7 no read of any trial changes once the last clear has acted.
+
+Mutants of the crossing
+~~~~~~~~~~~~~~~~~~~~~~~
+
+We applied mutants of ``sau_request_sync`` by hand to a copy of the patched RTL and ran
+``bank_error``, ``bist``, ``vreset`` and ``hreset`` in the simulator of ``make bench``:
+
+=================================================  =========================================
+Mutant                                             Result
+=================================================  =========================================
+second wire never raised                           ``bank_error`` fails
+second wire's edge detector left out               ``bank_error`` fails
+second wire's edge taken against the first wire    ``bank_error`` fails
+second wire taken as a level                       ``bank_error`` fails
+first wire high for as long as requests follow     ``bank_error`` fails, only in the trials
+                                                   of three writes
+first wire one vclk edge late                      ``bank_error`` fails
+second wire one vclk edge late                     passes every run
+=================================================  =========================================
+
+The last survivor acts at the fourth vclk edge, which the rule allows, so it can't be told from a
+late synchroniser at the ports. The four-phase RTL also passes the new BIST check, because a pending
+or running BIST ignores the delayed second start.
+
+Sign-off
+~~~~~~~~
+
+``signoff run signoff/balta_sau_eco.toml --only lock,design,bench,mutants -j 4`` on e5a49fe, after
+``make eco_source``, took about five minutes. ``lock`` did not apply:
+
+.. code-block:: text
+
+   PASS  design       14 of 14 items passed, 4 s
+   PASS  bench        16 of 16 items passed, 38 s
+   PASS  mutants      2 of 2 items passed, 301 s
+
+``mutants`` gave 29 of 30 (3 proved equivalent) and 19 of 20 (one set aside by its rule and redrawn).
+The two survivors hold the clock gates of the operation-order FIFO (``sau_order_fifo.sv:32``, numbered
+10 in this run and 12 in earlier ones) and of stage 4 of the tag pipeline (106), as in every earlier
+run of the ECO. The figures of ``bench`` are those of the release.
+
+Not run:
+
+- The ECO layout and netlists of a3b5be7, and sign-off's gate-level check of the new trials.
+- The ECO's documents still call the crossing a four-phase handshake (the specification, section
+  Clocks, resets and modes) and give no rule for requests written back to back. They were not
+  changed here.
+
 Not run or still open
 ---------------------
 
