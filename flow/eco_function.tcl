@@ -962,10 +962,12 @@ set capacitance_violations [sta::max_capacitance_violation_count]
 if {$missed > 0 || [worst_slack -max] < 0 || [worst_slack -min] < 0 || $slew_violations > 0 || $capacitance_violations > 0} {
   puts "eco_function: $missed touched endpoints miss, $slew_violations slew and $capacitance_violations load limits, repaired on the extracted routes"
   global_route -start_incremental
+  # The repair keeps 10 ps of setup and 5 ps of hold in hand, since routing its own changes again
+  # costs a few ps: a repair to +4.1 ps of setup ended at -2.8 ps once rerouted and extracted.
   fenced_repair {
     repair_design
-    repair_timing -setup -setup_margin 0
-    repair_timing -hold -hold_margin 0
+    repair_timing -setup -setup_margin 10
+    repair_timing -hold -hold_margin 5
   }
   detailed_placement
   incr rerouted [route_touched $report_dir]

@@ -15,17 +15,20 @@ gds = "build/balta_sau/eco/final.gds"
 
 # FROZEN
 # The ECO starts from the routed layout of release 1.0.1. Left out: netlist and logic, which the
-# change alters; clock_tree, which gains the new flops as sinks and a leaf buffer for flops far from
-# every leaf; base_layers, which gain the new cells and their fill. The exceptions are the released cells that the ECO stage
-# removes or renames (build/balta_sau/eco/reports/eco_summary.txt), as the frozen check names them.
+# change alters; clock_tree, which gains the new flops as sinks; base_layers, which gain the new cells
+# and their fill. The exceptions are the released cells that the ECO stage removes or renames
+# (build/balta_sau/eco/reports/eco_summary.txt), as the frozen check names them.
 [frozen]
 start = "build/balta_sau/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
-except = ["_095224_", "_095899_", "_095903_", "_095904_", "_095905_", "_095906_", "_096616_", "_096617_",
-  "_102714_", "_110789_", "_110790_", "_110791_", "_110792_", "_111366_", "_111367_", "_111370_", "_111371_",
-  "_119747_", "_119792_", "_119793_", "_122777_", "rebuffer367", "rebuffer368", "rebuffer369", "rebuffer370",
-  "error_sticky[0]$_DFF_P_", "error_sticky[1]$_DFF_P_"]
-reason = "the ECO stage removes the 25 released cells that the patched endpoints leave without a load, and gives error_sticky[0] and [1] the names of the patched netlist in the same cells and places; fill is not compared"
+except = ["_095607_", "_095919_", "_095920_", "_096286_", "_096616_", "_096617_", "_110267_", "_110329_",
+  "_110692_", "_110693_", "_110694_", "_110695_", "_110696_", "_110697_", "_110698_", "_110729_", "_110789_",
+  "_110790_", "_110791_", "_110792_", "_111298_", "_111370_", "_111371_", "_111471_", "_111472_", "_111473_",
+  "_111475_", "_119274_", "_119275_", "_119388_", "_119723_", "_119747_", "_119792_", "_119793_", "_122777_",
+  "_127814_", "_146125_", "_146164_", "_146165_", "_146167_", "rebuffer26666", "rebuffer367", "rebuffer368",
+  "rebuffer369", "rebuffer370", "remap18516", "remap18517", "error_sticky[0]$_DFF_P_",
+  "error_sticky[1]$_DFF_P_"]
+reason = "the ECO stage removes the 47 released cells that the patched endpoints and new drivers leave without a load, and gives error_sticky[0] and [1] the names of the patched netlist in the same cells and places; fill is not compared"
 
 # MODES
 
@@ -129,7 +132,8 @@ names = ["ahb_hresp", "ahb_hrdata[26]", "ahb_hrdata[27]", "ahb_hrdata[29]", "ahb
 reason = "the slave always answers OKAY, and these read data bits are 0 in every register of the map"
 
 # ECO GOALS
-# Planned from the patch: 18 flops and their logic, with buffers, and no released cell moved.
+# Planned for the ERROR.bank patch of 18 flops and its logic, with buffers, and no released cell moved.
+# Release 1.2 adds the request crossing's 9 flops and is held to the same goals.
 [[goal]]
 figure = "cells_added"
 max = 150
