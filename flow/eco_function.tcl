@@ -976,6 +976,38 @@ if {$missed > 0 || [worst_slack -max] < 0 || [worst_slack -min] < 0 || $slew_vio
   set slack_after [touched_slacks]
 }
 
+# HOLD ON SCAN INPUTS
+# A new flop on a small clock leaf delays the leaf's other sinks by a few ps, so a scan input fed from an
+# earlier leaf can fall short of hold in shift mode on a net that the fenced repair leaves alone. Each
+# scan input within 3 ps of a hold miss there takes a buffer in front of it, as shift setup has some
+# 5 ns to spare.
+set scan_hold_floor 3
+sta::redirect_string_begin
+catch {report_checks -path_delay min -scenes {shift_ss shift_ff} -group_path_count 1000 -endpoint_path_count 1 \
+  -slack_max $scan_hold_floor -format end}
+set text [sta::redirect_string_end]
+set scan_hold_pins {}
+foreach line [split $text \n] {
+  if {[regexp {^(\S+/SI)\s.*\s(-?[\d.]+)\s+\((MET|VIOLATED)\)} $line -> pin slack] && $pin ni $scan_hold_pins} {
+    lappend scan_hold_pins $pin
+  }
+}
+if {[llength $scan_hold_pins] > 0} {
+  global_route -start_incremental
+  foreach pin $scan_hold_pins {
+    set name "scan_hold_[llength $new_insts]_eco"
+    set buffer [insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [get_pins [string map {[ \\[ ] \\]} $pin]] \
+      -buffer_name $name -net_name $name]
+    lappend new_insts [$buffer getName]
+    puts "eco_function: scan input $pin takes [$buffer getName] for hold"
+  }
+  detailed_placement
+  incr rerouted [route_touched $report_dir]
+  global_connect
+  read_extraction eco_function
+  set slack_after [touched_slacks]
+}
+
 # CHECKS
 set moved 0
 set kept 0

@@ -300,7 +300,8 @@ another request at once.
 
 The ECO testbench had not seen the fault. Its reference of ``ERROR`` modelled the wait (up to 18 ns
 after the previous request), and no run wrote two clears back to back. The testbench of commit
-e5a49fe (``eco/tb.patch``) adds these checks:
+c2ea1d4 (``eco/tb.patch``, first committed on top of a3b5be7 alone, where the runs below were made)
+adds these checks:
 
 - ``bank_error`` builds a record of bank 13 with both bits (0x0000_0d03) from a missing and an
   unexpected response. It then writes clears to ``ERROR`` back to back with zero wait states, each
@@ -395,7 +396,8 @@ or running BIST ignores the delayed second start.
 Sign-off
 ~~~~~~~~
 
-``signoff run signoff/balta_sau_eco.toml --only lock,design,bench,mutants -j 4`` on e5a49fe, after
+``signoff run signoff/balta_sau_eco.toml --only lock,design,bench,mutants -j 4`` on that testbench
+over a3b5be7, after
 ``make eco_source``, took about five minutes. ``lock`` did not apply:
 
 .. code-block:: text

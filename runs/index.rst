@@ -419,7 +419,7 @@ over the core.
      - 74.9%
      - ``release_1.1.1.rst`` (SIGNOFF OPEN: 28 checks passed, clock pin slew 41.6 ps; goals open on 205 cells added and 987 nets rerouted)
    * - ECO clears back to back
-     - e5a49fe, the ECO RTL of a3b5be7
+     - the testbench of c2ea1d4 over a3b5be7
      - both bench targets of the ECO, also on the four-phase crossing of a3b5be7^, and sign-off ``lock``, ``design``, ``bench`` and ``mutants`` of the ECO
      - -
      - -
