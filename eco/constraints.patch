@@ -1,19 +1,16 @@
 diff -ruN a/constraints/crossings.sdc b/constraints/crossings.sdc
 --- a/constraints/crossings.sdc
 +++ b/constraints/crossings.sdc
-@@ -1,15 +1,26 @@
+@@ -1,15 +1,22 @@
  # VCLK TO HCLK
 -set vclk_to_hclk [get_cells {u_status_sync.stage1* u_error_sync.stage1* u_bist_fail_sync.stage1*
 -  u_bist_start_sync.u_acknowledge_sync.stage1* u_error_clear_sync.u_acknowledge_sync.stage1*}]
 -# Status, error, BIST result and request acknowledges enter two-flop synchronisers on hclk. The bound is one vclk
+-# period, the shorter clock, so the bits of a word reach their synchroniser within one sampling edge.
 +set vclk_to_hclk [get_cells {u_status_sync.stage1* u_bist_fail_sync.stage1*}]
-+# The acknowledge synchronisers of the released layout stay in the ECO layout, where nothing reads them, and
-+# the patched netlist has none.
-+set vclk_to_hclk [concat $vclk_to_hclk [get_cells -quiet {u_bist_start_sync.u_acknowledge_sync.stage1*
-+  u_error_clear_sync.u_acknowledge_sync.stage1*}]]
 +set error_to_hclk [get_cells u_error_sync.stage1*]
-+# Status, BIST result and the unused acknowledges enter two-flop synchronisers on hclk. The bound is one vclk
- # period, the shorter clock, so the bits of a word reach their synchroniser within one sampling edge.
++# Status and BIST result enter two-flop synchronisers on hclk. The bound is one vclk period, the shorter
++# clock, so the bits of a word reach their synchroniser within one sampling edge.
  set_max_delay 909 -ignore_clock_latency -from [get_clocks vclk] -to $vclk_to_hclk
 +# ERROR.bank changes one vclk cycle before the error bits rise and at least one cycle after they fall. A bound
 +# of 400 ps keeps 449 ps of that cycle at the synchroniser after 60 ps of vclk skew.

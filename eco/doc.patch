@@ -185,8 +185,8 @@ diff -ruN a/doc/spec.rst b/doc/spec.rst
  * ``sau_sync``, two flops, for the level signals ``STATUS``, ``ERROR`` and ``BIST_FAIL``,
  * ``sau_reset_sync``, two plain flops for each reset.
  
-+A layout patched from release 1.0.1 keeps the acknowledge synchronisers of its request handshake,
-+and nothing reads them.
++A layout patched from release 1.0.1 loses the acknowledge synchronisers of its request handshake,
++and each one's scan successor takes its scan input.
 +
  The crossing paths are bounded by a maximum delay of one vclk period (909 ps) that ignores clock
 -latency, with hold not checked across them.

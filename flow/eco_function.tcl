@@ -414,6 +414,45 @@ while {[llength $dead_nets] > 0} {
     odb::dbNet_destroy $net
   }
 }
+
+# REMOVED REGISTERS
+# A released register that the patched netlist no longer has goes once the sweep has taken the logic it
+# fed. Its output may then feed only the scan chain, through buffers at most, and those loads move to its
+# own scan input, so that the chain closes over the gap.
+set removed_registers [lmap line $patch {
+  if {[lindex $line 0] ne "remove"} continue
+  set inst [$block findInst [lindex $line 1]]
+  if {$inst eq "NULL"} {
+    error "eco_function: no register [lindex $line 1] to remove"
+  }
+  set inst
+}]
+foreach inst $removed_registers {
+  detach [$inst findITerm D]
+}
+foreach inst $removed_registers {
+  set name [$inst getName]
+  set scan_net [[$inst findITerm SI] getNet]
+  set output [$inst findITerm QN]
+  set output_net [$output getNet]
+  if {[llength [$output_net getBTerms]] > 0} {
+    error "eco_function: removed register $name drives a port"
+  }
+  foreach iterm [$output_net getITerms] {
+    if {[$iterm getInst] eq $inst} {
+      continue
+    }
+    if {[[$iterm getMTerm] getName] ne "SI" && ![regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} {
+      error "eco_function: removed register $name still drives [[$iterm getInst] getName]"
+    }
+    detach $iterm
+    attach $iterm $scan_net
+  }
+  lappend removed $name
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output_net
+  puts "eco_function: released register $name removed"
+}
 puts "eco_function: [llength $new_insts] cells added, [llength $removed] removed"
 
 # CLOCK LEAVES

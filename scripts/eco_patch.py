@@ -215,7 +215,9 @@ def read_functions(lib_files):
                 python = re.sub(r"[A-Za-z_]\w*", lambda name: f"v[{name.group(0)!r}]", match.group(1))
                 python = python.replace("!", "~").replace("*", "&").replace("+", "|")
                 python = re.sub(r"(?<![\w'])1(?![\w'])", "-1", python)
-                functions.setdefault(cell, {})[pin] = eval(f"lambda v: {python}")
+                function = eval(f"lambda v: {python}")
+                function.expression = re.sub(r"\s+", "", match.group(1))
+                functions.setdefault(cell, {})[pin] = function
     return functions
 
 
@@ -334,9 +336,8 @@ def main():
 
     old_anchors = {key(name): name for name in old.cells if old.is_anchor(name)}
     new_anchors = {key(name): name for name in new.cells if new.is_anchor(name)}
-    # A released register that the patched netlist no longer has stays in the layout as it is, with its
-    # inputs and its place in the scan chain, and nothing functional reads it once its loads are patched.
-    # A macro can't go.
+    # A released register that the patched netlist no longer has is removed, and its scan successor
+    # takes its scan input. A macro can't go.
     unused = sorted(set(old_anchors) - set(new_anchors))
     for name in unused:
         if not old.cells[old_anchors[name]][0].startswith(("DFF", "SDF")):
@@ -433,12 +434,79 @@ def main():
             pending.pop()
         return memo[net]
 
+    # A match is then proved by simulating both cones over every value of their inputs, which one word
+    # holds for up to 12 inputs.
+    pattern_count = GROUP_BYTES * 8 * len(PATTERN_GROUPS)
+    exact_inputs = pattern_count.bit_length() - 1
+    input_words = [sum(1 << pattern for pattern in range(pattern_count) if pattern >> index & 1)
+                   for index in range(exact_inputs)]
+
+    def leaf_net(netlist, anchors, leaf):
+        if leaf.startswith("port "):
+            return leaf[5:]
+        name, pin = leaf.rsplit(" ", 1)
+        return netlist.cells[anchors[name]][1].get(pin) if name in anchors else None
+
+    def proved_equal(net, gate_net, leaves, held):
+        if len(leaves) > exact_inputs or any(leaf.startswith("open ") for leaf in leaves):
+            return False
+        new_values = {bit: 0 for bit in held}
+        old_values = {}
+        for index, leaf in enumerate(sorted(leaves)):
+            new_leaf = leaf_net(new, new_anchors, leaf)
+            old_leaf = leaf_net(old, old_anchors, leaf)
+            if new_leaf is None or old_leaf is None:
+                return False
+            new_values[new_leaf] = input_words[index]
+            old_values[old_leaf] = input_words[index]
+        new_simulation = Simulation(new, functions, new_values)
+        for cut_net, gate in cuts.items():
+            old_values[gate[2]] = new_simulation.of(cut_net)
+        return new_simulation.of(net) == Simulation(old, functions, old_values).of(gate_net)
+
     new_support = {}
     old_support = {}
+    # A wider cone matches where it has the same structure: the same Liberty function in every gate, on
+    # the same inputs, up to the same registers, macros and ports. Each structure is numbered once.
+    shapes = {}
+    new_shape = {}
+    old_shape = {}
 
-    def first_match(gates, net, net_support):
+    def shape(netlist, net, memo):
+        pending = [net]
+        while pending:
+            current = pending[-1]
+            if current in memo:
+                pending.pop()
+                continue
+            driver = netlist.drivers.get(current)
+            if current.startswith("1'b"):
+                form = ("constant", current[-1])
+            elif driver is None:
+                form = ("open", current)
+            elif driver[0] == "":
+                form = ("port", driver[1])
+            elif netlist.is_anchor(driver[0]):
+                form = ("anchor", key(driver[0]), driver[1])
+            else:
+                inputs = [bit for _, bit in netlist.inputs[driver[0]] if bit not in memo]
+                if inputs:
+                    pending.extend(inputs)
+                    continue
+                master = netlist.cells[driver[0]][0]
+                form = (functions[master][driver[1]].expression,
+                        tuple((pin, memo[bit]) for pin, bit in sorted(netlist.inputs[driver[0]])))
+            memo[current] = shapes.setdefault(form, len(shapes))
+            pending.pop()
+        return memo[net]
+
+    def first_match(gates, net, net_support, held=()):
         for gate in gates:
-            if support(old, gate[2], old_support) == net_support:
+            if support(old, gate[2], old_support) != net_support:
+                continue
+            if not held and shape(new, net, new_shape) == shape(old, gate[2], old_shape):
+                return gate
+            if proved_equal(net, gate[2], net_support, held):
                 return gate
         return None
 
@@ -460,7 +528,7 @@ def main():
             if instance == "" or new.is_anchor(instance) or not reaches_new(net):
                 continue
             gates = released_gates.get(held_words.of(net), [])
-            gate = first_match(gates, net, support(new, net, held_support)) if gates else None
+            gate = first_match(gates, net, support(new, net, held_support), new_outputs) if gates else None
             if gate and gate[0] not in taken and new_words.of(net) != old_words.of(gate[2]):
                 candidates[net] = gate
                 taken.add(gate[0])
@@ -473,7 +541,9 @@ def main():
 
     # The released netlist as the layout will have it, with the patched function on every cut net
     cut_words = Simulation(old, functions, {gate[2]: new_words.of(net) for net, gate in cuts.items()})
+    # Cut nets carry their patched function in the layout, so released gates behind them are judged with it
     old_support = {gate[2]: support(new, net, new_support) for net, gate in cuts.items()}
+    old_shape = {gate[2]: shape(new, net, new_shape) for net, gate in cuts.items()}
     reaches_uncut = {}
 
     def reaches_new_uncut(net):
@@ -604,6 +674,8 @@ def main():
             out.write(tcl("cell", name, master) + " " + pins + "\n")
         for net, (instance, pin, _) in sorted(cuts.items()):
             out.write(tcl("driver", db_name(instance), pin, *net_reference(net, own=True)) + "\n")
+        for name in unused:
+            out.write(tcl("remove", db_name(old_anchors[name])) + "\n")
         for anchor, pin in changed:
             reference = net_reference(new_endpoints[(anchor, pin)])
             if anchor in added:
@@ -614,12 +686,12 @@ def main():
                 out.write(tcl("endpoint", "port", pin, *reference) + "\n")
 
     print(f"eco_patch: {len(changed)} changed endpoints, {len(added)} new flops, {len(cells)} cells, "
-          f"{len(renamed)} registers renamed, {len(unused)} released registers unused, "
+          f"{len(renamed)} registers renamed, {len(unused)} released registers removed, "
           f"{len(reused)} released gates read, {len(cuts)} released nets given a new driver")
     for net, (instance, pin, _) in sorted(cuts.items()):
         print(f"eco_patch: new driver for {instance}/{pin}")
     for name in unused:
-        print(f"eco_patch: unused released register {old_anchors[name]}, left in place")
+        print(f"eco_patch: released register {old_anchors[name]} removed")
     for anchor, pin in changed:
         print(f"eco_patch: endpoint {new_anchors.get(anchor, anchor) + '/' if anchor else ''}{pin}")
     for name, master, neighbour, _ in flops:

@@ -93,11 +93,6 @@ reason = "BIST start and error clear requests, each a pulse of one hclk cycle on
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_bist_start_sync.u_request_sync.q*", "u_error_clear_sync.u_request_sync.q*"]
-reason = "acknowledge synchronisers of the released layout, left in place and read by nothing in the ECO layout"
-
-[[crossing]]
-scheme = "synchroniser"
 from = ["status_vclk*", "error_sticky*", "error_bank*", "u_bist.fail_result*"]
 reason = "status, sticky error, error bank and BIST result levels; the result settles two vclk cycles before done is raised, and the error bank one vclk cycle before its bits rise"
 
