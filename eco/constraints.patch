@@ -1,13 +1,17 @@
 diff -ruN a/constraints/crossings.sdc b/constraints/crossings.sdc
 --- a/constraints/crossings.sdc
 +++ b/constraints/crossings.sdc
-@@ -1,15 +1,22 @@
+@@ -1,15 +1,26 @@
  # VCLK TO HCLK
 -set vclk_to_hclk [get_cells {u_status_sync.stage1* u_error_sync.stage1* u_bist_fail_sync.stage1*
 -  u_bist_start_sync.u_acknowledge_sync.stage1* u_error_clear_sync.u_acknowledge_sync.stage1*}]
 -# Status, error, BIST result and request acknowledges enter two-flop synchronisers on hclk. The bound is one vclk
 -# period, the shorter clock, so the bits of a word reach their synchroniser within one sampling edge.
 +set vclk_to_hclk [get_cells {u_status_sync.stage1* u_bist_fail_sync.stage1*}]
++# The acknowledge synchronisers of the released handshake are bound too while the ECO stage still holds
++# them, before it removes them.
++set vclk_to_hclk [concat $vclk_to_hclk [get_cells -quiet {u_bist_start_sync.u_acknowledge_sync.stage1*
++  u_error_clear_sync.u_acknowledge_sync.stage1*}]]
 +set error_to_hclk [get_cells u_error_sync.stage1*]
 +# Status and BIST result enter two-flop synchronisers on hclk. The bound is one vclk period, the shorter
 +# clock, so the bits of a word reach their synchroniser within one sampling edge.

@@ -448,6 +448,9 @@ foreach inst $removed_registers {
     detach $iterm
     attach $iterm $scan_net
   }
+  foreach iterm [$inst getITerms] {
+    detach $iterm
+  }
   lappend removed $name
   odb::dbInst_destroy $inst
   odb::dbNet_destroy $output_net
