@@ -344,6 +344,24 @@ foreach line $patch {
   }
 }
 
+# The data inputs of registers to remove are let go first, so that the sweep takes their logic too
+set removed_registers [lmap line $patch {
+  if {[lindex $line 0] ne "remove"} continue
+  set inst [$block findInst [lindex $line 1]]
+  if {$inst eq "NULL"} {
+    error "eco_function: no register [lindex $line 1] to remove"
+  }
+  set inst
+}]
+foreach inst $removed_registers {
+  set data [$inst findITerm D]
+  set data_net [$data getNet]
+  detach $data
+  if {$data_net ne "NULL"} {
+    lappend dead_nets $data_net
+  }
+}
+
 # SWEEP
 # Gates whose every output lost its last load go, and then their drivers in turn. Don't-touch cells,
 # flops and macros stay.
@@ -417,19 +435,8 @@ while {[llength $dead_nets] > 0} {
 
 # REMOVED REGISTERS
 # A released register that the patched netlist no longer has goes once the sweep has taken the logic it
-# fed. Its output may then feed only the scan chain, through buffers at most, and those loads move to its
-# own scan input, so that the chain closes over the gap.
-set removed_registers [lmap line $patch {
-  if {[lindex $line 0] ne "remove"} continue
-  set inst [$block findInst [lindex $line 1]]
-  if {$inst eq "NULL"} {
-    error "eco_function: no register [lindex $line 1] to remove"
-  }
-  set inst
-}]
-foreach inst $removed_registers {
-  detach [$inst findITerm D]
-}
+# fed and the logic that fed it alone. Its output may then feed only the scan chain, through buffers at
+# most, and those loads move to its own scan input, so that the chain closes over the gap.
 foreach inst $removed_registers {
   set name [$inst getName]
   set scan_net [[$inst findITerm SI] getNet]
