@@ -902,13 +902,31 @@ proc touched_nets {} {
 }
 
 # REPAIR AND LEGALIZATION
+# Nets over a slew or load limit stay open to repair too, as rerouting beside new cells can lengthen a
+# released net that the ECO does not touch
+proc limit_nets {} {
+  sta::redirect_string_begin
+  catch {report_check_types -max_slew -max_capacitance -violators}
+  set text [sta::redirect_string_end]
+  set names [dict create]
+  foreach line [split $text \n] {
+    if {[regexp {^(\S+)\s+-?[\d.]+\s+-?[\d.]+\s+-[\d.]+\s+\(VIOLATED\)} $line -> pin]} {
+      set object [get_pins -quiet [string map {[ \\[ ] \\]} $pin]]
+      if {$object ne ""} {
+        dict set names [get_full_name [get_nets -of_objects $object]] 1
+      }
+    }
+  }
+  return $names
+}
+
 # Repair may change new cells and touched nets only: every released cell and every other net is made
 # don't-touch for it, and the flags are put back after.
 proc fenced_repair {script} {
   global released
   set block [ord::get_db_block]
   set fenced {}
-  set touched [touched_nets]
+  set touched [dict merge [touched_nets] [limit_nets]]
   foreach inst [$block getInsts] {
     if {[dict exists $released [$inst getName]] && ![$inst isDoNotTouch]} {
       $inst setDoNotTouch 1
@@ -998,32 +1016,6 @@ proc read_extraction {name} {
 
 read_extraction eco_function
 set slack_after [touched_slacks]
-set missed 0
-dict for {name slacks} $slack_after {
-  foreach slack $slacks {
-    if {$slack ne "" && $slack < 0} {
-      incr missed
-    }
-  }
-}
-set slew_violations [sta::max_slew_violation_count]
-set capacitance_violations [sta::max_capacitance_violation_count]
-if {$missed > 0 || [worst_slack -max] < 0 || [worst_slack -min] < 0 || $slew_violations > 0 || $capacitance_violations > 0} {
-  puts "eco_function: $missed touched endpoints miss, $slew_violations slew and $capacitance_violations load limits, repaired on the extracted routes"
-  global_route -start_incremental
-  # The repair keeps 10 ps of setup and 5 ps of hold in hand, since routing its own changes again
-  # costs a few ps: a repair to +4.1 ps of setup ended at -2.8 ps once rerouted and extracted.
-  fenced_repair {
-    repair_design
-    repair_timing -setup -setup_margin 10
-    repair_timing -hold -hold_margin 5
-  }
-  detailed_placement
-  incr rerouted [route_touched $report_dir]
-  global_connect
-  read_extraction eco_function
-  set slack_after [touched_slacks]
-}
 
 # HOLD ON SCAN INPUTS
 # A new flop on a small clock leaf delays the leaf's other sinks by a few ps, so a scan input fed from an
@@ -1049,6 +1041,33 @@ if {[llength $scan_hold_pins] > 0} {
       -buffer_name $name -net_name $name]
     lappend new_insts [$buffer getName]
     puts "eco_function: scan input $pin takes [$buffer getName] for hold"
+  }
+  detailed_placement
+  incr rerouted [route_touched $report_dir]
+  global_connect
+  read_extraction eco_function
+  set slack_after [touched_slacks]
+}
+
+set missed 0
+dict for {name slacks} $slack_after {
+  foreach slack $slacks {
+    if {$slack ne "" && $slack < 0} {
+      incr missed
+    }
+  }
+}
+set slew_violations [sta::max_slew_violation_count]
+set capacitance_violations [sta::max_capacitance_violation_count]
+if {$missed > 0 || [worst_slack -max] < 0 || [worst_slack -min] < 0 || $slew_violations > 0 || $capacitance_violations > 0} {
+  puts "eco_function: $missed touched endpoints miss, $slew_violations slew and $capacitance_violations load limits, repaired on the extracted routes"
+  global_route -start_incremental
+  # The repair keeps 10 ps of setup and 5 ps of hold in hand, since routing its own changes again
+  # costs a few ps: a repair to +4.1 ps of setup ended at -2.8 ps once rerouted and extracted.
+  fenced_repair {
+    repair_design
+    repair_timing -setup -setup_margin 10
+    repair_timing -hold -hold_margin 5
   }
   detailed_placement
   incr rerouted [route_touched $report_dir]

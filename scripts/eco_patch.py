@@ -187,6 +187,60 @@ class Netlist:
         return bool(SEQUENTIAL.match(master)) or "_ASAP7_75t_" not in master
 
 
+# LAYOUT
+# The routed layout's own netlist, read from its DEF. The flow has buffered, resized and split the
+# synthesized gates, and an instance may even have swapped its function with an inverter pair, so a
+# released gate is read only where the layout computes what the synthesized netlist does there.
+class Layout(Netlist):
+    CONNECTION = re.compile(r"\(\s*(\S+)\s+(\S+)\s*\)")
+
+    def read(self, path, directions):
+        masters = {}
+        self.port_nets = {}
+        section = None
+        net = None
+        for line in open(path):
+            if line.startswith(("COMPONENTS", "PINS", "NETS")):
+                section = line.split()[0]
+                continue
+            if line.startswith("END "):
+                section = net = None
+                continue
+            words = line.split()
+            if section == "COMPONENTS" and words and words[0] == "-":
+                masters[words[1].replace("\\", "")] = words[2]
+            elif section == "PINS" and words and words[0] == "-" and "DIRECTION" in words:
+                if "SPECIAL" not in words:
+                    self.ports[words[1].replace("\\", "")] = words[words.index("DIRECTION") + 1].lower()
+            elif section == "NETS":
+                text = line
+                if words and words[0] == "-":
+                    net = words[1].replace("\\", "")
+                    text = line.split(None, 2)[2] if len(words) > 2 else ""
+                if net is None:
+                    continue
+                stop = min([index for index in (text.find(" + "), text.find(";")) if index >= 0], default=None)
+                for instance, pin in self.CONNECTION.findall(text if stop is None else text[:stop]):
+                    instance = instance.replace("\\", "")
+                    if instance == "PIN":
+                        self.port_nets[pin.replace("\\", "")] = net
+                        continue
+                    master = masters[instance]
+                    self.cells.setdefault(instance, (master, {}))[1][pin] = net
+                    if directions.get(master, {}).get(pin) == "OUTPUT":
+                        self.drivers[net] = (instance, pin)
+                    else:
+                        self.inputs.setdefault(instance, []).append((pin, net))
+                        self.loads[net].append((instance, pin))
+                if stop is not None:
+                    net = None
+        for instance in self.cells:
+            self.inputs.setdefault(instance, []).sort()
+        for port, direction in self.ports.items():
+            if direction == "input" and port in self.port_nets:
+                self.drivers[self.port_nets[port]] = ("", port)
+
+
 def key(instance):
     return SUFFIX.sub("", instance)
 
@@ -294,7 +348,7 @@ def endpoints(netlist):
             found[(key(instance), pin)] = net
     for port, direction in netlist.ports.items():
         if direction == "output":
-            found[("", port)] = port
+            found[("", port)] = getattr(netlist, "port_nets", {}).get(port, port)
     return found
 
 
@@ -382,25 +436,18 @@ def main():
         return fan_in_any(net, reaches, set(), is_new_register)
 
     # RELEASED GATES
-    # Gates of the released netlist that the layout still has, by their simulated words. Nets that simulate
-    # as a constant are left out, since random words tell little about them.
-    placed = set()
-    if args.layout:
-        in_components = False
-        for line in open(args.layout):
-            if line.startswith("COMPONENTS"):
-                in_components = True
-            elif line.startswith("END COMPONENTS"):
-                break
-            elif in_components and line.lstrip().startswith("- "):
-                placed.add(line.split()[1].replace("\\", ""))
-        if not placed:
-            fail(f"no components in {args.layout}")
+    # Gates of the released layout by their simulated words. Nets that simulate as a constant are left
+    # out, since random words tell little about them.
+    layout = Layout(args.layout, directions) if args.layout else None
+    if layout is not None and not layout.cells:
+        fail(f"no cells in {args.layout}")
+    layout_words = Simulation(layout, functions) if layout else None
+    layout_anchors = {key(name): name for name in layout.cells if layout.is_anchor(name)} if layout else {}
 
     def gates_by_word(words):
         gates = defaultdict(list)
-        for net, (instance, pin) in sorted(old.drivers.items()):
-            if instance == "" or old.is_anchor(instance) or instance not in placed:
+        for net, (instance, pin) in sorted(layout.drivers.items()):
+            if instance == "" or layout.is_anchor(instance):
                 continue
             word = words.of(net)
             if word not in (0, PATTERN_MASK):
@@ -454,7 +501,7 @@ def main():
         old_values = {}
         for index, leaf in enumerate(sorted(leaves)):
             new_leaf = leaf_net(new, new_anchors, leaf)
-            old_leaf = leaf_net(old, old_anchors, leaf)
+            old_leaf = leaf_net(layout, layout_anchors, leaf)
             if new_leaf is None or old_leaf is None:
                 return False
             new_values[new_leaf] = input_words[index]
@@ -462,49 +509,16 @@ def main():
         new_simulation = Simulation(new, functions, new_values)
         for cut_net, gate in cuts.items():
             old_values[gate[2]] = new_simulation.of(cut_net)
-        return new_simulation.of(net) == Simulation(old, functions, old_values).of(gate_net)
+        return new_simulation.of(net) == Simulation(layout, functions, old_values).of(gate_net)
 
     new_support = {}
     old_support = {}
-    # A wider cone matches where it has the same structure: the same Liberty function in every gate, on
-    # the same inputs, up to the same registers, macros and ports. Each structure is numbered once.
-    shapes = {}
-    new_shape = {}
-    old_shape = {}
-
-    def shape(netlist, net, memo):
-        pending = [net]
-        while pending:
-            current = pending[-1]
-            if current in memo:
-                pending.pop()
-                continue
-            driver = netlist.drivers.get(current)
-            if current.startswith("1'b"):
-                form = ("constant", current[-1])
-            elif driver is None:
-                form = ("open", current)
-            elif driver[0] == "":
-                form = ("port", driver[1])
-            elif netlist.is_anchor(driver[0]):
-                form = ("anchor", key(driver[0]), driver[1])
-            else:
-                inputs = [bit for _, bit in netlist.inputs[driver[0]] if bit not in memo]
-                if inputs:
-                    pending.extend(inputs)
-                    continue
-                master = netlist.cells[driver[0]][0]
-                form = (functions[master][driver[1]].expression,
-                        tuple((pin, memo[bit]) for pin, bit in sorted(netlist.inputs[driver[0]])))
-            memo[current] = shapes.setdefault(form, len(shapes))
-            pending.pop()
-        return memo[net]
-
     def first_match(gates, net, net_support, held=()):
         for gate in gates:
-            if support(old, gate[2], old_support) != net_support:
+            if support(layout, gate[2], old_support) != net_support:
                 continue
-            if not held and shape(new, net, new_shape) == shape(old, gate[2], old_shape):
+            # Wider cones rest on their words and the equivalence check of the ECO netlist
+            if len(net_support) > exact_inputs and not held:
                 return gate
             if proved_equal(net, gate[2], net_support, held):
                 return gate
@@ -516,12 +530,12 @@ def main():
     # loads keep their wires and logic. A changed BIST start, say, then leaves the BIST's own logic as it
     # is. Only the first such net on each path is cut.
     cuts = {}
-    if placed:
+    if layout:
         new_outputs = [net for net, (instance, _) in new.drivers.items()
                        if instance and new.is_anchor(instance) and key(instance) in added]
         held_words = Simulation(new, functions, {net: 0 for net in new_outputs})
         held_support = {net: frozenset() for net in new_outputs}
-        released_gates = gates_by_word(old_words)
+        released_gates = gates_by_word(layout_words)
         candidates = {}
         taken = set()
         for net, (instance, _) in sorted(new.drivers.items()):
@@ -529,7 +543,7 @@ def main():
                 continue
             gates = released_gates.get(held_words.of(net), [])
             gate = first_match(gates, net, support(new, net, held_support), new_outputs) if gates else None
-            if gate and gate[0] not in taken and new_words.of(net) != old_words.of(gate[2]):
+            if gate and gate[0] not in taken and new_words.of(net) != layout_words.of(gate[2]):
                 candidates[net] = gate
                 taken.add(gate[0])
         upstream = {}
@@ -539,11 +553,11 @@ def main():
                        for _, bit in new.inputs[driver]):
                 cuts[net] = candidates[net]
 
-    # The released netlist as the layout will have it, with the patched function on every cut net
-    cut_words = Simulation(old, functions, {gate[2]: new_words.of(net) for net, gate in cuts.items()})
-    # Cut nets carry their patched function in the layout, so released gates behind them are judged with it
+    # The released layout with the patched function on every cut net, by which released gates behind a
+    # cut are judged too
+    released = layout if layout else old
+    cut_words = Simulation(released, functions, {gate[2]: new_words.of(net) for net, gate in cuts.items()})
     old_support = {gate[2]: support(new, net, new_support) for net, gate in cuts.items()}
-    old_shape = {gate[2]: shape(new, net, new_shape) for net, gate in cuts.items()}
     reaches_uncut = {}
 
     def reaches_new_uncut(net):
@@ -553,7 +567,8 @@ def main():
     # CHANGED ENDPOINTS
     # An endpoint has changed where its simulation differs from the released one with the cuts made, or
     # where its logic reads a new register other than through a cut
-    old_endpoints = endpoints(old)
+    old_endpoints = endpoints(released)
+    synth_endpoints = endpoints(old)
     new_endpoints = endpoints(new)
     changed = []
     forced = set(args.endpoint)
@@ -566,7 +581,11 @@ def main():
             continue
         if endpoint not in old_endpoints:
             fail(f"endpoint {anchor}/{pin} has no counterpart in the released netlist")
-        same = cut_words.of(old_endpoints[endpoint]) == new_words.of(net) and not reaches_new_uncut(net)
+        if not anchor and pin.startswith("scan_out"):
+            # The chains end there in the layout, and the RTL ties them low
+            same = old_words.of(synth_endpoints[endpoint]) == new_words.of(net)
+        else:
+            same = cut_words.of(old_endpoints[endpoint]) == new_words.of(net) and not reaches_new_uncut(net)
         if is_clock_pin(master, pin):
             if not same:
                 fail(f"the clock of {anchor} changes, which the ECO can't follow")
@@ -577,7 +596,7 @@ def main():
     # REUSED GATES
     # A net of a changed cone that reads no new register other than through a cut, and simulates like a
     # released gate's output with the cuts made, is read from that gate instead of copied
-    gates_after_cuts = gates_by_word(cut_words) if placed else {}
+    gates_after_cuts = gates_by_word(cut_words) if layout else {}
 
     def released_gate(net):
         if net in cuts:

@@ -21,14 +21,18 @@ gds = "build/balta_sau/eco/final.gds"
 [frozen]
 start = "build/balta_sau/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
-except = ["_095607_", "_095919_", "_095920_", "_096286_", "_096616_", "_096617_", "_110267_", "_110329_",
-  "_110692_", "_110693_", "_110694_", "_110695_", "_110696_", "_110697_", "_110698_", "_110729_", "_110789_",
-  "_110790_", "_110791_", "_110792_", "_111298_", "_111370_", "_111371_", "_111471_", "_111472_", "_111473_",
-  "_111475_", "_119274_", "_119275_", "_119388_", "_119723_", "_119747_", "_119792_", "_119793_", "_122777_",
-  "_127814_", "_146125_", "_146164_", "_146165_", "_146167_", "rebuffer26666", "rebuffer367", "rebuffer368",
-  "rebuffer369", "rebuffer370", "remap18516", "remap18517", "error_sticky[0]$_DFF_P_",
+except = ["_089774_", "_089960_", "_094810_", "_095607_", "_095919_", "_095920_", "_096286_", "_096616_",
+  "_096617_", "_110267_", "_110329_", "_110692_", "_110693_", "_110694_", "_110695_", "_110696_", "_110697_",
+  "_110698_", "_110729_", "_110789_", "_110790_", "_110791_", "_110792_", "_111298_", "_111370_", "_111371_",
+  "_111471_", "_111472_", "_111473_", "_111475_", "_119274_", "_119275_", "_119388_", "_119723_", "_119747_",
+  "_119792_", "_119793_", "_122777_", "_127814_", "_146125_", "_146164_", "_146165_", "_146167_",
+  "rebuffer26666", "rebuffer367", "rebuffer370", "remap18516", "remap18517",
+  "u_bist_start_sync.u_acknowledge_sync.q$_DFF_P_", "u_bist_start_sync.u_acknowledge_sync.stage1$_DFF_P_",
+  "u_error_clear_sync.u_acknowledge_sync.q[0]$_DFF_P_", "u_error_clear_sync.u_acknowledge_sync.q[1]$_DFF_P_",
+  "u_error_clear_sync.u_acknowledge_sync.stage1[0]$_DFF_P_",
+  "u_error_clear_sync.u_acknowledge_sync.stage1[1]$_DFF_P_", "error_sticky[0]$_DFF_P_",
   "error_sticky[1]$_DFF_P_"]
-reason = "the ECO stage removes the 47 released cells that the patched endpoints and new drivers leave without a load, and gives error_sticky[0] and [1] the names of the patched netlist in the same cells and places; fill is not compared"
+reason = "the ECO stage removes the 48 released cells that the patched endpoints and new drivers leave without a load and the 6 registers that the patched netlist drops, and gives error_sticky[0] and [1] the names of the patched netlist in the same cells and places; fill is not compared"
 
 # MODES
 
