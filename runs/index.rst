@@ -428,3 +428,33 @@ over the core.
      - -
      - -
      - ``eco_error_bank.rst`` (every new trial fails on the four-phase crossing, all twelve runs pass on a3b5be7, mutants 29 of 30 and 19 of 20)
+   * - RAM paths scaled
+     - 13f3ecc on layout 5
+     - ``make ram_timing``: RAM paths at SS, FF and TT, with the 10% derate and with the kit's cell ratios
+     - +77.1 (10% derate), -75.0 (scaled, 286 endpoints)
+     - -
+     - +22.0 (10% derate), +16.4 (scaled)
+     - -
+     - -
+     - -
+     - README, section RAM paths (estimates; store issue from the ROB RAMs misses with the scaled arcs)
+   * - ECO request crossing, patch trials
+     - a3b5be7 to 83fb25e on layout 5
+     - ``make eco`` six times, ``make eco_equiv``, sign-off ``slack`` on one layout
+     - -388.2 to +16.3 (flow)
+     - -
+     - -33.4 to +5.1 (flow)
+     - 0
+     - 0
+     - -
+     - ``eco_request_crossing.rst`` (whole cones, reused gates by word, cut nets, equal inputs, repair margins, scan hold buffers, removed registers, gates read from the layout)
+   * - Release 1.2
+     - 83fb25e, the ECO of ``ERROR.bank`` and the request crossing on layout 5
+     - ``make signoff_eco SIGNOFF_RECORD=1`` from a clean clone
+     - +30.6 (sign-off)
+     - 0
+     - +2.3 (sign-off)
+     - 0
+     - 0
+     - 74.9%
+     - ``release_1.2.rst`` (SIGNOFF OPEN: 27 checks passed, lock not applicable in the clone; goals open on 224 cells added and 1,205 nets rerouted; views_check fails on rf_sd_valid and ahb_hrdata[8], [25], [28], [30])

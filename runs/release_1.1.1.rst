@@ -109,3 +109,8 @@ Open
   for two more mutant survivors and lengthen the ``bist`` run (``mutant_tests.rst``). The block's run
   above used them. The ECO's bench and mutant checks ran with them (``mutant_tests.rst``), its whole
   sign-off did not.
+
+Release 1.2 (``release_1.2.rst``) supersedes this release. It adds the request crossing without a
+return phase to the same ECO, so that an ``ERROR`` clear written while an earlier one is still
+crossing no longer acts a handshake late. The patches of this release stay those of ``eco/`` at commit
+31eaaf7, where ``make eco`` builds its layout.

@@ -35,13 +35,13 @@ balta_sau_eco,bench_workload_to_ns,1898.45
 balta_sau_eco,cell_area_um2,15643.3
 balta_sau_eco,core_area_um2,25817.4
 balta_sau_eco,die_area_um2,26530.5
-balta_sau_eco,excepted_endpoints,640
+balta_sau_eco,excepted_endpoints,612
 balta_sau_eco,exceptions,20
-balta_sau_eco,hold_slack_ns,0.001576
+balta_sau_eco,hold_slack_ns,0.002341
 balta_sau_eco,max_delays_ns,3.309
 balta_sau_eco,period_ns,0.909
-balta_sau_eco,power_mw,263.847
-balta_sau_eco,setup_slack_ns,0.03359
-balta_sau_eco,synth_cells,88061
-balta_sau_eco,timed_endpoints,123252
-balta_sau_eco,wire_length_um,1.13699e+06
+balta_sau_eco,power_mw,263.871
+balta_sau_eco,setup_slack_ns,0.030577
+balta_sau_eco,synth_cells,88501
+balta_sau_eco,timed_endpoints,123268
+balta_sau_eco,wire_length_um,1.13796e+06

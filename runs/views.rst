@@ -246,18 +246,18 @@ its own, from the view constraints (``views_sdc/func.sdc``) and the final SPEF, 
 rising input in the same session with the input at the ``vclk`` edge and no uncertainty, as
 ``scripts/port_timing.tcl`` does. "View" is the rising hold at zero clock and data slew.
 
-=====================================================  ==========  ==========
-Session                                                View        Timer
-=====================================================  ==========  ==========
-as ``make views`` writes it                            185.78 ps   177.26 ps
-clock uncertainty set to 0 before writing              185.78 ps   177.26 ps
-input delays set to 0 on ``vclk`` before writing       185.78 ps   177.26 ps
-SPEF read before the constraints                       185.78 ps   177.26 ps
-every ``set_false_path`` and ``set_max_delay`` removed 185.78 ps   177.26 ps
-``set_case_analysis 1`` on the store gate's enable     185.78 ps   177.26 ps
-hold buffer of the worst path disabled                 144.43 ps   139.23 ps
-AO33 of the worst path disabled                        144.43 ps   139.23 ps
-=====================================================  ==========  ==========
+=======================================================  ==========  ==========
+Session                                                  View        Timer
+=======================================================  ==========  ==========
+as ``make views`` writes it                              185.78 ps   177.26 ps
+clock uncertainty set to 0 before writing                185.78 ps   177.26 ps
+input delays set to 0 on ``vclk`` before writing         185.78 ps   177.26 ps
+SPEF read before the constraints                         185.78 ps   177.26 ps
+every ``set_false_path`` and ``set_max_delay`` removed   185.78 ps   177.26 ps
+``set_case_analysis 1`` on the store gate's enable       185.78 ps   177.26 ps
+hold buffer of the worst path disabled                   144.43 ps   139.23 ps
+AO33 of the worst path disabled                          144.43 ps   139.23 ps
+=======================================================  ==========  ==========
 
 - The writer ignores uncertainty, the SDC's input delays and the order in which the constraints and
   parasitics are read, so none of them is the cause.
